@@ -1,0 +1,435 @@
+Lofoten-IQC specification
+=========================
+
+Lofoten-IQC computes the taps of the transmit I/Q precompensation filters of one
+polarization in the background. It captures a window of the precompensator input
+and the DAC input, takes the coherent loopback samples that belong to it, fits a
+widely linear model of the loopback path, and adapts the precompensator through
+that model. The full-rate filters stay in the transmit slices; this block sends
+them a new set of 20 taps on the tap bus at the end of each window. The method
+follows *Reduced Complexity Adaptive Background Compensation of Electro-Optic Tx
+Impairments in Coherent Optical Transceivers* (Kunst et al.), section 2: the loop
+path is estimated in the background and the precompensator error is propagated
+back through that estimate.
+
+The block is hardened once as a flat macro, level ``iqc`` (top module ``iqc``), and
+the DSP places two copies. Every figure in this document belongs to that level.
+Ports, packets and registers are specified in the interface specification
+(``doc/interface.rst``). The reference model in ``model/`` implements this
+document bit for bit.
+
+Notation
+--------
+
+All values are two's complement integers. ``I`` and ``Q`` components are indexed
+0 and 1. Tap indices run from -2 to 2 around the centre tap. Two functions fix
+every rounding point:
+
+``rnd(v, n)``
+   ``v / 2**n`` rounded to nearest, ties away from zero:
+   ``sign(v) * floor((abs(v) + 2**(n-1)) / 2**n)``.
+
+``satN(v)``
+   ``v`` clamped to ``[-2**(N-1), 2**(N-1) - 1]``.
+
+``floor(v / 2**n)`` is an arithmetic right shift. A left shift is exact.
+
+Core parameter
+--------------
+
+The update interval ``I`` is the number of core cycles that every loopback
+sample occupies in each pass. It is a package constant, ``IQC_INTERVAL`` in
+``rtl/iqc_pkg.sv``, with legal values 3, 4 and 5. The value chosen after the
+first synthesis is recorded in the runs and in the README. Every formula below
+holds for each legal value.
+
+Window sequence
+---------------
+
+A window runs through five phases on the core clock: arm, capture, filter pass,
+update pass and commit. The sequencer is idle between windows.
+
+Trigger and arming
+~~~~~~~~~~~~~~~~~~
+
+A trigger command (interface specification, commands) is taken only while the
+sequencer is idle, the start-up scan of the tap store has finished and the
+``freeze`` bit is clear. A trigger that cannot be taken is held as pending if no
+other trigger is pending, and is otherwise dropped and counted in
+``STATUS.dropped``. A pending trigger is taken in the first cycle in which the
+conditions hold. A pending restore is served before a pending trigger.
+
+When a trigger is taken, the sequencer copies ``CONTROL``, ``STEP`` and
+``CAPTURE`` into a window snapshot, and the capture unit is armed. Register
+writes that arrive later take effect at the next window.
+
+Capture
+~~~~~~~
+
+Port inputs are sampled at rising edges of ``clk_core``. The capture rule is
+stated in terms of those edges.
+
+1. Armed, the unit waits for a loopback arrival (``lb_valid`` sampled high). Call
+   its edge ``t_a``. That arrival only aligns the window and is not stored.
+2. Valid capture beats sampled at edges after ``t_a`` are counted. The first
+   ``grid_phase`` of them are discarded; the next 256 are window beats 0 to 255.
+   Beat ``b`` carries window samples ``4b`` to ``4b+3``. Gaps in ``cap_valid``
+   are allowed anywhere.
+3. Loopback arrivals sampled at edges after ``t_a`` are counted in order. The
+   first ``lb_skip`` are discarded; the next 64 fill slots 0 to 63 with their
+   I, Q and offset, marked present.
+4. Time-out. Let ``t_last`` be the edge of the last counted loopback arrival
+   (``t_a`` at first). If no arrival is sampled at edges ``t_last + 1`` to
+   ``t_last + T``, where ``T`` is ``lb_timeout`` (0 means 256), then at edge
+   ``t_last + T`` the slot that was due and every later slot are absent, and
+   ``lb_valid`` is ignored until the window ends. A time-out while arrivals are
+   still being discarded leaves all 64 slots absent.
+5. Capture ends at edge ``E``: the later of the edge that sampled beat 255 and
+   the edge at which slot 63 was filled or declared absent. Beats and arrivals
+   after their last slot are ignored.
+
+Because the loopback bus has no sequence number, a sample that is late by even
+one cycle would otherwise land in the next slot and shift the rest of the
+window by 16 positions. Declaring every later slot absent keeps the window
+consistent.
+
+Window position
+~~~~~~~~~~~~~~~
+
+Loopback slot ``k`` with offset ``o`` belongs to window position
+``p = 16k + o``. The slot is *used* when it is present and
+``4 <= p <= 1019``, so that the nine reference samples ``p-4`` to ``p+4`` lie in
+the window. Unused slots still take their ``I`` cycles in both passes and
+change no state.
+
+Filter pass
+~~~~~~~~~~~
+
+For each used slot, the filter engine computes the filtered reference at the
+five positions ``q = p-2 .. p+2`` with the model taps as they stand at the start
+of the pass (the identification loop changes them only in the update pass)::
+
+   r_abc[q] = floor( sum_{j=-2..2} h_ab[j] * s_c[q-j] / 2**10 )
+
+for output ``a``, model input ``b`` and reference component ``c``. The sum is at
+most ``5 * 2048 * 2048`` in magnitude, so ``r`` always fits 16 bits and needs no
+saturation. The eight values of one position form one 128-bit word of the
+filtered-reference banks.
+
+Update pass
+~~~~~~~~~~~
+
+Slots are processed in order ``k = 0 .. 63``, one every ``I`` cycles. For each
+used slot both loops run on the same sample.
+
+Identification loop. The prediction and error are::
+
+   zhat_a = sum_b sum_{j=-2..2} h_ab[j] * x_b[p-j]
+   e_a    = sat12( rnd( z_a * 2**10 - zhat_a, 8 ) )
+
+and, when ``ident_enable`` is set in the window snapshot, each model
+accumulator is updated::
+
+   acc_h_ab[j] = sat24( acc_h_ab[j] + floor( e_a * x_b[p-j] * 2**(8 - mu_id) ) )
+
+Precompensator loop. The error compares the loopback sample with the reference
+sample at ``p``, scaled to the loopback's 8-bit range::
+
+   e_a = sat12( rnd( s_a[p] - 16 * z_a, 1 ) )
+
+and, when ``precomp_enable`` is set, each precompensator accumulator is updated
+with the filtered reference stored in the filter pass::
+
+   g_bc[k]     = sum_a e_a * r_abc[p-k]
+   acc_w_bc[k] = sat24( acc_w_bc[k] + floor( g_bc[k] * 2**(8 - mu_pc) ) )
+
+The factor ``2**(8 - mu)`` is a left shift for ``mu < 8`` and an arithmetic right
+shift for ``mu > 8``.
+
+Taps. A tap is rounded from its accumulator with ``sat12(rnd(acc, 12))``, so a
+tap of 1024 stands for a gain of 1.0. The model taps that the filter engine and
+the prediction use are rounded this way, and so are the committed taps.
+
+Delayed LMS schedule. The prediction of slot ``n`` uses the model taps after the
+updates of slots ``0 .. n-3`` of the same window (and of every earlier window).
+The updates of slots ``n-2`` and ``n-1`` have not landed yet. This lag of three
+slots holds for every legal ``I``. The precompensator loop has no such
+dependency, because its error does not depend on its own taps.
+
+Error power. Each loop sums ``e_I**2 + e_Q**2`` over the used slots of the
+window into a 32-bit register (at most ``64 * 2 * 2048**2``, so it cannot
+overflow). The registers ``ERRPOW_ID`` and ``ERRPOW_PC`` hold the sums of the
+last completed window, whatever the enables.
+
+Update delay. The delay from the loopback-memory read of a slot in the update
+pass to the last accumulator update that the slot causes is ``D`` cycles,
+counted between the clock edge at which the memory samples the read address and
+the edge at which the accumulator register takes the new value. ``D`` is at most
+20 for both loops. The frozen value is given in the section on RTL freeze.
+
+Commit
+~~~~~~
+
+When both loop pipelines are empty and ``precomp_enable`` is set in the
+snapshot, the tap unit commits. It writes the tap-store slot (see below), then
+drives the 20 rounded precompensator taps on ``tap_data`` with ``tap_strobe``
+high for one cycle. With ``precomp_enable`` clear there is no commit, no strobe
+and no store write, and the window ends at the same cycle.
+
+Window timing
+~~~~~~~~~~~~~
+
+The phases run on fixed counts, so the update time never depends on the data.
+With ``E`` the capture-end edge, ``tap_strobe`` is sampled high by the
+environment at edge::
+
+   E + 128 * I + 68
+
+so the update time from capture end to the strobe is ``128 * I + 68`` cycles
+(580 at ``I = 4``, 708 at ``I = 5``, 452 at ``I = 3``). The requirement allows
+``400 + 64 * I`` (656, 720 and 592), which leaves 76, 12 and 140 cycles. The
+sequencer is idle again at the edge after the strobe, and a pending trigger is
+taken there.
+
+Each pass takes ``64 * I`` cycles for its slots plus a drain before the next
+phase (16 cycles after the filter pass, 24 after the update pass). The fixed
+counts are margins over the pipeline depths. The testbench checks the exact
+strobe edge in every window.
+
+Tap store and restore
+---------------------
+
+The tap store (``u_tap_mem``, 64 words of 28 bits) keeps three slots of 21
+words at word addresses ``21*s`` to ``21*s + 20`` for slot ``s = 0, 1, 2``.
+Word 63 is unused.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - contents
+   * - ``21*s``
+     - header: ``{4'b1010, tag[11:0], ~tag[11:0]}``; all zeros while a commit is under way
+   * - ``21*s + 1 + t``
+     - ``{tag[3:0], acc_w[t][23:0]}`` for precompensator accumulator ``t = 0 .. 19``
+
+A slot is *intact* when its header carries the marker ``4'b1010`` and a tag
+whose complement matches, and each of its 20 data words carries the low four
+bits of that tag. Tag ``a`` is newer than tag ``b`` when ``(a - b) mod 4096`` is
+between 1 and 2047. The newest intact slot is the intact slot whose tag is
+newer than every other intact tag, the lowest slot index on a tie.
+
+A commit with tag ``g`` into slot ``s`` writes, one word a cycle: the header as
+all zeros, the 20 data words, then the header with the tag and its complement.
+A core reset that cuts a commit short therefore always leaves a slot that is
+not intact. The memory samples the 22 writes at the 22 edges before the edge at
+which the environment samples the strobe. After the commit, slot
+``s`` is the newest and the next commit goes to ``(s + 1) mod 3`` with tag
+``g + 1`` (mod 4096).
+
+Start-up. When a core reset ends, the tap unit reads all 63 words, finds the
+newest intact slot, resumes the tag after it and points the next commit at the
+following slot. It then loads the precompensator accumulators from that slot,
+without a strobe, so the first commit after a reset starts from the taps that
+the slices already hold. With no intact slot, the accumulators keep their reset
+value (the identity), the next commit goes to slot 0 with tag 1, and nothing is
+loaded. The start-up scan ends within 128 cycles of the reset's end. Triggers
+and restores taken in the meantime are pending.
+
+Restore. A restore command, sent after a laser retune, is served while the
+sequencer is idle (else it is pending; a second pending restore is ignored).
+The tap unit reads the 21 words of the newest intact slot known to it and checks
+them all before it loads anything. If the slot is intact, it loads the 20
+precompensator accumulators and drives their rounded taps on the tap bus with a
+strobe. The store is not written. If there is no newest slot, or the read finds
+it no longer intact, nothing is loaded, no strobe is sent and
+``STATUS.restore_failed`` is set until the next restore.
+
+Reset values
+------------
+
+Model accumulators reset to zero, so the model taps start at zero. The
+precompensator accumulators reset to the identity: ``acc_w_II[0]`` and
+``acc_w_QQ[0]`` are ``2**22`` (taps of 1024) and every other is zero. The
+start-up scan then replaces them from the tap store when an intact slot exists.
+A commit only happens while ``precomp_enable`` is set. Together these keep the
+slices' taps in place across a core reset: without them the first window after
+a reset would strobe taps computed from a zero model.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - functional
+     - scan shift
+     - logic
+   * - ``clk_core``
+     - 1.125 GHz (888.9 ps)
+     - 100 MHz
+     - everything but the management side of the configuration unit
+   * - ``clk_mgmt``
+     - 250 MHz, asynchronous to ``clk_core``
+     - 100 MHz
+     - packet streams and the management side of the handshakes
+
+Each reset port is active low and is sampled by a two-stage synchronizer of
+scan flops in its own domain, so assertion and release are both synchronous.
+The synchronized reset then passes through one level of reset registers in each
+unit, which keeps every register output within the fanout limit of 24 sinks.
+A reset must be held low for at least 4 rising edges of its own clock. Internal
+registers take their reset values within 4 edges of the first edge that samples
+the reset low, and leave reset within 4 edges of the first edge that samples it
+high.
+
+A reset of one domain alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - core
+     - The window under way is abandoned, pending triggers and restores are
+       cleared, configuration registers and counters return to their defaults,
+       the model returns to zero and the precompensator to the identity, then
+       the start-up scan reloads it. The tap store keeps its contents.
+       ``tap_strobe`` is low. A configuration request in flight is answered
+       with status ``RESET`` and has no effect. ``cfg_in_ready`` is low until
+       the core has left reset.
+   * - management
+     - A packet partly received is dropped, and a response not yet accepted is
+       lost. The core keeps every register and any window under way. A request
+       that had already reached the core takes effect. ``cfg_in_ready`` is low
+       until the management side has left reset and the handshake is idle.
+
+Configuration requests cross by four-phase request and acknowledge handshakes
+whose idle level is the reset level on both sides. The request data is held
+stable while the request is high (a qualified crossing through a two-flop
+synchronizer). After its own reset, the core side acknowledges a request that
+it finds already high without acting on it, and marks the response ``RESET``.
+Each domain's reset is synchronized into the other. The management side keeps
+``cfg_in_ready`` low while either domain is in reset.
+
+Clock gating and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+Clock gates (``iqc_clock_gate``, an integrated clock-gating cell with its test
+enable on ``scan_en``) switch off the filter engine outside the filter pass, the
+two loops outside the update pass and the capture write staging outside
+capture. A gate is open during its phase, while its pipeline still holds a
+valid slot, while its unit's reset is asserted and for two cycles after it, and
+for any load or clear aimed at the unit (a restore or start-up load, a
+configuration write). Port registers are never gated: they hold with a data
+enable, so that their clock arrival stays at the mean of the tree.
+
+Every flip-flop is a scan flop on one of 8 chains (``scan_in[7:0]``,
+``scan_out[7:0]``, one ``scan_en``). Chains 0 to 6 are on ``clk_core`` and chain
+7 on ``clk_mgmt``, so no chain crosses clocks, and none ends on a synchronizer's
+first stage. In the RTL the scan outputs are tied low; the chains are stitched
+after placement.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - contents
+     - written
+     - read
+   * - ``u_dac_mem``
+     - fakeram_256x64
+     - word ``b``: DAC samples ``4b .. 4b+3``, ``{xq3, xi3, ..., xq0, xi0}``, 8 bits each
+     - capture
+     - update pass
+   * - ``u_ref_mem``
+     - fakeram_256x128
+     - word ``b``: reference samples ``4b .. 4b+3``, ``{sq3, si3, ..., sq0, si0}``, 12 bits each in bits 95:0
+     - capture
+     - both passes
+   * - ``u_fr_mem0``
+     - fakeram_256x128
+     - positions ``p-2``, ``p`` and ``p+2`` of slot ``k`` at ``3k``, ``3k+1``, ``3k+2``
+     - filter pass
+     - update pass
+   * - ``u_fr_mem1``
+     - fakeram_256x128
+     - positions ``p-1`` and ``p+1`` of slot ``k`` at ``2k`` and ``2k+1``
+     - filter pass
+     - update pass
+   * - ``u_lb_mem``
+     - fakeram7_64x21
+     - slot ``k``: ``{present, offset[3:0], zq[7:0], zi[7:0]}``
+     - capture
+     - both passes
+   * - ``u_tap_mem``
+     - fakeram7_64x28
+     - three tap-store slots
+     - commit
+     - start-up, restore
+
+A filtered-reference word holds ``r_abc`` at bits ``16*(4a + 2b + c)`` upwards.
+The SRAM views have typical timing only (clock to output 218 ps, setup and hold
+50 ps), so every read is registered at the macro, and timing that rests on them
+is an estimate.
+
+Numbers and orders
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - width
+     - note
+   * - reference sample ``s``
+     - 12
+     - precompensator input
+   * - DAC sample ``x``
+     - 8
+     -
+   * - loopback sample ``z``
+     - 8
+     - with a 4-bit offset
+   * - taps ``h``, ``w``
+     - 12
+     - 1024 is a gain of 1.0
+   * - accumulators
+     - 24
+     - saturating, tap times ``2**12``
+   * - errors
+     - 12
+     - rounded, then saturated
+   * - filtered reference ``r``
+     - 16
+     - floor of the sum over ``2**10``
+   * - step sizes ``mu_id``, ``mu_pc``
+     - 4
+     - gradient times ``2**(8 - mu)``
+   * - error power
+     - 32
+     - per loop and window
+
+Tap ``t`` of the model is ``h_ab[j]`` with ``t = 10a + 5b + (j + 2)``. Tap ``t`` of
+the precompensator is ``w_bc[k]`` with ``t = 10b + 5c + (k + 2)``, where the
+precompensator output ``b`` is formed from reference component ``c``. The same
+index orders the accumulators, the tap store, the readback registers and the
+tap bus (``tap_data[12t + 11 : 12t]``).
+
+Verification
+------------
+
+The reference model (``model/iqc_model.py``) follows this document at window
+level: given the window snapshot, the captured samples and the loopback slots
+it returns the new accumulators, the taps, the error powers and the tap-store
+writes. The testbench drives the ports by the capture rule above, compares
+``tap_data`` and the readback registers bit for bit against vectors that the
+model writes into ``tests/cases/``, and checks the strobe edge against the
+window timing. One run is a sustained workload of back-to-back windows; it
+prints ``FIGURE update_cycles N`` (the worst window) and ``FIGURE interval I``,
+and gives the activity for power.
