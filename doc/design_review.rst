@@ -1,0 +1,132 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started, by
+working concrete cases through it. Each row gives the failing case, its
+severity, what was changed, and the bench run or flow run that covers it.
+Bench runs are named by their ``+case`` plusarg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A trigger lands on any core cycle, so the first captured beat can start
+       anywhere in a 16-sample loopback group. Triggers one to three cycles
+       apart put the samples 0, 12, 8 and 4 positions off, and no skip count
+       in whole loopback samples removes that.
+     - high
+     - The trigger only arms. The window starts ``grid_phase`` valid beats
+       after a loopback arrival, so it always starts on the loopback grid.
+     - bench ``grid``: grid phases 0 to 3 against the model
+   * - R2
+     - A command sent as a toggle leaves the level at 1 after an odd number of
+       commands. A reset of either side alone then shows a false edge, which
+       starts a window or a restore that nobody sent.
+     - high
+     - Four-phase handshakes idle at the reset level on both sides. After its
+       reset the core acknowledges a request it finds high without acting on
+       it. Each reset is synchronized into the other domain, and
+       ``cfg_in_ready`` is low while either is in reset.
+     - bench ``core_reset``, ``mgmt_reset``: each reset alone after an odd
+       number of triggers and restores, in mid-traffic, with an access in the
+       first cycle after release
+   * - R3
+     - After a core reset the model taps are zero, so the first commit strobes
+       the accumulators' reset value and silences the polarization.
+     - high
+     - Precompensator accumulators reset to the identity and are reloaded from
+       the newest intact tap-store slot without a strobe. A commit happens only
+       while the precompensator loop is enabled.
+     - bench ``core_reset``: a core reset while the slices hold calibrated
+       taps, then a window
+   * - R4
+     - Tag counter and slot pointer restart at a core reset while the store
+       keeps its words, so tags are reused and a commit cut short leaves a
+       torn slot that still looks valid.
+     - high
+     - The header is written invalid first and valid last, with the tag and its
+       complement. The start-up scan resumes tag and pointer after every core
+       reset, and a restore checks all 21 words before loading.
+     - bench ``core_reset``, ``restore``: commits across two core resets, one
+       cut mid-slot, then restores
+   * - R5
+     - With clock gates closed outside their phases, gated flops miss the
+       synchronous reset, the last samples' updates stay in the pipeline, and
+       a restore into the idle loop is lost.
+     - high
+     - A gate's enable includes its pipeline's valid bits, the unit's reset
+       held two cycles past the reset tree, and every load or clear. The
+       commit waits for empty pipelines.
+     - sign-off gate-level simulation from random and all-ones starts; bench
+       ``core_reset`` (reset in mid-pass) and ``restore`` (restore while idle)
+   * - R6
+     - At 0.12 to 0.13 um² per instance the core is about 163 by 130 um. The
+       reference memory (84 um) stacked on the DAC memory (42 um) leaves 2 to
+       4 um against 10 um of halo.
+     - high
+     - The DAC memory has its own column, flush south below the filter engine.
+       Two tall macros share a column only if their heights and halo fit.
+     - first floorplan, held to its keep-outs by the floorplan check
+   * - R7
+     - The loopback bus has no sequence number. A sample one cycle late lands
+       in the next slot and the 53 samples after it sit 16 positions off.
+     - medium
+     - After the first time-out in a window every later slot is absent and
+       ``lb_valid`` is ignored until capture ends.
+     - bench ``absent``: a late sample and a stalled loopback stream
+   * - R8
+     - A trigger taken during the passes starts a capture that overwrites
+       words the update pass has still to read.
+     - medium
+     - A trigger is taken only while idle. One early trigger is held, a second
+       is dropped and counted.
+     - bench ``triggers``: triggers in mid-capture, mid-pass and mid-commit
+   * - R9
+     - Gated branches below a hand-built trunk balance coarsely (84 ps of skew
+       with 72 gates against 80), one gate costs 21 to 28 ps, the port
+       registers must stay within 30 ps of the mean, and an RVT tree over this
+       distance is about 360 ps long.
+     - medium
+     - Port registers are not gated, the gates sit at the trunk's end, gated
+       and free branches are matched after the tree, and clock buffers are
+       LVT.
+     - clock-tree run: insertion, skew per branch and port-register arrival by
+       the clock-tree script
+   * - R10
+     - A fixed split of the identification multipliers between prediction and
+       update gives a delay of 10 + 2·I (20 at I = 5), with nothing left for a
+       late timing fix.
+     - medium
+     - The loop's multipliers are time-shared within each slot, which keeps
+       the delay at 8 + I + 2·floor(I/2) (16 at I = 4).
+     - stage table of the update path; bench checks of the lag against the
+       model in every run
+   * - R11
+     - With the bank interleave, merged passes need three writes and three
+       reads of bank 0 per sample, so I = 6, not 5.
+     - low
+     - The plan's figure was corrected. No design change.
+     - none needed
+   * - R12
+     - Asynchronous reset assertion needs flops with an asynchronous clear,
+       and the kit has no such scan flop.
+     - low
+     - Both resets are sampled synchronously by scan flops. The minimum reset
+       length is 4 cycles of the reset's own clock.
+     - bench ``core_reset``, ``mgmt_reset``: the shortest legal reset pulse in
+       each domain
+   * - R13
+     - A cell ceiling of 50,000 and sign-off goals on clock latency and skew
+       were proposed.
+     - low
+     - Not changed. Synthesis settings alone move the cell count by about
+       half, so the ceiling is twice the estimate, and sign-off's clock figures
+       leave out the SRAM clock pins, so the project's clock-tree script
+       measures insertion and skew over every sink.
+     - clock-tree script (from the first routed run)
