@@ -1,0 +1,244 @@
+"""Self-test of the reference model against hand-worked figures."""
+
+import sys
+import unittest
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "model"))
+
+import iqc_model as iqc  # noqa: E402
+from iqc_model import Sample, Slot  # noqa: E402
+
+
+def window(ref_i, ref_q, dac_i, dac_q, slots):
+    """Window of zeros with the given samples placed at their positions."""
+    samples = []
+    for n in range(iqc.WINDOW_SAMPLES):
+        samples.append(Sample(ref_i.get(n, 0), ref_q.get(n, 0), dac_i.get(n, 0), dac_q.get(n, 0)))
+    slots = list(slots) + [Slot(False)] * (iqc.SLOTS - len(slots))
+    return samples, slots
+
+
+def snapshot(control, mu_id=8, mu_pc=8):
+    return iqc.Snapshot.from_registers(control, (mu_pc << 8) | mu_id, iqc.CAPTURE_RESET)
+
+
+class Rounding(unittest.TestCase):
+
+    def test_ties_away_from_zero(self):
+        self.assertEqual(iqc.rnd(5, 1), 3)
+        self.assertEqual(iqc.rnd(-5, 1), -3)
+        self.assertEqual(iqc.rnd(2, 2), 1)
+        self.assertEqual(iqc.rnd(-2, 2), -1)
+        self.assertEqual(iqc.rnd(6144, 12), 2)
+        self.assertEqual(iqc.rnd(-6144, 12), -2)
+
+    def test_nearest(self):
+        self.assertEqual(iqc.rnd(1, 2), 0)
+        self.assertEqual(iqc.rnd(-1, 2), 0)
+        self.assertEqual(iqc.rnd(3, 2), 1)
+        self.assertEqual(iqc.rnd(-3, 2), -1)
+        self.assertEqual(iqc.rnd(6143, 12), 1)
+        self.assertEqual(iqc.rnd(-6143, 12), -1)
+
+    def test_step_is_floor(self):
+        self.assertEqual(iqc.step_scale(5, 6), 20)
+        self.assertEqual(iqc.step_scale(5, 8), 5)
+        self.assertEqual(iqc.step_scale(3, 9), 1)
+        self.assertEqual(iqc.step_scale(-1, 9), -1)
+        self.assertEqual(iqc.step_scale(-1, 15), -1)
+        self.assertEqual(iqc.step_scale(-100, 12), -7)
+        self.assertEqual(iqc.step_scale(100, 12), 6)
+        self.assertEqual(iqc.step_scale(-3, 0), -768)
+
+
+class Saturation(unittest.TestCase):
+
+    def test_limits(self):
+        self.assertEqual(iqc.sat(2048, 12), 2047)
+        self.assertEqual(iqc.sat(-2049, 12), -2048)
+        self.assertEqual(iqc.sat(-2048, 12), -2048)
+        self.assertEqual(iqc.sat(1 << 23, 24), (1 << 23) - 1)
+        self.assertEqual(iqc.sat(-(1 << 24), 24), -(1 << 23))
+
+    def test_taps(self):
+        self.assertEqual(iqc.tap_from_acc(1 << 22), 1024)
+        self.assertEqual(iqc.tap_from_acc((1 << 23) - 1), 2047)
+        self.assertEqual(iqc.tap_from_acc(-(1 << 23)), -2048)
+        self.assertEqual(iqc.tap_from_acc(2047), 0)
+        self.assertEqual(iqc.tap_from_acc(2048), 1)
+        self.assertEqual(iqc.tap_from_acc(-2048), -1)
+
+    def test_error_saturates(self):
+        # Saturated model taps and full-scale DAC samples give a prediction far past 12 bits
+        model = iqc.IqcModel()
+        model.acc_h = [-(1 << 23)] * iqc.TAPS
+        samples, slots = window({8: 2047}, {8: 2047}, {n: 127 for n in range(4, 13)},
+                                {n: 127 for n in range(4, 13)}, [Slot(True, 8, 127, 127)])
+        result = model.run_window(snapshot(0), samples, slots)
+        self.assertEqual(result.errpow_id, 2 * 2047 ** 2)
+        # (2047 + 16 * 128) / 2 rounds to 2048 and saturates
+        samples, slots = window({8: 2047}, {8: 2047}, {}, {}, [Slot(True, 8, -128, -128)])
+        result = model.run_window(snapshot(0), samples, slots)
+        self.assertEqual(result.errpow_pc, 2 * 2047 ** 2)
+
+
+class HandWorkedWindow(unittest.TestCase):
+
+    def test_one_slot_through_identity_model(self):
+        # Model tap h_II[0] = 1024, loopback slot 0 at position 8
+        model = iqc.IqcModel()
+        model.acc_h[iqc.model_index(0, 0, 0)] = 1 << 22
+        ref_i = {6: 10, 7: 20, 8: 100, 9: -30, 10: 40}
+        ref_q = {6: 0, 7: 5, 8: -7, 9: 9, 10: -11}
+        dac_i = {6: 1, 7: 2, 8: 3, 9: 4, 10: 5}
+        dac_q = {6: -1, 7: -2, 8: -3, 9: -4, 10: -5}
+        samples, slots = window(ref_i, ref_q, dac_i, dac_q, [Slot(True, 8, 5, -5)])
+        result = model.run_window(snapshot(3, mu_id=8, mu_pc=10), samples, slots)
+
+        # e_id = (8, -20), e_pc = (10, 37)
+        self.assertEqual(result.used, 1)
+        self.assertEqual(result.errpow_id, 464)
+        self.assertEqual(result.errpow_pc, 1469)
+
+        expected_h = [40, 32, 24, 16, 8, -40, -32, -24, -16, -8,
+                      -100, -80, -60, -40, -20, 100, 80, 60, 40, 20]
+        expected_h[iqc.model_index(0, 0, 0)] += 1 << 22
+        self.assertEqual(model.acc_h, expected_h)
+
+        # g_00[k] = 10 * s_I[8 - k] and g_01[k] = 10 * s_Q[8 - k], floored over 4
+        expected_w = [100, -75, 250, 50, 25, -28, 22, -18, 12, 0] + [0] * 10
+        expected_w[iqc.precomp_index(0, 0, 0)] += 1 << 22
+        expected_w[iqc.precomp_index(1, 1, 0)] += 1 << 22
+        self.assertEqual(model.acc_w, expected_w)
+
+        self.assertTrue(result.strobe)
+        self.assertEqual(result.taps[2], 1024)
+        self.assertEqual(result.taps[17], 1024)
+        self.assertEqual(model.readback()[40:], [464, 1469, 1])
+
+    def test_delayed_prediction(self):
+        # Five slots, x_I = 100 everywhere, z_I = 100, mu_id = 8
+        model = iqc.IqcModel()
+        samples, slots = window({}, {}, {n: 100 for n in range(iqc.WINDOW_SAMPLES)}, {},
+                                [Slot(True, 8, 100, 0)] * 5)
+        result = model.run_window(snapshot(1), samples, slots)
+
+        # Errors 400, 400, 400, then 380 and 361 from the taps after slots 0 and 1
+        self.assertEqual(result.errpow_id, 3 * 400 ** 2 + 380 ** 2 + 361 ** 2)
+        self.assertEqual(result.errpow_pc, 5 * 800 ** 2)
+        for j in range(-2, 3):
+            self.assertEqual(model.acc_h[iqc.model_index(0, 0, j)], 194100)
+        self.assertEqual(model.model_taps()[:5], [47] * 5)
+        self.assertFalse(result.strobe)
+        self.assertEqual(model.windows, 1)
+
+    def test_unused_positions(self):
+        model = iqc.IqcModel()
+        slots = [Slot(True, 3)] + [Slot(True, 0)] * 62 + [Slot(True, 12)]
+        samples, slots = window({}, {}, {}, {}, slots)
+        self.assertEqual(model.run_window(snapshot(0), samples, slots).used, 62)
+        slots = [Slot(True, 4)] + [Slot(True, 0)] * 62 + [Slot(True, 11)]
+        samples, slots = window({}, {}, {}, {}, slots)
+        self.assertEqual(model.run_window(snapshot(0), samples, slots).used, 64)
+
+
+class TapStore(unittest.TestCase):
+
+    def test_words(self):
+        self.assertEqual(iqc.header_word(5), 0xA005FFA)
+        self.assertEqual(iqc.data_word(5, -1), 0x5FFFFFF)
+        self.assertEqual(iqc.data_word(0x12, 1 << 22), 0x2400000)
+
+    def test_tag_order(self):
+        self.assertTrue(iqc.tag_is_newer(2, 1))
+        self.assertTrue(iqc.tag_is_newer(0, 4095))
+        self.assertFalse(iqc.tag_is_newer(4095, 0))
+        self.assertTrue(iqc.tag_is_newer(2048, 1))
+        self.assertFalse(iqc.tag_is_newer(1, 2048))
+        self.assertFalse(iqc.tag_is_newer(7, 7))
+
+    def store_with(self, tags):
+        store = [0] * iqc.STORE_WORDS
+        for slot, tag in enumerate(tags):
+            if tag is None:
+                continue
+            base = iqc.SLOT_WORDS * slot
+            store[base] = iqc.header_word(tag)
+            for t in range(iqc.TAPS):
+                store[base + 1 + t] = iqc.data_word(tag, 4096 * (slot + 1) + t)
+        return store
+
+    def test_startup_across_tag_wrap(self):
+        model = iqc.IqcModel(self.store_with([4095, 0, 4094]))
+        self.assertEqual((model.newest_slot, model.next_slot, model.next_tag), (1, 2, 1))
+        self.assertEqual(model.precomp_taps()[0], 2)
+        self.assertEqual(model.status(), 0)
+
+    def test_startup_with_empty_store(self):
+        model = iqc.IqcModel()
+        self.assertEqual((model.newest_slot, model.next_slot, model.next_tag), (None, 0, 1))
+        self.assertEqual(model.precomp_taps(), [0, 0, 1024] + [0] * 14 + [1024, 0, 0])
+        self.assertEqual(model.restore(), (False, [0] * iqc.TAPS))
+        self.assertEqual(model.status(), 0x20)
+
+    def test_torn_slot_is_skipped(self):
+        store = self.store_with([7, 9, 8])
+        store[iqc.SLOT_WORDS * 1 + 5] ^= 1 << 24
+        model = iqc.IqcModel(store)
+        self.assertEqual((model.newest_slot, model.next_slot, model.next_tag), (2, 0, 9))
+        self.assertEqual(model.status(), 8 << 16)
+
+    def test_cut_commit(self):
+        model = iqc.IqcModel(self.store_with([1, 2, None]))
+        self.assertEqual((model.newest_slot, model.next_tag), (1, 3))
+        samples, slots = window({}, {}, {}, {}, [])
+        result = model.run_window(snapshot(2), samples, slots, cut_cycles=15)
+        self.assertTrue(result.cut)
+        self.assertFalse(result.strobe)
+        self.assertEqual(result.store_writes[0], (42, 0))
+        self.assertEqual(len(result.store_writes), 7)
+        self.assertEqual((model.newest_slot, model.next_slot, model.next_tag), (1, 2, 3))
+        self.assertEqual(model.control, iqc.CONTROL_RESET)
+
+    def test_commit_and_restore(self):
+        model = iqc.IqcModel()
+        samples, slots = window({}, {}, {}, {}, [])
+        result = model.run_window(snapshot(2), samples, slots)
+        self.assertEqual(result.store_writes[0], (0, 0))
+        self.assertEqual(result.store_writes[-1], (0, 0xA001FFE))
+        self.assertEqual(result.store_writes[3], (3, 0x1400000))
+        self.assertEqual(model.status(), 1 << 16)
+        model.acc_w = [0] * iqc.TAPS
+        strobe, taps = model.restore()
+        self.assertTrue(strobe)
+        self.assertEqual(taps[2], 1024)
+        self.assertEqual((model.next_slot, model.next_tag), (1, 2))
+
+
+class Registers(unittest.TestCase):
+
+    def test_reset_values(self):
+        model = iqc.IqcModel()
+        self.assertEqual(model.read(0x000), (iqc.STATUS_OK, 0x49514301))
+        self.assertEqual(model.read(0x002), (iqc.STATUS_OK, 0xC08))
+        self.assertEqual(model.read(0x003), (iqc.STATUS_OK, 0x400000))
+        self.assertEqual(model.read(0x032), (iqc.STATUS_OK, 1024))
+
+    def test_masks_and_errors(self):
+        model = iqc.IqcModel()
+        self.assertEqual(model.write(0x003, 0xFFFFFFFF), iqc.STATUS_OK)
+        self.assertEqual(model.read(0x003), (iqc.STATUS_OK, 0xFF0F0F))
+        self.assertEqual(model.write(0x000, 0), iqc.STATUS_ERROR)
+        self.assertEqual(model.write(0x010, 0), iqc.STATUS_ERROR)
+        self.assertEqual(model.read(0x009), (iqc.STATUS_ERROR, 0))
+        self.assertEqual(model.read(0x044), (iqc.STATUS_ERROR, 0))
+
+    def test_negative_tap_readback(self):
+        model = iqc.IqcModel()
+        model.acc_h[19] = -6144
+        self.assertEqual(model.read(0x023), (iqc.STATUS_OK, 0xFFFFFFFE))
+
+
+if __name__ == "__main__":
+    unittest.main()
