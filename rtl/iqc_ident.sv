@@ -119,18 +119,32 @@ module iqc_ident
   logic signed [19:0] product [LANES];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic [GROUPS-1:0]  predict;
+    logic [GROUPS-1:0]  update;
     logic signed [11:0] coefficient;
     logic signed [7:0]  data;
+
+    // Each lane keeps its own copy of the operand selects, registered a cycle ahead, to keep
+    // the select fan-out off the multiplier path.
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        predict <= '0;
+        update <= '0;
+      end else begin
+        predict <= valid[PREDICT + GROUPS - 2:PREDICT - 1];
+        update <= valid[UPDATE + GROUPS - 2:UPDATE - 1];
+      end
+    end
 
     always_comb begin
       coefficient = '0;
       data = '0;
       for (int group = 0; group < GROUPS; group++) begin
-        if (valid[PREDICT + group]) begin
+        if (predict[group]) begin
           coefficient = model_tap[12 * (group * LANES + lane) +: 12];
           data = x[tap_input(group * LANES + lane)][tap_sample(group * LANES + lane)];
         end
-        if (valid[UPDATE + group]) begin
+        if (update[group]) begin
           coefficient = error[tap_output(group * LANES + lane)];
           data = x_previous[tap_input(group * LANES + lane)][tap_sample(group * LANES + lane)];
         end
@@ -138,7 +152,7 @@ module iqc_ident
     end
 
     always_ff @(posedge clk) begin
-      if (|valid[PREDICT + GROUPS - 1:PREDICT] || |valid[UPDATE + GROUPS - 1:UPDATE]) begin
+      if (|predict || |update) begin
         product[lane] <= coefficient * data;
       end
     end
