@@ -102,7 +102,7 @@ module iqc_precomp
   logic signed [11:0] error [2];
 
   always_ff @(posedge clk) begin
-    if (valid[2]) begin
+    if (valid[1]) begin
       for (int component = 0; component < 2; component++) begin
         error[component] <= scaled_error(reference_sample(component), sample[8 * component +: 8]);
       end
@@ -128,15 +128,18 @@ module iqc_precomp
   logic signed [24:0] delta [LANES];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic signed [11:0] lane_error [2];
     logic signed [15:0] filtered [2];
     logic signed [27:0] product [2];
     logic signed [28:0] gradient;
 
-    // operand select
+    // operand select; each lane takes its own copy of the error to keep its fan-out off the
+    // multiplier path
     always_ff @(posedge clk) begin
       for (int cycle = 0; cycle < INTERVAL; cycle++) begin
         if (valid[SELECT + cycle] && cycle * LANES + lane < 20) begin
           for (int component = 0; component < 2; component++) begin
+            lane_error[component] <= error[component];
             filtered[component] <= lane_value(cycle * LANES + lane, component);
           end
         end
@@ -146,7 +149,7 @@ module iqc_precomp
     always_ff @(posedge clk) begin
       if (|valid[MULTIPLY + INTERVAL - 1:MULTIPLY]) begin
         for (int component = 0; component < 2; component++) begin
-          product[component] <= error[component] * filtered[component];
+          product[component] <= lane_error[component] * filtered[component];
         end
       end
       if (|valid[GRADIENT + INTERVAL - 1:GRADIENT]) begin
