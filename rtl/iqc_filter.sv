@@ -84,17 +84,22 @@ module iqc_filter
   // nine-sample window from p-4, per component
   logic signed [11:0] window [2][9];
 
+  // the three words hold samples p-4-align .. p+7-align
+  logic [287:0] ref_words;
+  logic [215:0] aligned;
+
+  assign ref_words = {ref_word[2], ref_word[1], ref_word[0]};
+  assign aligned = 216'(ref_words >> (24 * window_align));
+
   function automatic logic signed [11:0] sample_at(int index, int component);
-    logic [95:0] word;
-    word = ref_word[index / 4];
-    return word[24 * (index % 4) + 12 * component +: 12];
+    return aligned[24 * index + 12 * component +: 12];
   endfunction
 
   always_ff @(posedge clk) begin
     if (valid[3]) begin
       for (int component = 0; component < 2; component++) begin
         for (int index = 0; index < 9; index++) begin
-          window[component][index] <= sample_at(int'(window_align) + index, component);
+          window[component][index] <= sample_at(index, component);
         end
       end
     end
