@@ -3,8 +3,9 @@
 // For each used slot of the update pass we compare the reference sample at p with the loopback
 // sample, then correlate that error with the five filtered-reference words of the slot to
 // update the 20 precompensator accumulators. The 20 gradients of a slot are spread over its I
-// cycles on PRECOMP_LANES lanes of two multipliers, in the order the words arrive from the banks
-// (value f = cycle * lanes + lane covers word f / 4). The tap unit loads the accumulators
+// cycles on PRECOMP_LANES lanes of two multipliers (value f = cycle * lanes + lane uses word
+// f / 4). The lane count keeps the words of one cycle to one per bank, and the sequencer reads
+// exactly those, so each bank needs one read register. The tap unit loads the accumulators
 // through the load port after a reset or for a restore, never during a pass.
 module iqc_precomp
   import iqc_pkg::*;
@@ -79,22 +80,17 @@ module iqc_precomp
     end
   end
 
-  // reads at the macros: bank 0 gives words 0, 2, 4 and bank 1 words 1, 3
+  // reads at the macros: bank 0 holds the even words, bank 1 the odd ones
   logic [95:0]  ref_word;
-  logic [127:0] word [5];
+  logic [127:0] bank_word [2];
 
   always_ff @(posedge clk) begin
     if (valid[0]) begin
       ref_word <= ref_rd;
-      word[0] <= fr0_rd;
-      word[1] <= fr1_rd;
     end
-    if (valid[1]) begin
-      word[2] <= fr0_rd;
-      word[3] <= fr1_rd;
-    end
-    if (valid[2]) begin
-      word[4] <= fr0_rd;
+    if (|valid[INTERVAL:1]) begin
+      bank_word[0] <= fr0_rd;
+      bank_word[1] <= fr1_rd;
     end
   end
 
@@ -130,7 +126,8 @@ module iqc_precomp
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic signed [11:0] lane_error [2];
     logic signed [15:0] filtered [2];
-    logic signed [27:0] product [2];
+    logic signed [20:0] product_low [2];
+    logic signed [19:0] product_high [2];
     logic signed [28:0] gradient;
 
     // operand select; each lane takes its own copy of the error to keep its fan-out off the
@@ -146,14 +143,17 @@ module iqc_precomp
       end
     end
 
+    // The 12 x 16 products are formed as two 12 x 8 halves, summed in the gradient stage,
+    // so that the multiply stage is no longer than the identification loop's.
     always_ff @(posedge clk) begin
       if (|valid[MULTIPLY + INTERVAL - 1:MULTIPLY]) begin
         for (int component = 0; component < 2; component++) begin
-          product[component] <= lane_error[component] * filtered[component];
+          product_low[component] <= lane_error[component] * signed'({1'b0, filtered[component][7:0]});
+          product_high[component] <= lane_error[component] * signed'(filtered[component][15:8]);
         end
       end
       if (|valid[GRADIENT + INTERVAL - 1:GRADIENT]) begin
-        gradient <= 29'(product[0]) + 29'(product[1]);
+        gradient <= (29'(product_high[0]) <<< 8) + 29'(product_low[0]) + (29'(product_high[1]) <<< 8) + 29'(product_low[1]);
       end
       if (|valid[SCALE + INTERVAL - 1:SCALE]) begin
         delta[lane] <= scaled_delta(gradient);
@@ -164,7 +164,7 @@ module iqc_precomp
   // r_abc of value f, a = component, sits in field 4a + bc of its word
   function automatic logic signed [15:0] lane_value(int value, int component);
     logic [127:0] source;
-    source = word[value_word(value)];
+    source = bank_word[value_word(value) % 2];
     return source[16 * (4 * component + value % 4) +: 16];
   endfunction
 

@@ -288,14 +288,16 @@ module iqc_sequencer
   end
 
   // slot pipeline: stage[k] is high in the cycle after edge S + k, S being the loopback read
-  logic [4:0]  stage;
-  logic [20:0] slot_word;
+  localparam int STAGES = 3 + INTERVAL;
+
+  logic [STAGES-1:0] stage;
+  logic [20:0]       slot_word;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       stage <= '0;
     end else begin
-      stage <= {stage[3:0], read_request};
+      stage <= {stage[STAGES-2:0], read_request};
     end
   end
 
@@ -325,9 +327,12 @@ module iqc_sequencer
     end
   end
 
+  logic [5:0] slot_index;
+
   always_ff @(posedge clk) begin
     if (stage[2]) begin
       slot_used <= used_now;
+      slot_index <= lb_addr;
       slot_align <= position[1:0];
       slot_sample <= slot_word[15:0];
     end
@@ -383,6 +388,32 @@ module iqc_sequencer
     end
   end
 
+  // filtered-reference reads of the update pass: in cycle i of the precompensator lanes each
+  // bank delivers the one word they need, read two edges ahead
+  logic       bank0_read;
+  logic       bank1_read;
+  logic [7:0] bank0_read_address;
+  logic [7:0] bank1_read_address;
+
+  always_comb begin
+    bank0_read = 1'b0;
+    bank1_read = 1'b0;
+    bank0_read_address = 8'(3 * slot_index);
+    bank1_read_address = 8'(2 * slot_index);
+    for (int cycle = 0; cycle < INTERVAL; cycle++) begin
+      if (stage[3 + cycle] && slot_used && phase == UPDATE) begin
+        if (precomp_word(cycle, 0) >= 0) begin
+          bank0_read = 1'b1;
+          bank0_read_address = 8'(3 * slot_index + precomp_word(cycle, 0) / 2);
+        end
+        if (precomp_word(cycle, 1) >= 0) begin
+          bank1_read = 1'b1;
+          bank1_read_address = 8'(2 * slot_index + precomp_word(cycle, 1) / 2);
+        end
+      end
+    end
+  end
+
   // memory control pins; the DAC read starts at word (p - 2) / 4
   logic       filter_read;
   logic       update_read;
@@ -411,9 +442,9 @@ module iqc_sequencer
       ref_we <= beat_write;
       lb_ce <= lb_write || read_request;
       lb_we <= lb_write;
-      fr0_ce <= bank0_write || (update_read && used_now) || (|stage[4:3] && slot_used && phase == UPDATE);
+      fr0_ce <= bank0_write || bank0_read;
       fr0_we <= bank0_write;
-      fr1_ce <= bank1_write || (update_read && used_now) || (stage[3] && slot_used && phase == UPDATE);
+      fr1_ce <= bank1_write || bank1_read;
       fr1_we <= bank1_write;
     end
   end
@@ -439,17 +470,13 @@ module iqc_sequencer
     end
     if (bank0_write) begin
       fr0_addr <= bank0_address;
-    end else if (update_read) begin
-      fr0_addr <= 8'(3 * lb_addr);
-    end else if (|stage[4:3]) begin
-      fr0_addr <= fr0_addr + 8'd1;
+    end else if (bank0_read) begin
+      fr0_addr <= bank0_read_address;
     end
     if (bank1_write) begin
       fr1_addr <= bank1_address;
-    end else if (update_read) begin
-      fr1_addr <= 8'(2 * lb_addr);
-    end else if (|stage[4:3]) begin
-      fr1_addr <= fr1_addr + 8'd1;
+    end else if (bank1_read) begin
+      fr1_addr <= bank1_read_address;
     end
   end
 
