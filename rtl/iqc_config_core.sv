@@ -3,8 +3,8 @@
 // We hold the configuration registers and answer one request at a time. When the synchronized
 // request rises we copy its fields, execute it in the next cycle and raise the acknowledge with
 // the status and read data, which stay unchanged until the request has fallen. After a reset we
-// wait a fixed hold-off before we report ready, and a request that is still up from before the
-// reset is acknowledged with status RESET and has no effect.
+// wait a fixed hold-off before we report ready. A request that was already up when the reset
+// began and stayed up through it is acknowledged with status RESET and has no effect.
 module iqc_config_core
   import iqc_pkg::*;
 (
@@ -74,6 +74,7 @@ module iqc_config_core
   logic                    ready_q;
   logic [HOLDOFF_BITS-1:0] holdoff_q;
   logic                    stale_q;
+  logic                    in_reset_q;
   logic                    busy_q;
   logic                    acknowledge_q;
   logic                    request_seen;
@@ -217,7 +218,7 @@ module iqc_config_core
     if (rst) begin
       ready_q <= 1'b0;
       holdoff_q <= '0;
-      stale_q <= 1'b1;
+      in_reset_q <= 1'b1;
       busy_q <= 1'b0;
       acknowledge_q <= 1'b0;
       trigger_q <= 1'b0;
@@ -228,7 +229,16 @@ module iqc_config_core
       grid_phase_q <= 4'd0;
       lb_skip_q <= 4'd0;
       lb_timeout_q <= 8'd64;
+
+      // A request that is up in the first reset cycle was sent before the reset.
+      // One that rises later was sent into it, and it is executed afterwards.
+      if (in_reset_q) begin
+        stale_q <= stale_q && request;
+      end else begin
+        stale_q <= request;
+      end
     end else begin
+      in_reset_q <= 1'b0;
       trigger_q <= 1'b0;
       restore_q <= 1'b0;
 

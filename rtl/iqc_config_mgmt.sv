@@ -3,8 +3,8 @@
 // We take one request packet at a time from the request stream, hold its fields in registers
 // and raise the request level to the core side. When the synchronized acknowledge arrives we
 // drop the request and offer the response, and we take the next packet only after the response
-// has been accepted and the acknowledge has fallen again. A core reset seen while a request or
-// its response header is outstanding turns the status into RESET.
+// has been accepted and the acknowledge has fallen again. Both streams stop while the core side
+// reports that it is not ready, which covers its reset.
 module iqc_config_mgmt (
   input  logic        clk,
   input  logic        rst,
@@ -32,8 +32,6 @@ module iqc_config_mgmt (
 
   localparam logic [1:0] OPCODE_WRITE = 2'd0;
   localparam logic [1:0] OPCODE_READ = 2'd1;
-  localparam logic [1:0] STATUS_OK = 2'd0;
-  localparam logic [1:0] STATUS_RESET = 2'd2;
 
   typedef enum logic [2:0] {
     STATE_HEADER,
@@ -46,14 +44,11 @@ module iqc_config_mgmt (
   state_t      state_q;
   state_t      state_next;
   logic        request_q;
-  logic        lost_q;
   logic        in_ready_q;
   logic        out_valid_q;
   logic [31:0] out_data_q;
   logic        in_accept;
   logic        out_accept;
-  logic        lost;
-  logic [1:0]  status;
 
   // request fields, held while the request is up
   logic [1:0]  opcode_q;
@@ -64,8 +59,6 @@ module iqc_config_mgmt (
 
   assign in_accept = cfg_in_valid && in_ready_q;
   assign out_accept = out_valid_q && cfg_out_ready;
-  assign lost = lost_q || !core_ready;
-  assign status = lost ? STATUS_RESET : response_status;
 
   // packet sequence
   always_comb begin
@@ -111,7 +104,6 @@ module iqc_config_mgmt (
     if (rst) begin
       state_q <= STATE_HEADER;
       request_q <= 1'b0;
-      lost_q <= 1'b0;
       in_ready_q <= 1'b0;
       out_valid_q <= 1'b0;
     end else begin
@@ -120,14 +112,8 @@ module iqc_config_mgmt (
       // four-phase request
       if (state_next == STATE_REQUEST && state_q != STATE_REQUEST) begin
         request_q <= 1'b1;
-        lost_q <= 1'b0;
-      end else if (state_q == STATE_REQUEST) begin
-        if (acknowledge) begin
-          request_q <= 1'b0;
-        end
-        if (!core_ready) begin
-          lost_q <= 1'b1;
-        end
+      end else if (state_q == STATE_REQUEST && acknowledge) begin
+        request_q <= 1'b0;
       end
 
       // A new packet waits for the previous acknowledge to fall, and neither stream
@@ -150,16 +136,13 @@ module iqc_config_mgmt (
     end
   end
 
-  // response words
+  // response words, copied once the synchronized acknowledge is up
   always_ff @(posedge clk) begin
     if (state_q == STATE_REQUEST && acknowledge) begin
-      out_data_q <= {opcode_q, status, 4'd0, tag_q, address_q};
-      read_data_q <= (status == STATUS_OK) ? response_data : 32'd0;
+      out_data_q <= {opcode_q, response_status, 4'd0, tag_q, address_q};
+      read_data_q <= response_data;
     end else if (state_q == STATE_RESPONSE_HEADER && out_accept) begin
       out_data_q <= read_data_q;
-    end else if (state_q == STATE_RESPONSE_HEADER && !core_ready) begin
-      out_data_q[29:28] <= STATUS_RESET;
-      read_data_q <= 32'd0;
     end
   end
 
