@@ -2,7 +2,7 @@
 package iqc_pkg;
 
   // update interval in core cycles per loopback sample (3, 4 or 5)
-  localparam int IQC_INTERVAL = 4;
+  localparam int IQC_INTERVAL = 5;
 
   localparam int TAPS = 20;
   localparam int TAP_WIDTH = 12;
