@@ -1,0 +1,91 @@
+# Synthesis, floorplan and placement of the flat block
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+FLOW_THREADS ?= 8
+PYTHON ?= python3
+
+RTL_LIST ?= rtl/files.f
+SYNTH_DIR := $(CURDIR)/build/synth
+FLOW_WORK := $(CURDIR)/build/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/iqc/base
+FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/iqc/base
+STAMPS := $(FLOW_WORK)/stamps
+
+include tools/tools.mk
+
+# DFFHQx4 has no scan twin and FAx1 is too weak for the multiplier trees. The list is
+# given on the command line because the platform replaces one set in the configuration.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* FAx1_* SDF* ICG* DFFHQx4_*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+  NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(ORFS_TOOL_VARS)
+
+write_def = LAYOUT_DB=$(1) LAYOUT_DEF=$(2) $(call run_layout_script,flow/write_def.tcl) > $(2).log 2>&1
+
+# Each stage runs again only when the content of its inputs changes: the stamp
+# holds their checksums and is rewritten only when one differs.
+define update_stamp
+	@mkdir -p $(STAMPS)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+RTL_FILES = $(if $(wildcard $(RTL_LIST)),$(shell grep -v '^\s*\(#\|//\|$$\)' $(RTL_LIST)))
+SYNTH_INPUTS = $(RTL_LIST) $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/iqc_func.sdc
+FLOORPLAN_INPUTS = $(SYNTH_DIR)/iqc.v constraints/iqc_func.sdc flow/config.mk flow/flow_constraints.tcl \
+  flow/floorplan_size.tcl flow/scan_swap.tcl flow/pins.tcl flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl
+PLACE_INPUTS = flow/config.mk flow/pins.tcl flow/place_repair.tcl
+
+.PHONY: synth floorplan place flow-check flow-timing flow-image signoff-early FORCE
+
+# synthesis
+synth: $(SYNTH_DIR)/iqc.v
+
+$(STAMPS)/synth.sum: FORCE
+	@test -f $(RTL_LIST) || (echo "synthesis: $(RTL_LIST) does not exist yet"; exit 1)
+	$(call update_stamp,$(SYNTH_INPUTS))
+
+$(SYNTH_DIR)/iqc.v: $(STAMPS)/synth.sum
+	@mkdir -p $(SYNTH_DIR)
+	$(call run_synthesis,$(RTL_LIST),$@.tmp,$(SYNTH_DIR),constraints/iqc_func.sdc)
+	$(PYTHON) scripts/cell_counts.py --lef-dir $(PLATFORM_DIR)/lef $@.tmp > $(SYNTH_DIR)/cell_counts.rpt
+	@mv $@.tmp $@
+	@cat $(SYNTH_DIR)/cell_counts.rpt
+
+# floorplan: outline, scan flops, memories, taps and power grid
+floorplan: $(FLOW_RESULTS)/floorplan.def
+
+$(STAMPS)/floorplan.sum: $(SYNTH_DIR)/iqc.v FORCE
+	$(call update_stamp,$(FLOORPLAN_INPUTS))
+
+$(FLOW_RESULTS)/floorplan.def: $(STAMPS)/floorplan.sum
+	$(ORFS) do-yosys do-1_synth do-floorplan
+	$(call write_def,$(FLOW_RESULTS)/2_floorplan.odb,$@)
+
+# placement
+place: $(FLOW_RESULTS)/placed.def
+
+$(STAMPS)/place.sum: FORCE
+	$(call update_stamp,$(PLACE_INPUTS))
+
+$(FLOW_RESULTS)/placed.def: $(FLOW_RESULTS)/floorplan.def $(STAMPS)/place.sum
+	$(ORFS) do-place
+	$(call write_def,$(FLOW_RESULTS)/3_place.odb,$@)
+
+# checks and reports on the placed design, as it stands
+flow-check:
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_RESULTS)/placed.def --netlist $(SYNTH_DIR)/iqc.v \
+	  --config flow/config.mk --lef-dir $(PLATFORM_DIR)/lef
+
+flow-timing:
+	LAYOUT_DEF=$(FLOW_RESULTS)/placed.def FLOW_HOME=$(FLOW_HOME) REPORT_DIR=$(FLOW_REPORTS) \
+	  $(call run_layout_script,scripts/placed_timing.tcl) | tee $(FLOW_REPORTS)/placed_timing.log
+
+flow-image:
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_RESULTS)/placed.def IMAGE=$(CURDIR)/runs/placement.png PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -no_init -exit scripts/layout_image.tcl
+
+signoff-early:
+	signoff run signoff/iqc.toml --early $(FLOW_RESULTS)/placed.def

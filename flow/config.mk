@@ -1,0 +1,60 @@
+# Lofoten-IQC layout settings (OpenROAD flow scripts)
+
+IQC_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+IQC_ROOT := $(abspath $(IQC_FLOW_DIR)/..)
+
+# design
+export DESIGN_NAME = iqc
+export DESIGN_NICKNAME = iqc
+export PLATFORM = asap7
+export FLOW_VARIANT = base
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES = $(IQC_ROOT)/build/synth/iqc.v
+export SDC_FILE = $(IQC_ROOT)/constraints/iqc_func.sdc
+export POST_SYNTH_TCL = $(IQC_FLOW_DIR)/flow_constraints.tcl
+
+# libraries, LVT first for flops and clock buffers
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+MEMORIES = fakeram_256x64 fakeram_256x128 fakeram7_64x21 fakeram7_64x28
+export ADDITIONAL_LEFS = $(foreach memory,$(MEMORIES),$(PLATFORM_DIR)/lef/$(memory).lef)
+export ADDITIONAL_LIBS = $(foreach memory,$(MEMORIES),$(PLATFORM_DIR)/lib/NLDM/$(memory).lib)
+
+# corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# floorplan
+# The outline is 1.25 wide to 1 high (height over width 0.8) at 54% of the core,
+# from the synthesized cells and the memories. floorplan_size.tcl turns these into
+# DIE_AREA and CORE_AREA.
+export CORE_UTILIZATION = 54
+export CORE_ASPECT_RATIO = 0.8
+export CORE_MARGIN = 2.16
+export PRE_FLOORPLAN_TCL = $(IQC_FLOW_DIR)/floorplan_size.tcl
+export POST_FLOORPLAN_TCL = $(IQC_FLOW_DIR)/scan_swap.tcl
+
+# pins
+export IO_CONSTRAINTS = $(IQC_FLOW_DIR)/pins.tcl
+export PRE_IO_PLACEMENT_TCL = $(IQC_FLOW_DIR)/pins.tcl
+
+# memories and keep-outs
+export MACRO_PLACEMENT_TCL = $(IQC_FLOW_DIR)/macro_place.tcl
+export MACRO_PLACE_HALO = 5 5
+export MACRO_ROWS_HALO_X = 5
+export MACRO_ROWS_HALO_Y = 5
+export TAPCELL_TCL = $(IQC_FLOW_DIR)/tapcell.tcl
+
+# power grid
+export PDN_TCL = $(IQC_FLOW_DIR)/pdn.tcl
+
+# placement
+export PLACE_DENSITY_LB_ADDON = 0.2
+export POST_DETAIL_PLACE_TCL = $(IQC_FLOW_DIR)/place_repair.tcl
+export SKIP_REPORT_METRICS = 1
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,10 @@
+# Rows, taps and end caps around the memories
+
+# Row pieces narrower than 15 um between two keep-outs would get no tap, so they are dropped.
+tapcell \
+  -distance 25 \
+  -tapcell_master $::env(TAP_CELL_NAME) \
+  -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $::env(MACRO_ROWS_HALO_X) \
+  -halo_width_y $::env(MACRO_ROWS_HALO_Y) \
+  -row_min_width 15
