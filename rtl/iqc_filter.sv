@@ -45,9 +45,13 @@ module iqc_filter
     return value % LANES;
   endfunction
 
-  // a value that comes out before its word is complete waits in a hold register
+  // A value goes straight into the write-data register of its bank, unless that register still
+  // holds the bank's previous word of the slot; then it waits in a hold register until its own
+  // word is complete. This happens only at I = 3.
   function automatic bit value_held(int value);
-    return value_cycle(value) < filter_word_cycle(value_word(value));
+    int word;
+    word = value_word(value);
+    return word >= 2 && value_cycle(value) <= filter_word_cycle(word - 2);
   endfunction
 
   // valid[k] is high in the cycle after edge F + 4 + k, where F is the slot's loopback read
@@ -169,23 +173,21 @@ module iqc_filter
     end
   end
 
-  function automatic logic [15:0] finished_value(int value);
-    if (value_held(value)) begin
-      return held[value];
-    end
-    return lane_sum[value_lane(value)];
-  endfunction
-
   // write data: bank 0 takes words p-2, p, p+2, bank 1 takes p-1, p+1
   always_ff @(posedge clk) begin
-    for (int word = 0; word < 5; word++) begin
-      if (valid[7 + filter_word_cycle(word)]) begin
-        for (int field = 0; field < 8; field++) begin
-          if (word % 2 == 0) begin
-            fr0_wd[16 * field +: 16] <= finished_value(8 * word + field);
-          end else begin
-            fr1_wd[16 * field +: 16] <= finished_value(8 * word + field);
-          end
+    for (int value = 0; value < 40; value++) begin
+      if (value_held(value) && valid[7 + filter_word_cycle(value_word(value))]) begin
+        if (value_word(value) % 2 == 0) begin
+          fr0_wd[16 * value_field(value) +: 16] <= held[value];
+        end else begin
+          fr1_wd[16 * value_field(value) +: 16] <= held[value];
+        end
+      end
+      if (!value_held(value) && valid[7 + value_cycle(value)]) begin
+        if (value_word(value) % 2 == 0) begin
+          fr0_wd[16 * value_field(value) +: 16] <= lane_sum[value_lane(value)];
+        end else begin
+          fr1_wd[16 * value_field(value) +: 16] <= lane_sum[value_lane(value)];
         end
       end
     end
