@@ -205,22 +205,26 @@ module iqc_ident
     return 12'(rounded);
   endfunction
 
-  // error power: one squarer, I then Q
-  logic [22:0] square;
+  // error power: one squarer, I then Q, with its operand registered ahead of it
+  logic signed [11:0] square_input;
+  logic [22:0]        square;
 
   always_ff @(posedge clk) begin
     if (valid[ERROR + 1]) begin
-      square <= 23'(error[0]) * 23'(error[0]);
+      square_input <= error[0];
     end
     if (valid[ERROR + 2]) begin
-      square <= 23'(error[1]) * 23'(error[1]);
+      square_input <= error[1];
+    end
+    if (valid[ERROR + 2] || valid[ERROR + 3]) begin
+      square <= 23'(square_input) * 23'(square_input);
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst || update_start) begin
       errpow_id <= '0;
-    end else if (valid[ERROR + 2] || valid[ERROR + 3]) begin
+    end else if (valid[ERROR + 3] || valid[ERROR + 4]) begin
       errpow_id <= errpow_id + 32'(square);
     end
   end
@@ -236,15 +240,16 @@ module iqc_ident
     end
   end
 
+  // The result leaves 25 bits exactly when the product leaves [-2**(16 + mu), 2**(16 + mu)),
+  // which we test on the product itself, beside the shifter and not after it.
   function automatic logic signed [24:0] scaled_delta(logic signed [19:0] value);
     logic signed [27:0] shifted;
+    logic [19:0]        spread;
     shifted = 28'(value) <<< 8;
     shifted = shifted >>> mu_id;
-    if (shifted > 28'sd16777215) begin
-      return 25'sd16777215;
-    end
-    if (shifted < -28'sd16777216) begin
-      return -25'sd16777216;
+    spread = value ^ {20{value[19]}};
+    if ((spread >> (16 + mu_id)) != '0) begin
+      return value[19] ? -25'sd16777216 : 25'sd16777215;
     end
     return 25'(shifted);
   endfunction

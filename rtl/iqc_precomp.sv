@@ -168,28 +168,33 @@ module iqc_precomp
     return source[16 * (4 * component + value % 4) +: 16];
   endfunction
 
+  // The result leaves 25 bits exactly when the gradient leaves [-2**(16 + mu), 2**(16 + mu)),
+  // which we test on the gradient itself, beside the shifter and not after it.
   function automatic logic signed [24:0] scaled_delta(logic signed [28:0] value);
     logic signed [36:0] shifted;
+    logic [28:0]        spread;
     shifted = 37'(value) <<< 8;
     shifted = shifted >>> mu_pc;
-    if (shifted > 37'sd16777215) begin
-      return 25'sd16777215;
-    end
-    if (shifted < -37'sd16777216) begin
-      return -25'sd16777216;
+    spread = value ^ {29{value[28]}};
+    if ((spread >> (16 + mu_pc)) != '0) begin
+      return value[28] ? -25'sd16777216 : 25'sd16777215;
     end
     return 25'(shifted);
   endfunction
 
-  // error power: one squarer, I then Q
-  logic [22:0] square;
+  // error power: one squarer, I then Q, with its operand registered ahead of it
+  logic signed [11:0] square_input;
+  logic [22:0]        square;
 
   always_ff @(posedge clk) begin
-    if (valid[3]) begin
-      square <= 23'(error[0]) * 23'(error[0]);
+    if (valid[2]) begin
+      square_input <= error[0];
     end
-    if (valid[4]) begin
-      square <= 23'(error[1]) * 23'(error[1]);
+    if (valid[3]) begin
+      square_input <= error[1];
+    end
+    if (valid[3] || valid[4]) begin
+      square <= 23'(square_input) * 23'(square_input);
     end
   end
 
