@@ -87,10 +87,11 @@ module iqc_sequencer
   localparam int UPDATE_LENGTH = LB_SLOTS * INTERVAL + UPDATE_DRAIN + 2;
   localparam int COMMIT_LENGTH = 25;
 
-  // phases use the STATUS.state codes; capture shows as armed or capture
+  // phases use the STATUS.state codes
   typedef enum logic [2:0] {
     IDLE    = 3'd0,
     ARM     = 3'd1,
+    CAPTURE = 3'd2,
     FILTER  = 3'd3,
     UPDATE  = 3'd4,
     COMMIT  = 3'd5,
@@ -127,6 +128,10 @@ module iqc_sequencer
         end
       end
       ARM: begin
+        phase_end = capturing;
+        phase_next = CAPTURE;
+      end
+      CAPTURE: begin
         phase_end = capture_done;
         phase_next = FILTER;
       end
@@ -146,10 +151,6 @@ module iqc_sequencer
         phase_end = tick >= 9'd2 && !taps_busy;
         phase_next = IDLE;
       end
-      default: begin
-        phase_end = 1'b1;
-        phase_next = IDLE;
-      end
     endcase
   end
 
@@ -165,7 +166,7 @@ module iqc_sequencer
     end
   end
 
-  assign state = phase == ARM && (capturing || capture_done) ? 3'd2 : phase;
+  assign state = phase;
 
   // commands
   always_ff @(posedge clk) begin
