@@ -1,11 +1,11 @@
 // Capture unit
 //
-// Once armed, we wait for a loopback arrival to align the window, then count capture beats and
-// loopback arrivals after it: the first grid_phase beats and lb_skip arrivals are dropped, the
-// next 256 beats and 64 arrivals are written to the DAC, reference and loopback memories. After
-// a loopback time-out the remaining slots count as absent, and lb_filled tells the passes how
-// many slots were written. The unit owns the port registers and the write data registers; the
-// sequencer registers the write requests below into the memory control pins at the same edge.
+// Once armed, we align the window on the next loopback arrival and then count capture beats and
+// loopback arrivals, dropping the first grid_phase beats and lb_skip arrivals and writing the next
+// 256 beats and 64 arrivals to the DAC, reference and loopback memories. After a loopback time-out
+// the remaining slots count as absent, and lb_filled tells the passes how many slots were written.
+// The unit owns the port registers and the write data, while the sequencer registers the write
+// requests into the memory control pins at the same edge.
 module iqc_capture (
   input  logic         clk,
   input  logic         clk_stage,

@@ -1,10 +1,10 @@
 // Identification loop
 //
-// For each used slot of the update pass we predict the loopback sample from the five DAC
-// samples around p, form the error, and update the 20 model accumulators with error times DAC
-// sample. The IDENT_LANES multipliers are time-shared: in the first IDENT_CYCLES cycles of a
-// slot they compute its prediction, in the next IDENT_CYCLES the update of the slot before.
-// The rounded taps of a slot's update are therefore first seen by the prediction three slots on.
+// For each used slot of the update pass we predict the loopback sample from the five DAC samples
+// around p, form the error and update the 20 model accumulators with error times DAC sample. The
+// IDENT_LANES multipliers are shared in time, with the first IDENT_CYCLES cycles of a slot spent
+// on its prediction and the next IDENT_CYCLES on the update of the slot before. The rounded taps
+// of a slot's update are therefore first seen by the prediction three slots later.
 module iqc_ident
   import iqc_pkg::*;
 (

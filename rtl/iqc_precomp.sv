@@ -1,12 +1,11 @@
 // Precompensator loop
 //
 // For each used slot of the update pass we compare the reference sample at p with the loopback
-// sample, then correlate that error with the five filtered-reference words of the slot to
-// update the 20 precompensator accumulators. The 20 gradients of a slot are spread over its I
-// cycles on PRECOMP_LANES lanes of two multipliers (value f = cycle * lanes + lane uses word
-// f / 4). The lane count keeps the words of one cycle to one per bank, and the sequencer reads
-// exactly those, so each bank needs one read register. The tap unit loads the accumulators
-// through the load port after a reset or for a restore, never during a pass.
+// sample and correlate that error with the slot's five filtered-reference words to update the 20
+// precompensator accumulators. The 20 gradients are spread over the slot's I cycles on
+// PRECOMP_LANES lanes of two multipliers (value f = cycle * lanes + lane uses word f / 4), with the
+// lane count chosen so that one cycle needs at most one word from each bank. The tap unit loads
+// the accumulators through the load port after a reset or for a restore, never during a pass.
 module iqc_precomp
   import iqc_pkg::*;
 (
