@@ -11,4 +11,4 @@ test:
 	@exit 1
 
 signoff: place
-	signoff run signoff/iqc.toml
+	signoff run -j $(FLOW_THREADS) signoff/iqc.toml

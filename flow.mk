@@ -85,7 +85,7 @@ flow-timing:
 
 flow-image:
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_RESULTS)/placed.def IMAGE=$(CURDIR)/runs/placement.png PLATFORM_DIR=$(PLATFORM_DIR) \
-	  openroad -no_init -exit scripts/layout_image.tcl
+	  openroad -no_init -threads $(FLOW_THREADS) -exit scripts/layout_image.tcl
 
 signoff-early:
-	signoff run signoff/iqc.toml --early $(FLOW_RESULTS)/placed.def
+	signoff run -j $(FLOW_THREADS) signoff/iqc.toml --early $(FLOW_RESULTS)/placed.def

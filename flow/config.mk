@@ -42,7 +42,6 @@ export PRE_IO_PLACEMENT_TCL = $(IQC_FLOW_DIR)/pins.tcl
 
 # memories and keep-outs
 export MACRO_PLACEMENT_TCL = $(IQC_FLOW_DIR)/macro_place.tcl
-export MACRO_PLACE_HALO = 5 5
 export MACRO_ROWS_HALO_X = 5
 export MACRO_ROWS_HALO_Y = 5
 export TAPCELL_TCL = $(IQC_FLOW_DIR)/tapcell.tcl

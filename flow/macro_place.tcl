@@ -28,9 +28,18 @@ proc memory_named {instances pattern} {
   return [lindex $found 0]
 }
 
-proc height_of {name} {
+proc size_of {name} {
   set master [[[ord::get_db_block] findInst $name] getMaster]
-  expr {double([$master getHeight]) / [[ord::get_db_block] getDbUnitsPerMicron]}
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
+}
+
+proc width_of {name} {
+  lindex [size_of $name] 0
+}
+
+proc height_of {name} {
+  lindex [size_of $name] 1
 }
 
 set wide [memories_of fakeram_256x128]
@@ -43,12 +52,8 @@ set tap_store [memory_named [memories_of fakeram7_64x28] *tap_mem*]
 
 # Columns are set so that every row piece left between two keep-outs is at least
 # 16 um wide, or the taps cannot reach it and it is dropped.
-lassign $::env(MACRO_PLACE_HALO) halo
+set halo $::env(MACRO_ROWS_HALO_X)
 set least_strip 16.0
-proc width_of {name} {
-  set master [[[ord::get_db_block] findInst $name] getMaster]
-  expr {double([$master getWidth]) / [[ord::get_db_block] getDbUnitsPerMicron]}
-}
 
 # Pins sit on the west edge in R0, so MY turns them east.
 # West I/O band, then the reference memory flush north, pins east

@@ -11,7 +11,7 @@ foreach memory {fakeram_256x64 fakeram_256x128 fakeram7_64x21 fakeram7_64x28} {
 read_def $::env(LAYOUT_DEF)
 
 # cells, memories and pins, without the power grid
-save_image -resolution 0.1 \
+save_image -resolution 0.2 \
   -display_option {Layers/* false} \
   -display_option {Layers/M4 true} \
   -display_option {Layers/M5 true} \
