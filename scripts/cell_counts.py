@@ -46,7 +46,7 @@ def main():
             continue
         masters[master] += 1
         parts = name.split(".")
-        units[parts[0] if len(parts) > 1 and parts[0].startswith("u_") else "(top)"] += 1
+        units[parts[0] if len(parts) > 1 and parts[0].startswith("u_") else "(no unit in name)"] += 1
 
     if unknown:
         print(f"error: cells without a LEF view: {' '.join(sorted(unknown))}")
@@ -77,7 +77,7 @@ def main():
     print(f"{'memories':28s} {sum(macros.values()):8d}   area {macro_area:9.1f} um2")
     for name in ("LVT", "RVT", "SLVT"):
         print(f"{name + ' share':28s} {100.0 * vt[name] / total:7.1f}%")
-    print("cells by unit")
+    print("cells by unit, from instance names")
     for unit, count in sorted(units.items(), key=lambda item: -item[1]):
         print(f"  {unit:26s} {count:8d}")
 
