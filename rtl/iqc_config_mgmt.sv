@@ -130,6 +130,7 @@ module iqc_config_mgmt (
       tag_q <= cfg_in_data[23:16];
       address_q <= cfg_in_data[15:0];
     end
+
     // Only the write data bits that some register keeps cross to the core.
     if (state_q == STATE_DATA && in_accept) begin
       data_q <= {cfg_in_data[23:16], cfg_in_data[11:8], cfg_in_data[3:0]};
