@@ -208,14 +208,40 @@ module iqc_precomp
   // accumulators: identity at reset, loads from the tap unit, one update a slot
   logic signed [23:0] accumulator [20];
 
+  // one saturating adder per lane, shared by the lane's accumulators in turn
+  logic signed [23:0] lane_total [LANES];
+  logic [INTERVAL-1:0] turn [LANES];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_accumulate
+    logic signed [23:0] current;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        turn[lane] <= '0;
+      end else begin
+        turn[lane] <= valid[ACCUMULATE + INTERVAL - 2:ACCUMULATE - 1];
+      end
+    end
+
+    always_comb begin
+      current = '0;
+      for (int cycle = 0; cycle < INTERVAL; cycle++) begin
+        if (turn[lane][cycle] && cycle * LANES + lane < 20) begin
+          current = accumulator[value_tap(cycle * LANES + lane)];
+        end
+      end
+      lane_total[lane] = accumulate(current, delta[lane]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int value = 0; value < 20; value++) begin
       if (rst) begin
         accumulator[value_tap(value)] <= (value_tap(value) == 2 || value_tap(value) == 17) ? 24'sh400000 : 24'sh0;
       end else if (acc_load_en && int'(acc_load_index) == value_tap(value)) begin
         accumulator[value_tap(value)] <= acc_load_value;
-      end else if (precomp_enable && valid[ACCUMULATE + value / LANES]) begin
-        accumulator[value_tap(value)] <= accumulate(accumulator[value_tap(value)], delta[value % LANES]);
+      end else if (precomp_enable && turn[value % LANES][value / LANES]) begin
+        accumulator[value_tap(value)] <= lane_total[value % LANES];
       end
     end
   end
