@@ -57,7 +57,12 @@ if {[llength $clock_gates] > 0} {
 
 set_layout_estimate -figures [list leak_price $::env(SYNTH_LEAK_PRICE)]
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
-synthesize -effort $::env(SYNTH_EFFORT)
+
+# The inner stages guide eqcheck and leave the netlist as it is. Old ones would
+# mislead a proof of this netlist, so they go first.
+set stages_dir $report_dir/stages
+file delete -force $stages_dir
+synthesize -effort $::env(SYNTH_EFFORT) -stages $stages_dir
 
 report_results > $report_dir/synth_results.rpt
 report_cell_usage -flat > $report_dir/synth_cells.rpt
