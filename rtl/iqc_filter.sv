@@ -116,6 +116,18 @@ module iqc_filter
     return model_tap[12 * (10 * (field / 4) + 5 * ((field / 2) % 2) + i) +: 12];
   endfunction
 
+  // true when every value of a lane uses the taps of one model filter h_ab
+  function automatic bit lane_taps_fixed(int lane);
+    bit fixed;
+    fixed = 1'b1;
+    for (int cycle = 0; cycle < CYCLES; cycle++) begin
+      if (cycle * LANES + lane < 40 && value_field(cycle * LANES + lane) / 2 != value_field(lane) / 2) begin
+        fixed = 1'b0;
+      end
+    end
+    return fixed;
+  endfunction
+
   function automatic logic signed [11:0] lane_sample(int value, int i);
     return window[value_field(value) % 2][value_word(value) + 4 - i];
   endfunction
@@ -134,8 +146,27 @@ module iqc_filter
       for (int cycle = 0; cycle < CYCLES; cycle++) begin
         if (valid[4 + cycle] && cycle * LANES + lane < 40) begin
           for (int i = 0; i < 5; i++) begin
-            tap_operand[i] <= lane_tap(cycle * LANES + lane, i);
             sample_operand[i] <= lane_sample(cycle * LANES + lane, i);
+          end
+        end
+      end
+    end
+
+    // The model taps hold still through the filter pass, so a lane that uses the same five
+    // taps in every cycle takes them straight from the model tap registers.
+    if (lane_taps_fixed(lane)) begin : g_fixed_taps
+      always_comb begin
+        for (int i = 0; i < 5; i++) begin
+          tap_operand[i] = lane_tap(lane, i);
+        end
+      end
+    end else begin : g_selected_taps
+      always_ff @(posedge clk) begin
+        for (int cycle = 0; cycle < CYCLES; cycle++) begin
+          if (valid[4 + cycle] && cycle * LANES + lane < 40) begin
+            for (int i = 0; i < 5; i++) begin
+              tap_operand[i] <= lane_tap(cycle * LANES + lane, i);
+            end
           end
         end
       end
