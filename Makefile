@@ -1,14 +1,34 @@
 # Lofoten-IQC
 
-.PHONY: all test signoff
+.PHONY: all test model-test bench ci-flow check-placed signoff
 
 all: place
 
 include flow.mk
+-include tools/verif.mk
 
-test:
-	@echo "test: no testbench yet"
-	@exit 1
+SIGNOFF_THREADS ?= 8
+SIGNOFF_OUT ?= build/signoff/test
+
+# the project's test: model self-test, then sign-off's lock, design, bench and mutant checks
+test: model-test
+	signoff run signoff/iqc.toml --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)
+
+model-test:
+	python3 -m unittest discover -s tests/model
+
+bench:
+	signoff run signoff/iqc.toml --only design,bench -j $(SIGNOFF_THREADS) --out build/signoff/bench
+
+# the flow through placement, held to the floorplan, supply and constraint rules
+ci-flow: place
+	$(MAKE) flow-check check-placed signoff-early equiv
+
+check-placed:
+	LAYOUT_DEF=$(FLOW_RESULTS)/placed.def FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_init -threads $(FLOW_THREADS) -exit scripts/check_placed.tcl > $(FLOW_REPORTS)/check_placed.log 2>&1 || \
+	  (grep -E '^(MISS|rule|check_placed)' $(FLOW_REPORTS)/check_placed.log; exit 1)
+	@grep -E '^(rule|check_placed)' $(FLOW_REPORTS)/check_placed.log
 
 signoff: place
 	signoff run -j $(FLOW_THREADS) signoff/iqc.toml
