@@ -10,7 +10,7 @@ export PLATFORM = asap7
 export FLOW_VARIANT = base
 
 # netlist and constraints
-export SYNTH_NETLIST_FILES = $(IQC_ROOT)/build/synth/iqc.v
+export SYNTH_NETLIST_FILES ?= $(IQC_ROOT)/build/synth/iqc.v
 export SDC_FILE = $(IQC_ROOT)/constraints/iqc_func.sdc
 export POST_SYNTH_TCL = $(IQC_FLOW_DIR)/flow_constraints.tcl
 
@@ -51,9 +51,14 @@ export PDN_TCL = $(IQC_FLOW_DIR)/pdn.tcl
 
 # placement
 export PLACE_DENSITY_LB_ADDON = 0.2
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(IQC_FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(IQC_FLOW_DIR)/place_repair.tcl
 export SKIP_REPORT_METRICS = 1
 
 # routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# later stages, each in a file of its own so that a change reruns only its stage
+include $(IQC_FLOW_DIR)/cts.mk
+include $(IQC_FLOW_DIR)/route.mk

@@ -1,0 +1,216 @@
+# Scan chains stitched by location, after the first global placement
+
+# Chains 0 to 6 share the clk_core flops in seven vertical strips of equal count,
+# chain 7 takes the clk_mgmt flops. Each strip is walked in horizontal bands of
+# alternating direction, so that every scan wire stays short.
+#
+# The flow sources this file inside a procedure, so the procedures below take
+# everything they need as arguments.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_chains 7
+set band_height [expr {round(6.0 * $dbu)}]
+
+proc scan_is_flop {inst} {
+  string match "SDF*" [[$inst getMaster] getName]
+}
+
+proc scan_output {inst} {
+  [$inst findITerm QN] getNet
+}
+
+# clock source port of a clock net, through clock gates, buffers and inverters
+proc scan_clock_port {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match "ICG*" $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|CKBUF|HB)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# flop whose D a synchronizer's first stage drives, directly or through one inverter
+proc scan_second_stage {first} {
+  set net [scan_output $first]
+  for {set hop 0} {$hop < 2 && $net ne "NULL"} {incr hop} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set sink [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {[scan_is_flop $sink] && $pin eq "D"} {
+        return $sink
+      }
+      if {[regexp {^(INV|BUF)} [[$sink getMaster] getName]]} {
+        set next [[$sink findITerm Y] getNet]
+      }
+    }
+    set net $next
+  }
+  return "NULL"
+}
+
+proc scan_center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# serpentine order in bands of rising y; a first stage takes its second stage along
+proc scan_order {flops second_of band_height} {
+  set keyed {}
+  foreach inst $flops {
+    lassign [scan_center $inst] x y
+    set band [expr {$y / $band_height}]
+    lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $inst]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    set inst [lindex $item 2]
+    lappend ordered $inst
+    if {[dict exists $second_of [$inst getName]]} {
+      lappend ordered [dict get $second_of [$inst getName]]
+    }
+  }
+  return $ordered
+}
+
+# flops by clock
+set core_flops {}
+set mgmt_flops {}
+foreach inst [$block getInsts] {
+  if {![scan_is_flop $inst]} {
+    continue
+  }
+  set port [scan_clock_port [[$inst findITerm CLK] getNet]]
+  switch -- $port {
+    clk_core {lappend core_flops $inst}
+    clk_mgmt {lappend mgmt_flops $inst}
+    default {error "scan stitch: [$inst getName] is clocked from '$port'"}
+  }
+}
+
+# synchronizer pairs
+# A first stage may go metastable, so it must feed its own second stage and nothing
+# else. Its chain neighbour is that second stage, which also keeps it off a chain's end.
+set second_of [dict create]
+set seconds [dict create]
+foreach inst [concat $core_flops $mgmt_flops] {
+  if {![string match "*u_sync*stage_q*0*" [$inst getName]]} {
+    continue
+  }
+  set second [scan_second_stage $inst]
+  if {$second eq "NULL"} {
+    error "scan stitch: synchronizer stage [$inst getName] drives no flop"
+  }
+  if {[scan_clock_port [[$second findITerm CLK] getNet]] ne [scan_clock_port [[$inst findITerm CLK] getNet]]} {
+    error "scan stitch: [$inst getName] and [$second getName] are on different clocks"
+  }
+  dict set second_of [$inst getName] $second
+  dict set seconds [$second getName] 1
+}
+proc scan_without {flops seconds} {
+  set kept {}
+  foreach inst $flops {
+    if {![dict exists $seconds [$inst getName]]} {
+      lappend kept $inst
+    }
+  }
+  return $kept
+}
+set core_flops [scan_without $core_flops $seconds]
+set mgmt_flops [scan_without $mgmt_flops $seconds]
+
+# seven strips of clk_core flops, by x
+set by_x [lsort -integer -index 0 [lmap inst $core_flops {list [lindex [scan_center $inst] 0] $inst}]]
+set total [llength $by_x]
+set chains {}
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  set first [expr {$chain * $total / $core_chains}]
+  set last [expr {($chain + 1) * $total / $core_chains - 1}]
+  lappend chains [scan_order [lmap item [lrange $by_x $first $last] {lindex $item 1}] $second_of $band_height]
+}
+lappend chains [scan_order $mgmt_flops $second_of $band_height]
+
+# stitch
+set scan_enable [[$block findBTerm scan_en] getNet]
+set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+puts $report "# chain position instance (scan_in to scan_out, each flop inverts: SI to QN)"
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+  set in_port [$block findBTerm "scan_in\[$chain\]"]
+  set previous [$in_port getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "scan_in_$chain"]
+    $in_port connect $previous
+  }
+  set position 0
+  foreach inst [lindex $chains $chain] {
+    if {[[$inst findITerm SE] getNet] ne $scan_enable} {
+      error "scan stitch: [$inst getName] has its SE off scan_en"
+    }
+    set scan_input [$inst findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $previous
+    set previous [scan_output $inst]
+    puts $report "$chain $position [string map {\\ {}} [$inst getName]]"
+    incr position
+  }
+
+  # The scan output was tied low through a buffer, which goes with its tie.
+  set out_port [$block findBTerm "scan_out\[$chain\]"]
+  set old_net [$out_port getNet]
+  $out_port disconnect
+  if {$old_net ne "NULL"} {
+    foreach iterm [$old_net getITerms] {
+      set driver [$iterm getInst]
+      if {[$iterm isOutputSignal] && [regexp {^(BUF|TIE)} [[$driver getMaster] getName]]} {
+        odb::dbInst_destroy $driver
+      }
+    }
+    if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
+      odb::dbNet_destroy $old_net
+    }
+  }
+  $out_port connect $previous
+  puts "scan stitch: chain $chain holds $position flops"
+}
+close $report
+
+# ties left without loads
+foreach inst [$block getInsts] {
+  if {![string match "TIE*" [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        if {$net ne "NULL"} {
+          odb::dbNet_destroy $net
+        }
+        odb::dbInst_destroy $inst
+        break
+      }
+    }
+  }
+}
+puts "scan stitch: [dict size $second_of] synchronizer pairs kept together"
