@@ -1,4 +1,4 @@
-# Synthesis, floorplan and placement of the flat block
+# Synthesis and layout of the flat block
 
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -6,7 +6,7 @@ FLOW_THREADS ?= 8
 PYTHON ?= python3
 
 RTL_LIST ?= rtl/files.f
-SYNTH_DIR := $(CURDIR)/build/synth
+SYNTH_DIR ?= $(CURDIR)/build/synth
 FLOW_WORK := $(CURDIR)/build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/iqc/base
 FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/iqc/base
@@ -20,7 +20,8 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* FAx1_* SDF* ICG* DFFHQx4_*
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
-  NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(ORFS_TOOL_VARS)
+  NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" SYNTH_NETLIST_FILES=$(SYNTH_DIR)/iqc.v \
+  $(ORFS_TOOL_VARS)
 
 write_def = LAYOUT_DB=$(1) LAYOUT_DEF=$(2) $(call run_layout_script,flow/write_def.tcl) > $(2).log 2>&1
 
@@ -36,9 +37,11 @@ RTL_FILES = $(if $(wildcard $(RTL_LIST)),$(shell grep -v '^\s*\(#\|//\|$$\)' $(R
 SYNTH_INPUTS = $(RTL_LIST) $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/iqc_func.sdc
 FLOORPLAN_INPUTS = $(SYNTH_DIR)/iqc.v constraints/iqc_func.sdc flow/config.mk flow/flow_constraints.tcl \
   flow/floorplan_size.tcl flow/scan_swap.tcl flow/pins.tcl flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl
-PLACE_INPUTS = flow/config.mk flow/pins.tcl flow/place_repair.tcl
+PLACE_INPUTS = flow/config.mk flow/pins.tcl flow/scan_stitch.tcl flow/place_repair.tcl
+CTS_INPUTS = flow/cts.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/flow_constraints.tcl constraints/iqc_func.sdc
+ROUTE_INPUTS = flow/route.mk flow/final_layers.tcl
 
-.PHONY: synth floorplan place flow-check flow-timing flow-image signoff-early FORCE
+.PHONY: synth floorplan place cts grt route final gds flow-check flow-timing flow-image signoff-early FORCE
 
 # synthesis
 synth: $(SYNTH_DIR)/iqc.v
@@ -73,6 +76,42 @@ $(STAMPS)/place.sum: FORCE
 $(FLOW_RESULTS)/placed.def: $(FLOW_RESULTS)/floorplan.def $(STAMPS)/place.sum
 	$(ORFS) do-place
 	$(call write_def,$(FLOW_RESULTS)/3_place.odb,$@)
+
+# clock tree, with the port budgets read again and timing repaired behind it
+cts: $(FLOW_RESULTS)/cts.def
+
+$(STAMPS)/cts.sum: FORCE
+	$(call update_stamp,$(CTS_INPUTS))
+
+$(FLOW_RESULTS)/cts.def: $(FLOW_RESULTS)/placed.def $(STAMPS)/cts.sum
+	$(ORFS) do-cts
+	$(call write_def,$(FLOW_RESULTS)/4_cts.odb,$@)
+
+# global route with repair, then detailed route and filler cells
+grt: $(FLOW_RESULTS)/grt.def
+route: $(FLOW_RESULTS)/routed.def
+
+$(STAMPS)/route.sum: FORCE
+	$(call update_stamp,$(ROUTE_INPUTS))
+
+$(FLOW_RESULTS)/grt.def: $(FLOW_RESULTS)/cts.def $(STAMPS)/route.sum
+	$(ORFS) do-grt
+	$(call write_def,$(FLOW_RESULTS)/5_1_grt.odb,$@)
+
+$(FLOW_RESULTS)/routed.def: $(FLOW_RESULTS)/grt.def
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call write_def,$(FLOW_RESULTS)/5_route.odb,$@)
+
+# final database and DEF, then the merged GDS
+final: $(FLOW_RESULTS)/6_final.def
+
+$(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/routed.def
+	$(ORFS) do-finish
+
+gds: $(FLOW_RESULTS)/6_final.gds
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
+	$(ORFS) do-gds
 
 # checks and reports on the placed design, as it stands
 flow-check:
