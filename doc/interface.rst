@@ -96,7 +96,9 @@ A word moves on a stream when ``valid`` and ``ready`` are both high at a rising
 edge of ``clk_mgmt``. ``cfg_in_ready`` may be high before ``cfg_in_valid``.
 ``cfg_out_valid`` stays high with its word unchanged until it is accepted.
 ``tap_data`` and ``tap_strobe`` reset to zero. ``cfg_in_ready`` and
-``cfg_out_valid`` are low while either domain is in reset.
+``cfg_out_valid`` are low while either domain is in reset. After a core reset
+the core side signals ready again 32 core cycles after it has left reset, so
+that the management side has seen any acknowledge from before the reset.
 
 Packets
 -------
@@ -271,6 +273,8 @@ Requests that meet
      - the data word waits while ``cfg_in_ready`` is low, and the write executes after the reset
    * - ``cfg_out_ready`` held low
      - the response waits and ``cfg_in_ready`` stays low; nothing is lost
+   * - core reset while a response waits
+     - ``cfg_out_valid`` falls during the reset, and the same response is offered again afterwards
    * - write packet cut by a management reset after its header
      - dropped without a response; the next word after the reset is a new header
    * - management reset while a response waits
