@@ -47,12 +47,19 @@ module iqc_filter
 
   // A value goes straight into the write-data register of its bank, unless that register still
   // holds the bank's previous word of the slot; then it waits in a hold register until its own
-  // word is complete. This happens only at I = 3.
-  function automatic bit value_held(int value);
+  // word is complete. This happens only at I = 3. We keep the test in a parameter mask, because
+  // the line coverage build of Verilator 5.046 crashes when it is a function called in the loops.
+  function automatic logic [39:0] held_values();
+    logic [39:0] held_mask;
     int word;
-    word = value_word(value);
-    return word >= 2 && value_cycle(value) <= filter_word_cycle(word - 2);
+    for (int value = 0; value < 40; value++) begin
+      word = value_word(value);
+      held_mask[value] = word >= 2 && value_cycle(value) <= filter_word_cycle(word - 2);
+    end
+    return held_mask;
   endfunction
+
+  localparam logic [39:0] HELD = held_values();
 
   // valid[k] is high in the cycle after edge F + 4 + k, where F is the slot's loopback read
   logic [DEPTH-1:0] valid;
@@ -198,7 +205,7 @@ module iqc_filter
 
   always_ff @(posedge clk) begin
     for (int value = 0; value < 40; value++) begin
-      if (value_held(value) && valid[7 + value_cycle(value)]) begin
+      if (HELD[value] && valid[7 + value_cycle(value)]) begin
         held[value] <= lane_sum[value_lane(value)];
       end
     end
@@ -207,14 +214,14 @@ module iqc_filter
   // write data: bank 0 takes words p-2, p, p+2, bank 1 takes p-1, p+1
   always_ff @(posedge clk) begin
     for (int value = 0; value < 40; value++) begin
-      if (value_held(value) && valid[7 + filter_word_cycle(value_word(value))]) begin
+      if (HELD[value] && valid[7 + filter_word_cycle(value_word(value))]) begin
         if (value_word(value) % 2 == 0) begin
           fr0_wd[16 * value_field(value) +: 16] <= held[value];
         end else begin
           fr1_wd[16 * value_field(value) +: 16] <= held[value];
         end
       end
-      if (!value_held(value) && valid[7 + value_cycle(value)]) begin
+      if (!HELD[value] && valid[7 + value_cycle(value)]) begin
         if (value_word(value) % 2 == 0) begin
           fr0_wd[16 * value_field(value) +: 16] <= lane_sum[value_lane(value)];
         end else begin
