@@ -1,0 +1,115 @@
+# Equivalence with eqcheck, scan shift and reset simulations with Poppy
+
+EQCHECK_EXE ?= eqcheck
+POPPY_EXE ?= poppy
+VERIF_THREADS ?= 4
+VERIF_SEED ?= 1
+VERIF_DIR := $(CURDIR)/build/verif
+
+# the libraries that synthesis reads, and the memories' models
+NLDM_DIR = $(PLATFORM_DIR)/lib/NLDM
+VERIF_MEMORIES = fakeram_256x64 fakeram_256x128 fakeram7_64x21 fakeram7_64x28
+VERIF_LIBS = $(foreach vt,LVT RVT SLVT,$(NLDM_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(foreach group,AO INVBUF OA SIMPLE,$(firstword $(wildcard $(NLDM_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)))) \
+  $(foreach memory,$(VERIF_MEMORIES),$(NLDM_DIR)/$(memory).lib)
+VERIF_MACRO_MODELS = $(foreach memory,$(VERIF_MEMORIES),$(CURDIR)/macros/$(memory).sv)
+VERIF_CELL_MODELS := $(VERIF_DIR)/models/cells.v
+
+verif_comma := ,
+verif_empty :=
+verif_space := $(verif_empty) $(verif_empty)
+
+.PHONY: equiv scan-sim scan-stitch-scratch reset-sim
+
+# cell models at every threshold, from the kit's RVT models
+$(VERIF_CELL_MODELS): scripts/scan_cell_models.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) scripts/scan_cell_models.py --model-dir $(PLATFORM_DIR)/verilog/stdcell \
+	  $(foreach suffix,L R SL,--empty TAPCELL_ASAP7_75t_$(suffix)) $@
+
+# equivalence of the placed netlist and the RTL
+# eqcheck refuses a path through a symbolic link, which build/ is, and inputs in its
+# working folder, so it runs in the real folder with its inputs in in/.
+EQUIV_DB ?= $(FLOW_RESULTS)/3_place.odb
+EQUIV_NETLIST ?=
+EQUIV_WALL_S ?= 1800
+EQUIV_DIR = $(realpath $(CURDIR)/build)/verif/equiv
+EQUIV_JOB_LIBS = $(subst $(verif_space),$(verif_comma) ,$(patsubst %,'%',$(VERIF_LIBS)))
+
+equiv:
+	@test -f $(SYNTH_DIR)/stages/hints.lec || (echo "equiv: no synthesis stages in $(SYNTH_DIR)/stages"; exit 1)
+	@ls $(VERIF_LIBS) > /dev/null
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+ifeq ($(EQUIV_NETLIST),)
+	@test -f $(EQUIV_DB) || (echo "equiv: no layout database $(EQUIV_DB)"; exit 1)
+	LAYOUT_DB=$(EQUIV_DB) NETLIST=$(EQUIV_DIR)/layout.v $(PNR_EXE) -no_init -threads $(VERIF_THREADS) \
+	  -exit scripts/equiv_netlist.tcl > $(EQUIV_DIR)/layout.log 2>&1 || (cat $(EQUIV_DIR)/layout.log; exit 1)
+else
+	cp $(EQUIV_NETLIST) $(EQUIV_DIR)/layout.v
+endif
+	$(PYTHON) scripts/equiv_netlist_copy.py --top iqc --port scan_out --tie 'SDF*/SI=0' \
+	  $(EQUIV_DIR)/layout.v $(EQUIV_DIR)/in/netlist.v
+	$(SYNTH_EXE) ref --top iqc $(addprefix --lib ,$(VERIF_LIBS)) --remove-port scan_out \
+	  --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v -f $(RTL_LIST) \
+	  > $(EQUIV_DIR)/ref.log 2>&1 || (cat $(EQUIV_DIR)/ref.log; exit 1)
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	sed -e "s#@LIBS@#$(EQUIV_JOB_LIBS)#" -e "s#@THREADS@#$(VERIF_THREADS)#" -e "s#@WALL_S@#$(EQUIV_WALL_S)#" \
+	  tools/eqcheck.yaml > $(EQUIV_DIR)/job.yaml
+	@cd $(EQUIV_DIR) && $(EQCHECK_EXE) --config job.yaml > run.log 2>&1; status=$$?; \
+	  grep -h 'Verdict' run.log || tail -20 run.log; \
+	  if [ $$status -ne 0 ]; then echo "equiv: eqcheck exit $$status, see $(EQUIV_DIR)"; exit 1; fi
+
+# scan shift simulation of a netlist with stitched chains
+NETLIST ?=
+CHAINS ?= $(FLOW_REPORTS)/scan_chains.txt
+SCAN_DIR = $(VERIF_DIR)/scan_sim
+
+scan-sim: $(VERIF_CELL_MODELS)
+	@test -n "$(NETLIST)" || (echo "scan-sim: give NETLIST=, a netlist with stitched chains"; exit 1)
+	@test -f $(NETLIST) || (echo "scan-sim: no netlist $(NETLIST)"; exit 1)
+	@test -f $(CHAINS) || (echo "scan-sim: no chain report $(CHAINS)"; exit 1)
+	rm -rf $(SCAN_DIR)
+	mkdir -p $(SCAN_DIR)
+	$(PYTHON) scripts/scan_chain_include.py $(CHAINS) $(SCAN_DIR)/scan_chains.svh
+	printf '%s\n' $(VERIF_CELL_MODELS) $(abspath $(NETLIST)) $(VERIF_MACRO_MODELS) $(CURDIR)/tb/scan_shift_tb.sv \
+	  > $(SCAN_DIR)/files.f
+	@cd $(SCAN_DIR) && $(POPPY_EXE) sim -f files.f --top scan_shift_tb -nospecify --threads $(VERIF_THREADS) \
+	  --seed $(VERIF_SEED) > sim.log 2>&1; status=$$?; grep -v 'warning' sim.log | tail -25; \
+	  if [ $$status -ne 0 ] || ! grep -q '^SCAN PASS' sim.log; then echo "scan-sim: failed, see $(SCAN_DIR)/sim.log"; exit 1; fi
+
+# Chains stitched into a copy of the placed database by the flow's stitch script, for
+# scan-sim until the flow writes its own. It takes the first global placement, before
+# repair buffers scan_en.
+STITCH_DB ?= $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb
+STITCH_DIR = $(VERIF_DIR)/stitch
+
+scan-stitch-scratch:
+	@test -f $(STITCH_DB) || (echo "scan-stitch-scratch: no layout database $(STITCH_DB)"; exit 1)
+	rm -rf $(STITCH_DIR)
+	mkdir -p $(STITCH_DIR)
+	REPORTS_DIR=$(STITCH_DIR) LAYOUT_DB=$(STITCH_DB) STITCH_SCRIPT=$(CURDIR)/flow/scan_stitch.tcl \
+	  NETLIST=$(STITCH_DIR)/stitched.v $(PNR_EXE) -no_init -threads $(VERIF_THREADS) \
+	  -exit scripts/scan_stitch_scratch.tcl > $(STITCH_DIR)/stitch.log 2>&1 || (tail -20 $(STITCH_DIR)/stitch.log; exit 1)
+	@grep 'chain' $(STITCH_DIR)/stitch.log
+
+# reset simulation from X, on the RTL and on the synthesized netlist
+RESET_NETLIST ?= $(SYNTH_DIR)/iqc.v
+RESET_ARGS ?=
+RESET_DIR = $(VERIF_DIR)/reset_sim
+reset_sim_run = cd $(RESET_DIR)/$(1) && $(POPPY_EXE) sim -f files.f --top reset_x_tb -nospecify --threads $(VERIF_THREADS) \
+  --seed $(VERIF_SEED) $(2) $(RESET_ARGS) > sim.log 2>&1; status=$$?; grep -v 'warning' sim.log | tail -12; \
+  if [ $$status -ne 0 ] || ! grep -q '^RESET PASS' sim.log; then echo "reset-sim: $(1) failed, see $(RESET_DIR)/$(1)/sim.log"; exit 1; fi
+
+reset-sim: $(VERIF_CELL_MODELS)
+	@test -f $(RESET_NETLIST) || (echo "reset-sim: no netlist $(RESET_NETLIST)"; exit 1)
+	rm -rf $(RESET_DIR)
+	mkdir -p $(RESET_DIR)/rtl $(RESET_DIR)/netlist
+	printf '%s\n' $(VERIF_CELL_MODELS) $(abspath $(RTL_FILES)) $(VERIF_MACRO_MODELS) $(CURDIR)/tb/reset_x_tb.sv \
+	  > $(RESET_DIR)/rtl/files.f
+	printf '%s\n' $(VERIF_CELL_MODELS) $(abspath $(RESET_NETLIST)) $(VERIF_MACRO_MODELS) $(CURDIR)/tb/reset_x_tb.sv \
+	  > $(RESET_DIR)/netlist/files.f
+	@echo "reset-sim: RTL"
+	@$(call reset_sim_run,rtl,)
+	@echo "reset-sim: netlist $(RESET_NETLIST)"
+	@$(call reset_sim_run,netlist,+define+RESET_NETLIST)
