@@ -73,3 +73,14 @@ reason = "the response word is stable from before the acknowledge rises until th
 what = "unread_input"
 names = ["cfg_in_data[24]", "cfg_in_data[25]", "cfg_in_data[26]", "cfg_in_data[27]", "cfg_in_data[28]", "cfg_in_data[29]"]
 reason = "bits 29:24 of a request header are zero by the packet format and ignored"
+
+# defensive defaults of state registers
+[[coverage.exclude]]
+module = "iqc_config_mgmt"
+text = ["default: begin"]
+reason = "the packet state register holds one of its five codes from reset on, so no input leads to the three unused codes"
+
+[[coverage.exclude]]
+module = "iqc_taps"
+text = ["default: begin"]
+reason = "the tap unit state register holds one of its eleven codes from reset on, so no input leads to the five unused codes"
