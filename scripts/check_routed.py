@@ -1,0 +1,198 @@
+#!/usr/bin/env python3
+"""Holds a routed DEF to the register fanout limit, the SLVT share, utilization and the scan chains."""
+
+import argparse
+import collections
+import pathlib
+import re
+import sys
+
+MAX_REGISTER_FANOUT = 24
+MAX_SLVT_PCT = 28.0
+# The final utilization is held below the share at which ASAP7 blocks of this
+# size start to lose slack in legalization, so that an ECO still finds room.
+MAX_FINAL_UTILIZATION_PCT = 65.0
+PHYSICAL_ONLY = re.compile(r"^(FILLER|DECAP|TAPCELL)")
+REGISTER = re.compile(r"^(SDF|DFF)")
+PASS_THROUGH = re.compile(r"^(BUF|HB|INV)")
+VT_SUFFIX = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
+OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "L", "H", "CON", "SN"}
+
+
+class Report:
+    def __init__(self):
+        self.failures = 0
+
+    def check(self, passed, text):
+        print(f"{'pass' if passed else 'FAIL'}  {text}")
+        if not passed:
+            self.failures += 1
+
+
+def lef_sizes(lef_dir):
+    sizes = {}
+    for path in pathlib.Path(lef_dir).glob("*.lef"):
+        macro = None
+        for line in path.read_text().splitlines():
+            words = line.split()
+            if len(words) >= 2 and words[0] in ("MACRO", "SITE"):
+                macro = words[1]
+            elif macro and len(words) >= 4 and words[0] == "SIZE":
+                sizes[macro] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def read_def(path):
+    text = open(path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    rows = re.findall(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY \d+ STEP (\d+) \d+", text, re.M)
+
+    components = {}
+    body = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M).group(1)
+    for statement in body.split(";"):
+        match = re.match(r"\s*-\s+(\S+)\s+(\S+)", statement)
+        if match:
+            components[match.group(1)] = match.group(2)
+
+    # pins of each net, and the net of each instance pin
+    nets = {}
+    pin_net = {}
+    body = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M).group(1)
+    for statement in body.split(";"):
+        match = re.match(r"\s*-\s+(\S+)", statement)
+        if not match:
+            continue
+        head = statement.split("+", 1)[0]
+        pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+        nets[match.group(1)] = pins
+        for inst, pin in pins:
+            pin_net[(inst, pin)] = match.group(1)
+    return units, rows, components, nets, pin_net
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef-dir", required=True)
+    parser.add_argument("--chains", required=True, help="scan_chains.txt of the stitch step")
+    parser.add_argument("--max-fanout", type=int, default=MAX_REGISTER_FANOUT)
+    parser.add_argument("--max-slvt-pct", type=float, default=MAX_SLVT_PCT)
+    parser.add_argument("--max-utilization-pct", type=float, default=MAX_FINAL_UTILIZATION_PCT)
+    args = parser.parse_args()
+    report = Report()
+
+    sizes = lef_sizes(args.lef_dir)
+    units, rows, components, nets, pin_net = read_def(args.def_file)
+    unknown = sorted({m for m in components.values() if m not in sizes})
+    report.check(not unknown and components and nets,
+                 f"{len(components)} components and {len(nets)} nets read" + (f", unknown cells {unknown[:5]}" if unknown else ""))
+    if unknown or not components:
+        return 1
+
+    # register fanout
+    # Registers drive no clock or scan enable net, so every register output counts.
+    # A sink is any other instance pin or port on the net.
+    over = []
+    registers = 0
+    for inst, master in components.items():
+        if not REGISTER.match(master):
+            continue
+        registers += 1
+        for pin in ("QN", "Q"):
+            net = pin_net.get((inst, pin))
+            if net is None:
+                continue
+            sinks = len(nets[net]) - 1
+            if sinks > args.max_fanout:
+                over.append((sinks, plain(inst)))
+    over.sort(reverse=True)
+    report.check(registers > 0 and not over,
+                 f"{registers} registers drive at most {args.max_fanout} sinks"
+                 + (f": {len(over)} drive more, such as {over[0][1]} with {over[0][0]}" if over else ""))
+
+    # scan enable tree
+    enable_net = pin_net.get(("PIN", "scan_en"))
+    enable_sinks = len(nets[enable_net]) - 1 if enable_net else 0
+    report.check(enable_net is not None and 0 < enable_sinks <= args.max_fanout,
+                 f"scan_en port drives {enable_sinks} pins, a buffer tree below (at most {args.max_fanout})")
+
+    # threshold mix of the logic cells
+    logic = collections.Counter()
+    for master in components.values():
+        if PHYSICAL_ONLY.match(master) or master.startswith("fakeram"):
+            continue
+        suffix = master.rsplit("_", 1)[-1]
+        logic[VT_SUFFIX.get(suffix, "other")] += 1
+    total = sum(logic.values())
+    slvt = 100.0 * logic["SLVT"] / total if total else 100.0
+    report.check(total > 0 and logic["other"] == 0 and slvt <= args.max_slvt_pct,
+                 f"SLVT share {slvt:.1f}% of {total} logic cells (LVT {100.0 * logic['LVT'] / total:.1f}%, "
+                 f"RVT {100.0 * logic['RVT'] / total:.1f}%; at most {args.max_slvt_pct:.0f}%)")
+
+    # final utilization: cells, taps and memories over the core, the box of the rows
+    boxes = [(int(x), int(y), int(x) + int(count) * int(step), int(y) + round(sizes[site][1] * units))
+             for site, x, y, count, step in rows]
+    core_area = ((max(b[2] for b in boxes) - min(b[0] for b in boxes))
+                 * (max(b[3] for b in boxes) - min(b[1] for b in boxes)) / units / units) if boxes else 0.0
+    used = sum(sizes[m][0] * sizes[m][1] for m in components.values() if not re.match(r"^(FILLER|DECAP)", m))
+    utilization = 100.0 * used / core_area if core_area else 100.0
+    report.check(utilization <= args.max_utilization_pct,
+                 f"final utilization {utilization:.2f}% of a {core_area:.1f} um2 core (at most {args.max_utilization_pct:.0f}%)")
+
+    # Scan chains as stitched
+    # Each scan input is traced back through buffers and inverters to the flop or
+    # port that drives it, which must be the one before it in the chain report.
+    def trace(net):
+        for step in range(64):
+            if net is None:
+                return None
+            cells = [(i, p) for i, p in nets[net] if i != "PIN" and p in OUTPUT_PINS]
+            ports = [(i, p) for i, p in nets[net] if i == "PIN"]
+            driver = cells[0] if cells else (ports[0] if ports else None)
+            if driver is None or driver[0] == "PIN" or not PASS_THROUGH.match(components[driver[0]]):
+                return driver
+            net = pin_net.get((driver[0], "A"))
+        return None
+
+    chains = collections.defaultdict(list)
+    for line in open(args.chains):
+        if line.startswith("#") or not line.strip():
+            continue
+        chain, position, name = line.split()
+        chains[int(chain)].append((int(position), name))
+    plain_names = {plain(name): name for name in components}
+    broken = []
+    flops_on_chains = 0
+    for chain, members in sorted(chains.items()):
+        members.sort()
+        expected = ("PIN", f"scan_in[{chain}]")
+        for position, name in members:
+            inst = plain_names.get(plain(name))
+            if inst is None:
+                broken.append(f"chain {chain} position {position}: {name} is not in the layout")
+                break
+            found = trace(pin_net.get((inst, "SI")))
+            if found != expected:
+                broken.append(f"chain {chain} position {position}: {name} is fed from {found}, not {expected}")
+                break
+            expected = (inst, "QN")
+            flops_on_chains += 1
+        if not broken:
+            traced = trace(pin_net.get(("PIN", f"scan_out[{chain}]")))
+            if traced != expected:
+                broken.append(f"chain {chain}: scan_out[{chain}] is fed from {traced}, not {expected}")
+    scan_flops = sum(1 for m in components.values() if m.startswith("SDF"))
+    report.check(len(chains) == 8 and not broken and flops_on_chains == scan_flops,
+                 f"{len(chains)} scan chains hold {flops_on_chains} of {scan_flops} scan flops in the reported order"
+                 + (f": {broken[0]}" if broken else ""))
+
+    print(f"{report.failures} failed" if report.failures else "routed check passed")
+    return 1 if report.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
