@@ -38,7 +38,8 @@ SYNTH_INPUTS = $(RTL_LIST) $(RTL_FILES) tools/synth.tcl tools/tools.mk constrain
 FLOORPLAN_INPUTS = $(SYNTH_DIR)/iqc.v constraints/iqc_func.sdc flow/config.mk flow/flow_constraints.tcl \
   flow/floorplan_size.tcl flow/scan_swap.tcl flow/pins.tcl flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/config.mk flow/pins.tcl flow/scan_stitch.tcl flow/place_repair.tcl
-CTS_INPUTS = flow/cts.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/flow_constraints.tcl constraints/iqc_func.sdc
+CTS_INPUTS = flow/cts.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/shift_hold.tcl flow/flow_constraints.tcl \
+  constraints/iqc_func.sdc constraints/iqc_shift.sdc
 ROUTE_INPUTS = flow/route.mk flow/final_layers.tcl
 
 .PHONY: synth floorplan place cts grt route final gds flow-check flow-timing flow-image signoff-early FORCE
@@ -85,6 +86,9 @@ $(STAMPS)/cts.sum: FORCE
 
 $(FLOW_RESULTS)/cts.def: $(FLOW_RESULTS)/placed.def $(STAMPS)/cts.sum
 	$(ORFS) do-cts
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold > /dev/null
+	@grep -q "^shift hold: database written" $(FLOW_WORK)/logs/asap7/iqc/base/4_2_shift_hold.log || \
+	  (tail -20 $(FLOW_WORK)/logs/asap7/iqc/base/4_2_shift_hold.log; exit 1)
 	$(call write_def,$(FLOW_RESULTS)/4_cts.odb,$@)
 
 # global route with repair, then detailed route and filler cells
@@ -95,6 +99,7 @@ $(STAMPS)/route.sum: FORCE
 	$(call update_stamp,$(ROUTE_INPUTS))
 
 $(FLOW_RESULTS)/grt.def: $(FLOW_RESULTS)/cts.def $(STAMPS)/route.sum
+	rm -f $(FLOW_REPORTS)/congestion*.rpt
 	$(ORFS) do-grt
 	$(call write_def,$(FLOW_RESULTS)/5_1_grt.odb,$@)
 
@@ -128,3 +133,38 @@ flow-image:
 
 signoff-early:
 	signoff run -j $(FLOW_THREADS) signoff/iqc.toml --early $(FLOW_RESULTS)/placed.def
+
+# checks and reports on the clock tree and the routed design
+CLOCK_DEF ?= $(FLOW_RESULTS)/6_final.def
+CLOCK_PARASITICS ?= extract
+CLOCK_REPORTS := $(FLOW_REPORTS)/clock
+
+.PHONY: clock-report routed-check stage-table layout-image
+
+clock-report:
+	@mkdir -p $(CLOCK_REPORTS)
+	@status=0; for corner in slow fast; do \
+	  LAYOUT_DEF=$(CLOCK_DEF) CORNER=$$corner PARASITICS=$(CLOCK_PARASITICS) FLOW_HOME=$(FLOW_HOME) \
+	    REPORT=$(CLOCK_REPORTS)/$(basename $(notdir $(CLOCK_DEF)))_$$corner.rpt \
+	    $(call run_layout_script,scripts/clock_tree_report.tcl) > $(CLOCK_REPORTS)/$$corner.log 2>&1 || status=1; \
+	  cat $(CLOCK_REPORTS)/$(basename $(notdir $(CLOCK_DEF)))_$$corner.rpt || status=1; \
+	done; exit $$status
+
+routed-check:
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_RESULTS)/6_final.def --netlist $(SYNTH_DIR)/iqc.v \
+	  --config flow/config.mk --lef-dir $(PLATFORM_DIR)/lef
+	$(PYTHON) scripts/check_routed.py --def $(FLOW_RESULTS)/6_final.def --lef-dir $(PLATFORM_DIR)/lef \
+	  --chains $(FLOW_REPORTS)/scan_chains.txt
+
+stage-table:
+	LAYOUT_DEF=$(FLOW_RESULTS)/6_final.def SPEF=$(FLOW_RESULTS)/6_final.spef TABLE=$(CURDIR)/runs/update_path.rst \
+	  FLOW_HOME=$(FLOW_HOME) $(call run_layout_script,scripts/update_path_stages.tcl) > $(FLOW_REPORTS)/update_path.log 2>&1 \
+	  || (tail -20 $(FLOW_REPORTS)/update_path.log; exit 1)
+	@tail -18 $(FLOW_REPORTS)/update_path.log
+
+layout-image:
+	for size in 0.19:layout 0.3:layout_small; do \
+	  QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_RESULTS)/6_final.def IMAGE=$(CURDIR)/runs/$${size#*:}.png \
+	    RESOLUTION=$${size%%:*} PLATFORM_DIR=$(PLATFORM_DIR) \
+	    openroad -no_init -threads $(FLOW_THREADS) -exit scripts/layout_image.tcl || exit 1; \
+	done

@@ -1,28 +1,23 @@
-# After the tree: memory clock pins, port budgets and timing repair
+# After the tree: memory clock pins, branch matching, port budgets and timing repair
 
 set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
 
-# Memory clock pins on the register tree
-# Each memory takes the nearest leaf net below its own clock net, reached through
-# an even number of inverters, so it is clocked with the registers around it.
-proc leaf_nets_below {root} {
-  set found {}
-  set queue [list [list $root 0]]
+# nets of a branch below its root, with their parity of inversion
+proc branch_nets {root} {
+  set found [list [list $root 0]]
+  set queue $found
   set seen [dict create [$root getName] 1]
   while {[llength $queue] > 0} {
     set queue [lassign $queue item]
     lassign $item net parity
-    set registers 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
       }
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[string match "SDF*" $master]} {
-        incr registers
-        continue
-      }
       if {[regexp {^(BUF|HB)} $master]} {
         set next [list [[$inst findITerm Y] getNet] $parity]
       } elseif {[string match "INV*" $master]} {
@@ -34,16 +29,37 @@ proc leaf_nets_below {root} {
       if {$next_net ne "NULL" && ![dict exists $seen [$next_net getName]]} {
         dict set seen [$next_net getName] 1
         lappend queue $next
+        lappend found $next
       }
-    }
-    if {$registers > 0 && $parity == 0} {
-      lappend found $net
     }
   }
   return $found
 }
 
-# distance from a point to the nearest pin of a net, where the new branch will join
+# register and memory clock pins of a branch
+proc branch_sinks {root} {
+  set sinks {}
+  foreach item [branch_nets $root] {
+    foreach iterm [[lindex $item 0] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && ([[$inst getMaster] isBlock] || [string match "SDF*" [[$inst getMaster] getName]])} {
+        lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $sinks
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+
+# distance from a point to the nearest pin of a net
 proc net_distance {net x y} {
   set nearest ""
   foreach iterm [$net getITerms] {
@@ -56,13 +72,39 @@ proc net_distance {net x y} {
   return $nearest
 }
 
-foreach entry $::memory_clock_nets {
-  lassign $entry inst_name net_name
-  set pin [[$block findInst $inst_name] findITerm clk]
-  set leaves [leaf_nets_below [$block findNet $net_name]]
-  if {[llength $leaves] == 0} {
-    error "clock tree finish: no register leaf below $net_name for $inst_name"
+# Memory clock pins on the free branch
+# Each memory gets a buffer of its own beside its clock pin, fed from the net above
+# the nearest leaf or the one above that, and sized, so that the memory is clocked
+# with the free branch's registers. A memory clock pin loads 25 fF, which a leaf
+# could not take on besides its registers.
+set free_net [$block findNet clk_core_free]
+set leaves {}
+foreach item [branch_nets $free_net] {
+  lassign $item net parity
+  set driver [net_driver $net]
+  if {$parity == 0 && $driver ne "NULL" && [regexp {^BUF} [[$driver getMaster] getName]]} {
+    foreach iterm [$net getITerms] {
+      if {[string match "SDF*" [[[$iterm getInst] getMaster] getName]]} {
+        lappend leaves $net
+        break
+      }
+    }
   }
+}
+if {[llength $leaves] == 0} {
+  error "clock tree finish: the free branch has no register leaf"
+}
+
+proc mean_arrival {sinks} {
+  set times [lmap sink $sinks {get_property [get_pins $sink] arrival_max_rise}]
+  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+estimate_parasitics -placement
+set free_sinks [branch_sinks $free_net]
+set free_mean [mean_arrival $free_sinks]
+
+foreach inst_name $::memory_clock_pins {
+  set pin [[$block findInst $inst_name] findITerm clk]
   lassign [lrange [$pin getAvgXY] 1 2] pin_x pin_y
   set best ""
   foreach net $leaves {
@@ -72,10 +114,115 @@ foreach entry $::memory_clock_nets {
       set best_distance $distance
     }
   }
-  $pin connect $best
-  puts [format "clock tree finish: %s clock on %s, %.1f um from its nearest pin" $inst_name [$best getName] \
-    [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+
+  # the nets one and two levels above the leaf
+  set feeds {}
+  set net $best
+  foreach level {1 2} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+    lappend feeds $net
+  }
+
+  set name [string map {. _ / _} $inst_name]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx8_ASAP7_75t_L] "clkbuf_memory_$name"]
+  $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  set memory_net [odb::dbNet_create $block "clknet_memory_$name"]
+  $memory_net setSigType CLOCK
+  [$buffer findITerm Y] connect $memory_net
+  $pin connect $memory_net
+
+  set choice ""
+  foreach feed $feeds {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $feed
+    foreach size {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} {
+      $buffer swapMaster [$db findMaster $size]
+      estimate_parasitics -placement
+      set error [expr {abs([get_property [get_pins "$inst_name/clk"] arrival_max_rise] - $free_mean)}]
+      if {$choice eq "" || $error < [lindex $choice 2]} {
+        set choice [list $feed $size $error]
+      }
+    }
+  }
+  lassign $choice feed size error
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $feed
+  $buffer swapMaster [$db findMaster $size]
+  puts [format "clock tree finish: %s clocked by a %s from %s, %.1f ps from the free branch mean" \
+    $inst_name $size [$feed getName] $error]
 }
+detailed_placement
+
+# Branch matching
+# Each branch below a clock gate and the free branch were built apart. The latest
+# branch sets the target at the slow corner. Each earlier one gets buffers in front
+# of its root, where they drive one pin and add about 25 ps each, while it is more
+# than half a step early. Then every root but the latest takes the size that brings
+# its branch nearest the target.
+set roots [list [list clk_core_free_root A Y]]
+foreach iterm [[$block findNet clk_core_trunk] getITerms] {
+  set inst [$iterm getInst]
+  if {[string match "ICG*" [[$inst getMaster] getName]]} {
+    lappend roots [list [$inst getName] CLK GCLK]
+  }
+}
+proc branch_means {block roots} {
+  estimate_parasitics -placement
+  set means {}
+  foreach root $roots {
+    lassign $root driver input output
+    set net [[[$block findInst $driver] findITerm $output] getNet]
+    set times [lmap sink [branch_sinks $net] {get_property [get_pins $sink] arrival_max_rise}]
+    lappend means [list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $driver $input]
+  }
+  lsort -real -index 0 $means
+}
+set means [branch_means $block $roots]
+set target [lindex $means end 0]
+for {set round 1} {$round <= 40} {incr round} {
+  puts [format "clock tree finish: branch means %s ps" \
+    [join [lmap item $means {format "%s %.1f" [lindex $item 1] [lindex $item 0]}] ", "]]
+  lassign [lindex $means 0] earliest driver input
+  if {$target - $earliest <= 14.0} {
+    break
+  }
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $driver/$input] \
+    -buffer_name clkbuf_match -net_name clknet_match
+  set means [branch_means $block $roots]
+}
+
+set latest [lindex $means end 1]
+foreach root $roots {
+  set driver [lindex $root 0]
+  if {$driver eq $latest} {
+    continue
+  }
+  set inst [$block findInst $driver]
+  if {[string match "ICG*" [[$inst getMaster] getName]]} {
+    set sizes {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
+  } else {
+    set sizes {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+  }
+  set best ""
+  foreach size $sizes {
+    $inst swapMaster [$db findMaster $size]
+    set mean [lindex [lsearch -inline -index 1 [branch_means $block $roots] $driver] 0]
+    if {$best eq "" || abs($mean - $target) < $best_error} {
+      set best $size
+      set best_error [expr {abs($mean - $target)}]
+    }
+  }
+  $inst swapMaster [$db findMaster $best]
+  puts [format "clock tree finish: %s as %s, %.1f ps from the target" $driver $best $best_error]
+}
+puts [format "clock tree finish: branch means %s ps" \
+  [join [lmap item [branch_means $block $roots] {format "%s %.1f" [lindex $item 1] [lindex $item 0]}] ", "]]
+detailed_placement
 
 # Port budgets count from the mean clock arrival, which stands only now.
 set ::clock_tree_built 1
@@ -83,8 +230,6 @@ read_sdc $::env(IQC_SDC_FILE)
 source $::env(IQC_FLOW_CONSTRAINTS)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 

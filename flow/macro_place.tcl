@@ -89,6 +89,19 @@ if {$filter_width < $least_strip} {
   error "macro placement: the core is too narrow for the filter engine ($filter_width um)"
 }
 
+# Pocket north of bank 1
+# Logic placed between bank 0 and the east band talks to the datapath west of bank 0
+# over the memory, where only M6 runs across. A soft blockage keeps the placer out of
+# the pocket, and legalization and repair may still use it.
+set pocket_left [expr {round(($bank0_x + [width_of $bank0] + $halo) * $dbu)}]
+set pocket_right [expr {round(($bank1_x + [width_of $bank1]) * $dbu)}]
+set pocket_bottom [expr {round(($core_bottom + [height_of $bank1] + $halo) * $dbu)}]
+set pocket_top [expr {round($core_top * $dbu)}]
+set pocket [odb::dbBlockage_create $block $pocket_left $pocket_bottom $pocket_right $pocket_top]
+$pocket setSoft
+puts [format "macro placement: soft blockage over the pocket north of bank 1, %.1f x %.1f um" \
+  [expr {double($pocket_right - $pocket_left) / $dbu}] [expr {double($pocket_top - $pocket_bottom) / $dbu}]]
+
 # the floorplan is final
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

@@ -1,8 +1,9 @@
 # Scan chains stitched by location, after the first global placement
 
 # Chains 0 to 6 share the clk_core flops in seven vertical strips of equal count,
-# chain 7 takes the clk_mgmt flops. Each strip is walked in horizontal bands of
-# alternating direction, so that every scan wire stays short.
+# chain 7 takes the clk_mgmt flops. Each strip is walked in columns 6 um wide, up
+# and down in turn, so that every scan wire stays short. Columns, unlike rows, run
+# beside the tall memories rather than across them.
 #
 # The flow sources this file inside a procedure, so the procedures below take
 # everything they need as arguments.
@@ -10,7 +11,7 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core_chains 7
-set band_height [expr {round(6.0 * $dbu)}]
+set column_width [expr {round(6.0 * $dbu)}]
 
 proc scan_is_flop {inst} {
   string match "SDF*" [[$inst getMaster] getName]
@@ -75,13 +76,13 @@ proc scan_center {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# serpentine order in bands of rising y; a first stage takes its second stage along
-proc scan_order {flops second_of band_height} {
+# serpentine order in columns of rising x; a first stage takes its second stage along
+proc scan_order {flops second_of column_width} {
   set keyed {}
   foreach inst $flops {
     lassign [scan_center $inst] x y
-    set band [expr {$y / $band_height}]
-    lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $inst]
+    set column [expr {$x / $column_width}]
+    lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $inst]
   }
   set ordered {}
   foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
@@ -147,9 +148,9 @@ set chains {}
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   set first [expr {$chain * $total / $core_chains}]
   set last [expr {($chain + 1) * $total / $core_chains - 1}]
-  lappend chains [scan_order [lmap item [lrange $by_x $first $last] {lindex $item 1}] $second_of $band_height]
+  lappend chains [scan_order [lmap item [lrange $by_x $first $last] {lindex $item 1}] $second_of $column_width]
 }
-lappend chains [scan_order $mgmt_flops $second_of $band_height]
+lappend chains [scan_order $mgmt_flops $second_of $column_width]
 
 # stitch
 set scan_enable [[$block findBTerm scan_en] getNet]

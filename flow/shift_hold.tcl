@@ -1,0 +1,25 @@
+# Hold repair in the shift mode, on the clock tree stage's database
+
+# The functional SDC drops the hold checks from the scan inputs and the resets,
+# which the shift mode keeps. Internal paths are timed alike in both modes, so
+# this pass pads only those port paths.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/4_1_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(IQC_SHIFT_SDC_FILE)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set_dont_use $::env(DONT_USE_CELLS)
+
+report_worst_slack -min
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -min
+
+write_db $::env(RESULTS_DIR)/4_cts.odb
+puts "shift hold: database written"
