@@ -3,7 +3,7 @@ include = "signoff/iqc.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/synth/iqc.v"
+synth = "build/flow/synth/iqc.v"
 def = "build/flow/results/asap7/iqc/base/6_final.def"
 gds = "build/flow/results/asap7/iqc/base/6_final.gds"
 
