@@ -16,6 +16,14 @@ sdc = ["constraints/iqc_func.sdc"]
 name = "shift"
 sdc = ["constraints/iqc_shift.sdc"]
 
+# The scan ports carry nothing in functional mode, where scan_en is held low. The
+# specification budgets them for shift only, so functional mode keeps the same 2 ns.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
 # memories: kit views, own behavioural models
 [[macro]]
 name = "fakeram_256x64"
