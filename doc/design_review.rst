@@ -43,8 +43,9 @@ Bench runs are named by their ``+case`` plusarg.
      - Precompensator accumulators reset to the identity and are reloaded from
        the newest intact tap-store slot without a strobe. A commit happens only
        while the precompensator loop is enabled.
-     - bench ``core_reset``: a core reset while the slices hold calibrated
-       taps, then a window
+     - bench ``core_reset`` and ``tap_store``: a core reset while the slices
+       hold calibrated taps, then a window; ``tap_data`` may change only with
+       a strobe
    * - R4
      - Tag counter and slot pointer restart at a core reset while the store
        keeps its words, so tags are reused and a commit cut short leaves a
@@ -53,8 +54,8 @@ Bench runs are named by their ``+case`` plusarg.
      - The header is written invalid first and valid last, with the tag and its
        complement. The start-up scan resumes tag and pointer after every core
        reset, and a restore checks all 21 words before loading.
-     - bench ``core_reset``, ``restore``: commits across two core resets, one
-       cut mid-slot, then restores
+     - bench ``core_reset``, ``tap_store``, ``restore``: commits across two
+       core resets, cuts mid-slot (two in a row), restores, tags resumed
    * - R5
      - With clock gates closed outside their phases, gated flops miss the
        synchronous reset, the last samples' updates stay in the pipeline, and

@@ -378,6 +378,74 @@ The SRAM views have typical timing only (clock to output 218 ps, setup and hold
 50 ps), so every read is registered at the macro, and timing that rests on them
 is an estimate.
 
+Floorplan
+---------
+
+The outline is a rectangle 1.25 wide to 1 high, sized at the floorplan so that
+the synthesized cells and the six memories fill 54% of the core. At the first
+placement (``I = 5``, 8,187 um² of cells and 5,065 um² of memories) that gave a
+core of 24,513 um² and a die of 179.9 by 143.9 um, with a margin of 2.16 um on
+every side. The core height is rounded to whole rows and the width to whole
+sites, which moves the utilization by less than 0.1 point.
+
+The memories follow the data flow from west to east. Every memory has its pins
+on one edge (M4), so each is turned in R0 or MY to face the logic it serves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - place
+     - pins face
+   * - tap store
+     - west I/O band, a fifth of the way up
+     - east
+   * - reference memory
+     - flush north, east of the I/O band
+     - east, towards the filter engine
+   * - loopback memory
+     - flush south below the reference memory, by the loopback pins
+     - west
+   * - DAC memory
+     - flush south in its own column below the filter engine
+     - east, towards the identification loop
+   * - filtered-reference bank 0
+     - flush north, west of bank 1
+     - west, towards the filter engine
+   * - filtered-reference bank 1
+     - flush south, by the east band
+     - west, towards the precompensator loop
+
+The west I/O band is 14% of the core width and holds the capture input
+registers, the tap output registers and the tap store. The filter engine fills
+the space between the reference memory and bank 0, the loops sit between the
+DAC memory and the banks, and the configuration unit sits in the south-east
+between its pins and the clock corner. Two tall memories never share a column:
+the reference memory (84 um) over the DAC memory (42 um) would leave under
+10 um of the 139.6 um core for their two keep-outs. Each memory has a 5 um
+keep-out, and every row piece left between two keep-outs is at least 16 um wide
+so that the well taps reach it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+   * - ``cap_*``, ``tap_*``
+     - west
+   * - ``lb_*``
+     - south, 2% to 30% of the width from the west
+   * - ``scan_*``
+     - south, 40% to 62%
+   * - ``cfg_*``
+     - south, 66% to 98%
+   * - ``clk_core``, ``clk_mgmt``, ``rst_core_n``, ``rst_mgmt_n``
+     - north, 86% to 98%, at the northeast corner
+
+Signals route on M1 to M7. The power grid has M1 and M2 rails, straps up to M9,
+and grids over the memories, whose supply pins are on M4. The M8 and M9 straps
+are the block's supply pins.
+
 Numbers and orders
 ------------------
 
