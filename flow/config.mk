@@ -50,8 +50,10 @@ export TAPCELL_TCL = $(IQC_FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(IQC_FLOW_DIR)/pdn.tcl
 
 # placement
-export PLACE_DENSITY_LB_ADDON = 0.2
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(IQC_FLOW_DIR)/scan_stitch.tcl
+export PLACE_DENSITY_LB_ADDON = 0.25
+# The chains are stitched once the pins hold the port registers at the edges, since
+# before that the positions of the west band's registers are far from their last.
+export POST_GLOBAL_PLACE_TCL = $(IQC_FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(IQC_FLOW_DIR)/place_repair.tcl
 export SKIP_REPORT_METRICS = 1
 

@@ -1,4 +1,4 @@
-# Scan chains stitched by location, after the first global placement
+# Scan chains stitched by location, after global placement
 
 # Chains 0 to 6 share the clk_core flops in seven vertical strips of equal count,
 # chain 7 takes the clk_mgmt flops. Each strip is walked in columns 6 um wide, up
@@ -69,6 +69,28 @@ proc scan_second_stage {first} {
     set net $next
   }
   return "NULL"
+}
+
+# port behind a net, through buffers and pairs of inverters
+proc scan_buffered_port {net} {
+  set inverted 0
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [expr {$inverted ? "" : [$bterm getName]}]
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[$iterm isOutputSignal] && [regexp {^(BUF|HB|INV)} $master]} {
+        set next [[[$iterm getInst] findITerm A] getNet]
+        if {[string match "INV*" $master]} {
+          set inverted [expr {!$inverted}]
+        }
+      }
+    }
+    set net $next
+  }
+  return ""
 }
 
 proc scan_center {inst} {
@@ -153,7 +175,6 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 lappend chains [scan_order $mgmt_flops $second_of $column_width]
 
 # stitch
-set scan_enable [[$block findBTerm scan_en] getNet]
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 puts $report "# chain position instance (scan_in to scan_out, each flop inverts: SI to QN)"
 for {set chain 0} {$chain < [llength $chains]} {incr chain} {
@@ -165,7 +186,7 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   }
   set position 0
   foreach inst [lindex $chains $chain] {
-    if {[[$inst findITerm SE] getNet] ne $scan_enable} {
+    if {[scan_buffered_port [[$inst findITerm SE] getNet]] ne "scan_en"} {
       error "scan stitch: [$inst getName] has its SE off scan_en"
     }
     set scan_input [$inst findITerm SI]
