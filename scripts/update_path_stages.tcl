@@ -1,8 +1,9 @@
 # Worst routed slack of each stage of the update path, by register names
 #
 # Environment: LAYOUT_DEF, SPEF (the routed parasitics), TABLE (the reStructuredText
-# table to write). Both corners are loaded, so each slack is the worse of the two.
-# Exits 1 if a stage matches no register, or misses setup or hold.
+# table to write) and SLACK_MARGIN (ps, default 0). Both corners are loaded, so each
+# slack is the worse of the two. Exits 1 if a stage matches no register, or has less
+# setup or hold slack than the margin.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set library_dir $platform/lib/NLDM
@@ -82,6 +83,7 @@ proc worst_path_slack {from to side} {
   get_property [lindex $paths 0] slack
 }
 
+set margin [expr {[info exists ::env(SLACK_MARGIN)] ? $::env(SLACK_MARGIN) : 0.0}]
 set misses 0
 set rows {}
 foreach stage $stages {
@@ -106,7 +108,7 @@ foreach stage $stages {
     incr misses
     continue
   }
-  if {$setup < 0 || $hold < 0} {
+  if {$setup < $margin || $hold < $margin} {
     puts [format "MISS stage '%s' misses: setup %.1f ps, hold %.1f ps" $label $setup $hold]
     incr misses
   }
