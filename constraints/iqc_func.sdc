@@ -77,8 +77,8 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_mgmt]
 set_false_path -hold -from [get_clocks clk_mgmt] -to [get_clocks clk_core]
 
 # scan ports
-# The chains carry no functional data here, since scan_en is held low, but every port
-# keeps the shift mode's budget against the clock of its chain (chain 7 is on clk_mgmt).
+# Every port keeps the shift mode's budget against the clock of its chain (chain 7 is
+# on clk_mgmt).
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$core_edge -max 2000 $core_scan_inputs
@@ -89,3 +89,8 @@ set_input_delay {*}$mgmt_edge -max 2000 [get_ports {scan_in[7]}]
 set_input_delay {*}$mgmt_edge -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$mgmt_edge -max 2000 [get_ports {scan_out[7]}]
 set_output_delay {*}$mgmt_edge -min 0 [get_ports {scan_out[7]}]
+
+# The scan flops check SI whatever scan_en holds, so the scan ports still reach them
+# here, but the chains carry no functional data. The shift mode times these paths.
+set_false_path -from [get_ports {scan_in[*]}]
+set_false_path -to [get_ports {scan_out[*]}]

@@ -7,9 +7,3 @@ unset_case_analysis [get_ports scan_en]
 # The fanout bound gives scan_en its buffer tree and keeps register outputs within
 # 24 sinks. The sign-off SDC leaves fanout to the project's own check.
 set_max_fanout 24 [current_design]
-
-# The functional SDC gives the scan ports the shift mode's 2 ns budget, which no core
-# cycle can hold once scan_en is free. The shift mode times these ports; here they
-# are left out so that repair does not chase them.
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
