@@ -6,7 +6,7 @@ FLOW_THREADS ?= 8
 PYTHON ?= python3
 
 RTL_LIST ?= rtl/files.f
-SYNTH_DIR ?= $(CURDIR)/build/synth
+SYNTH_DIR ?= $(CURDIR)/build/flow/synth
 FLOW_WORK := $(CURDIR)/build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/iqc/base
 FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/iqc/base

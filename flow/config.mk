@@ -10,7 +10,7 @@ export PLATFORM = asap7
 export FLOW_VARIANT = base
 
 # netlist and constraints
-export SYNTH_NETLIST_FILES ?= $(IQC_ROOT)/build/synth/iqc.v
+export SYNTH_NETLIST_FILES ?= $(IQC_ROOT)/build/flow/synth/iqc.v
 export SDC_FILE = $(IQC_ROOT)/constraints/iqc_func.sdc
 export POST_SYNTH_TCL = $(IQC_FLOW_DIR)/flow_constraints.tcl
 
