@@ -1,0 +1,18 @@
+Layout runs
+===========
+
+One row per layout run that decided something, with sign-off's readings where it ran.
+WNS and TNS are setup slack over both modes and all corners, hold is the worst hold
+slack, and overflow counts the gcell edges over the global router's reserve at the end
+of global route. Area is the cell area without fillers, taps and memories.
+
+=============================  =======  ======================  ========  ========  =========  ========  =====  ==========
+run                            commit   stage reached           WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC    area (um²)
+=============================  =======  ======================  ========  ========  =========  ========  =====  ==========
+2026-12-20-stock-tree          29e335b  GDS, sign-off subset    +41.7     0         -42.5      111       0      9,103
+2026-12-20-clock-trunk, first  0a25873  GDS, sign-off subset    -1,456    -18,890   +8.8       0         0      8,997
+2026-12-20-clock-trunk         fc2d0fd  GDS, sign-off subset    +25.8     0         +8.8       0         0      8,997
+=============================  =======  ======================  ========  ========  =========  ========  =====  ==========
+
+The first sign-off of the trunk layout failed only on the scan ports' functional
+budget, which the SDC of ``fc2d0fd`` makes false. The layout itself did not change.
