@@ -14,7 +14,8 @@ MAX_SLVT_PCT = 28.0
 MAX_FINAL_UTILIZATION_PCT = 65.0
 PHYSICAL_ONLY = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 REGISTER = re.compile(r"^(SDF|DFF)")
-PASS_THROUGH = re.compile(r"^(BUF|HB|INV)")
+PASS_THROUGH = re.compile(r"^(BUF|HB|INV|CKINV)")
+INVERTING = re.compile(r"^(INV|CKINV)")
 VT_SUFFIX = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "L", "H", "CON", "SN"}
 
@@ -114,11 +115,35 @@ def main():
                  f"{registers} registers drive at most {args.max_fanout} sinks"
                  + (f": {len(over)} drive more, such as {over[0][1]} with {over[0][0]}" if over else ""))
 
-    # scan enable tree
+    # Scan enable tree
+    # Walked from the port through buffers and inverters: every scan flop and clock
+    # gate takes scan_en upright, and no net of the tree drives more than the bound.
     enable_net = pin_net.get(("PIN", "scan_en"))
-    enable_sinks = len(nets[enable_net]) - 1 if enable_net else 0
-    report.check(enable_net is not None and 0 < enable_sinks <= args.max_fanout,
-                 f"scan_en port drives {enable_sinks} pins, a buffer tree below (at most {args.max_fanout})")
+    reached = {}
+    widest = 0
+    levels = 0
+    queue = [(enable_net, 0, 0)] if enable_net else []
+    seen = set()
+    while queue:
+        net, inverted, level = queue.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        levels = max(levels, level)
+        loads = [(inst, pin) for inst, pin in nets[net] if inst != "PIN" and pin not in OUTPUT_PINS]
+        widest = max(widest, len(loads))
+        for inst, pin in loads:
+            master = components[inst]
+            if PASS_THROUGH.match(master) and pin == "A":
+                queue.append((pin_net.get((inst, "Y")), inverted ^ bool(INVERTING.match(master)), level + 1))
+            else:
+                reached[(inst, pin)] = inverted
+    enable_pins = [(inst, "SE") for inst, master in components.items() if master.startswith(("SDF", "ICG"))]
+    missing = [inst for inst, pin in enable_pins if reached.get((inst, pin), 1) != 0]
+    report.check(enable_net is not None and not missing and 0 < widest <= args.max_fanout,
+                 f"scan_en reaches {len(enable_pins) - len(missing)} of {len(enable_pins)} enable pins upright through "
+                 f"{len(seen)} nets, {levels} levels, at most {widest} loads a net (at most {args.max_fanout})"
+                 + (f": {plain(missing[0])} is not reached upright" if missing else ""))
 
     # threshold mix of the logic cells
     logic = collections.Counter()
