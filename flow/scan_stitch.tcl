@@ -81,9 +81,9 @@ proc scan_buffered_port {net} {
     set next "NULL"
     foreach iterm [$net getITerms] {
       set master [[[$iterm getInst] getMaster] getName]
-      if {[$iterm isOutputSignal] && [regexp {^(BUF|HB|INV)} $master]} {
+      if {[$iterm isOutputSignal] && [regexp {^(BUF|HB|INV|CKINV)} $master]} {
         set next [[[$iterm getInst] findITerm A] getNet]
-        if {[string match "INV*" $master]} {
+        if {[regexp {^(INV|CKINV)} $master]} {
           set inverted [expr {!$inverted}]
         }
       }
