@@ -149,6 +149,13 @@ utilization, final             60.1%         59.7%
 SLVT share of logic cells      11.1%         6.4%
 =============================  ============  ============
 
+The starting utilization is 54.02%. ``make routed-check`` also holds the routed DEF to
+the register fanout limit (the worst register drives 20 sinks), walks the ``scan_en``
+tree (552 nets, 20 levels, at most 24 loads a net) and traces all eight chains in the
+reported order. ``make stage-table`` writes the update path's slack by stage
+(*Update path by stage*), where the tightest stages are the precompensator's
+products at +20.6 ps and the identification error at +19.7 ps.
+
 What was not checked
 --------------------
 
