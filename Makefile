@@ -1,6 +1,6 @@
 # Lofoten-IQC
 
-.PHONY: all test model-test bench ci-flow check-placed signoff
+.PHONY: all test model-test bench ci-flow check-placed signoff own-checks
 
 all: place
 
@@ -30,5 +30,19 @@ check-placed:
 	  (grep -E '^(MISS|rule|check_placed)' $(FLOW_REPORTS)/check_placed.log; exit 1)
 	@grep -E '^(rule|check_placed)' $(FLOW_REPORTS)/check_placed.log
 
-signoff: place
-	signoff run -j $(FLOW_THREADS) signoff/iqc.toml
+# the whole sign-off run on the layout, then the project's own checks; every one runs
+signoff: gds
+	@status=0; \
+	signoff run -j $(SIGNOFF_THREADS) signoff/iqc.toml || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+own-checks:
+	@status=0; \
+	$(MAKE) clock-report || status=1; \
+	$(MAKE) routed-check || status=1; \
+	$(MAKE) stage-table || status=1; \
+	$(MAKE) scan-sim NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
+	$(MAKE) reset-sim || status=1; \
+	$(MAKE) equiv EQUIV_DB=$(FLOW_RESULTS)/6_final.odb || status=1; \
+	exit $$status

@@ -165,7 +165,7 @@ Update delay. The delay from the loopback-memory read of a slot in the update
 pass to the last accumulator update that the slot causes is ``D`` cycles,
 counted between the clock edge at which the memory samples the read address and
 the edge at which the accumulator register takes the new value. ``D`` is at most
-20 for both loops. The frozen value is given in the section on RTL freeze.
+20 for both loops. The frozen values are given in the section on RTL freeze.
 
 Commit
 ~~~~~~
@@ -488,6 +488,34 @@ the precompensator is ``w_bc[k]`` with ``t = 10b + 5c + (k + 2)``, where the
 precompensator output ``b`` is formed from reference component ``c``. The same
 index orders the accumulators, the tap store, the readback registers and the
 tap bus (``tap_data[12t + 11 : 12t]``).
+
+RTL freeze
+----------
+
+The RTL is frozen at ``I = 5`` (tag ``rtl-freeze``). The update delay is frozen
+with it, and the reference model and the testbench hold the design to the lag
+that follows from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - loop
+     - update delay ``D`` (cycles)
+     - limit
+   * - identification, ``8 + I + 2 * floor(I/2)``
+     - 17
+     - 20
+   * - precompensator, ``9 + I``
+     - 14
+     - 20
+
+The identification loop's multipliers are shared in time within each slot:
+the prediction of slot ``n`` takes the first two of its five cycles and the
+update of slot ``n-1`` the next two, so the update of slot ``n`` reaches the
+rounded taps in time for the prediction of slot ``n+3`` and never for slot
+``n+2``. The routed slack of each stage of the update path is in the stage
+table of the run records. Later RTL changes need a reason from a report, a
+review or a failing test.
 
 Verification
 ------------
