@@ -101,7 +101,7 @@ set trunk_nets [list $clock_net]
 set previous $clock_net
 for {set stage 1} {$stage <= $stages} {incr stage} {
   set share [expr {double($stage) / $stages}]
-  set buffer [odb::dbInst_create $block $trunk_master "clk_core_trunk_$stage"]
+  set buffer [odb::dbInst_create $block $trunk_master "clk_core_trunk_buffer_$stage"]
   $buffer setLocation {*}[clear_of [expr {round($pin_x + $share * ($centre_x - $pin_x))}] \
     [expr {round($pin_y + $share * ($centre_y - $pin_y))}] $keep_outs]
   $buffer setPlacementStatus PLACED
@@ -148,7 +148,7 @@ foreach gate $gates {
 # The trunk keeps its cells and gets twice the width and spacing, against coupling.
 set trunk_cells {}
 for {set stage 1} {$stage <= $stages} {incr stage} {
-  lappend trunk_cells "clk_core_trunk_$stage"
+  lappend trunk_cells "clk_core_trunk_buffer_$stage"
 }
 set_dont_touch [get_cells $trunk_cells]
 create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
