@@ -1,6 +1,6 @@
 # Lofoten-IQC
 
-.PHONY: all test model-test bench ci-flow check-placed signoff own-checks
+.PHONY: all test model-test bench ci-flow check-placed signoff own-checks views
 
 all: place
 
@@ -46,3 +46,18 @@ own-checks:
 	$(MAKE) reset-sim || status=1; \
 	$(MAKE) equiv EQUIV_DB=$(FLOW_RESULTS)/6_final.odb || status=1; \
 	exit $$status
+
+# hand-off views: GDS, LEF abstract, Liberty at three corners, netlist, SPEF and SDC
+VIEW_DIR := $(CURDIR)/build/views
+
+views: gds
+	@mkdir -p $(VIEW_DIR)
+	@for corner in slow typical fast; do \
+	  LAYOUT_DB=$(FLOW_RESULTS)/6_final.odb SPEF=$(FLOW_RESULTS)/6_final.spef CORNER=$$corner VIEW_DIR=$(VIEW_DIR) \
+	    FLOW_HOME=$(FLOW_HOME) $(call run_layout_script,scripts/write_views.tcl) > $(VIEW_DIR)/$$corner.log 2>&1 \
+	    || (tail -20 $(VIEW_DIR)/$$corner.log; exit 1); \
+	  grep '^views:' $(VIEW_DIR)/$$corner.log; \
+	done
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEW_DIR)/iqc.gds
+	cp $(FLOW_RESULTS)/6_final.spef $(VIEW_DIR)/iqc.spef
+	cp constraints/iqc_func.sdc constraints/iqc_shift.sdc $(VIEW_DIR)/

@@ -382,10 +382,10 @@ Floorplan
 ---------
 
 The outline is a rectangle 1.25 wide to 1 high, sized at the floorplan so that
-the synthesized cells and the six memories fill 54% of the core. At the first
-placement (``I = 5``, 8,187 um² of cells and 5,065 um² of memories) that gave a
-core of 24,513 um² and a die of 179.9 by 143.9 um, with a margin of 2.16 um on
-every side. The core height is rounded to whole rows and the width to whole
+the synthesized cells and the six memories fill 54% of the core. At RTL freeze
+(``I = 5``, 58,054 cells of 7,767 um² and 5,065 um² of memories) that gives a
+core of 172.9 by 137.4 um (23,755 um²) and a die of 177.2 by 141.8 um, with a
+margin of 2.16 um on every side. The core height is rounded to whole rows and the width to whole
 sites, which moves the utilization by less than 0.1 point.
 
 The memories follow the data flow from west to east. Every memory has its pins
@@ -421,10 +421,10 @@ registers, the tap output registers and the tap store. The filter engine fills
 the space between the reference memory and bank 0, the loops sit between the
 DAC memory and the banks, and the configuration unit sits in the south-east
 between its pins and the clock corner. Two tall memories never share a column:
-the reference memory (84 um) over the DAC memory (42 um) would leave under
-10 um of the 139.6 um core for their two keep-outs. Each memory has a 5 um
-keep-out, and every row piece left between two keep-outs is at least 16 um wide
-so that the well taps reach it.
+the reference memory (84 um) over the DAC memory (42 um) would leave 11.4 um of
+the 137.4 um core height between them, which their two keep-outs take almost
+whole. Each memory has a 5 um keep-out, and every row piece left between two
+keep-outs is at least 16 um wide so that the well taps reach it.
 
 .. list-table::
    :header-rows: 1
@@ -445,6 +445,29 @@ so that the well taps reach it.
 Signals route on M1 to M7. The power grid has M1 and M2 rails, straps up to M9,
 and grids over the memories, whose supply pins are on M4. The M8 and M9 straps
 are the block's supply pins.
+
+Clock tree
+----------
+
+``clk_core`` enters at the northeast corner, while the port registers and the
+multiplier arrays lie west and centre, up to 150 um of wire away. A tree grown
+from the pin alone would spend most of the 350 ps insertion limit on that
+distance and balance the gated branches only coarsely. The tree is therefore
+built in three parts.
+
+1. A trunk of two large LVT buffers carries the clock from the pin to the centre
+   of the ``clk_core`` registers, on twice the width and spacing.
+2. The four clock gates (filter engine, identification loop, precompensator
+   loop, capture staging) and the root of the free branch sit at the trunk's
+   end, and the tree step builds one balanced branch below each, with LVT
+   buffers of size 8 and larger and the clock's wire estimate taken on M5.
+3. Each memory's clock pin gets its own buffer, sized to the free branch's
+   mean, and the branches are matched after the tree by buffers in front of the
+   early roots and by the size of each root cell.
+
+The port registers are on the free branch and never behind a gate, so their
+arrival stays at the mean. ``clk_mgmt`` has its own small tree in the
+south-east. The tree's figures are in the run records.
 
 Numbers and orders
 ------------------

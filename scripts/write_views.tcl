@@ -1,0 +1,43 @@
+# Hand-off views of the routed block at one corner: Liberty timing model, and at the
+# slow corner also the LEF abstract and the netlist
+#
+# Environment: LAYOUT_DB (final database), SPEF (its parasitics), CORNER (slow,
+# typical or fast), VIEW_DIR. One corner a session: with several corners loaded,
+# the fast model takes the slow clock-to-output.
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set library_dir $platform/lib/NLDM
+set memories {fakeram_256x64 fakeram_256x128 fakeram7_64x21 fakeram7_64x28}
+set corner $::env(CORNER)
+set library_corner [dict get {slow SS typical TT fast FF} $corner]
+set view_dir $::env(VIEW_DIR)
+
+read_db $::env(LAYOUT_DB)
+foreach vt {LVT RVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    read_liberty [lindex [lsort [glob $library_dir/asap7sc7p5t_${group}_${vt}_${library_corner}_nldm_*.lib.gz]] 0]
+  }
+  read_liberty $library_dir/asap7sc7p5t_SEQ_${vt}_${library_corner}_nldm_220123.lib
+}
+foreach memory $memories {
+  read_liberty $library_dir/$memory.lib
+}
+
+set ::clock_tree_built 1
+read_sdc constraints/iqc_func.sdc
+set_propagated_clock [all_clocks]
+
+# The model would count the clock ports' driving cell into every arc, and the
+# integrator's own clock tree drives these pins, so they get an ideal edge here.
+set_input_transition 0 [get_ports {clk_core clk_mgmt}]
+
+read_spef $::env(SPEF)
+
+write_timing_model -library_name iqc_$corner $view_dir/iqc_$corner.lib
+puts "views: $view_dir/iqc_$corner.lib"
+
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $view_dir/iqc.lef
+  write_verilog $view_dir/iqc.v
+  puts "views: $view_dir/iqc.lef $view_dir/iqc.v"
+}
