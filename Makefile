@@ -50,10 +50,14 @@ own-checks:
 # hand-off views: GDS, LEF abstract, Liberty at three corners, netlist, SPEF and SDC
 VIEW_DIR := $(CURDIR)/build/views
 
+# The models take the functional SDC without the clock ports' driving cell, which
+# write_timing_model would count into every arc; the top's own tree drives those pins.
 views: gds
 	@mkdir -p $(VIEW_DIR)
+	grep -v 'set_driving_cell .* $$clock_ports' constraints/iqc_func.sdc > $(VIEW_DIR)/views.sdc
+	@! grep -q 'clock_ports$$' $(VIEW_DIR)/views.sdc || (echo "views: the clock driving cell is still in views.sdc"; exit 1)
 	@for corner in slow typical fast; do \
-	  LAYOUT_DB=$(FLOW_RESULTS)/6_final.odb SPEF=$(FLOW_RESULTS)/6_final.spef CORNER=$$corner VIEW_DIR=$(VIEW_DIR) \
+	  LAYOUT_DB=$(FLOW_RESULTS)/6_final.odb SPEF=$(FLOW_RESULTS)/6_final.spef CORNER=$$corner VIEW_SDC=$(VIEW_DIR)/views.sdc VIEW_DIR=$(VIEW_DIR) \
 	    FLOW_HOME=$(FLOW_HOME) $(call run_layout_script,scripts/write_views.tcl) > $(VIEW_DIR)/$$corner.log 2>&1 \
 	    || (tail -20 $(VIEW_DIR)/$$corner.log; exit 1); \
 	  grep '^views:' $(VIEW_DIR)/$$corner.log; \

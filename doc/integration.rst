@@ -30,9 +30,9 @@ Views
    * - ``iqc_func.sdc``, ``iqc_shift.sdc``
      - the block's constraints, one file per mode
 
-The timing models give the clock pins an ideal edge, so that the clock port's
-driving cell is not counted into every arc. The top's own tree drives these
-pins. Paths that start or end at the memories rest on their typical-only
+The timing models are written from the functional SDC without the clock ports'
+driving cell, which would otherwise be counted into every arc. The top's own
+tree drives these pins. Paths that start or end at the memories rest on their typical-only
 views and are estimates.
 
 Placement

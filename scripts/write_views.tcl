@@ -2,8 +2,8 @@
 # slow corner also the LEF abstract and the netlist
 #
 # Environment: LAYOUT_DB (final database), SPEF (its parasitics), CORNER (slow,
-# typical or fast), VIEW_DIR. One corner a session: with several corners loaded,
-# the fast model takes the slow clock-to-output.
+# typical or fast), VIEW_SDC, VIEW_DIR. One corner a session: with several corners
+# loaded, the fast model takes the slow clock-to-output.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set library_dir $platform/lib/NLDM
@@ -24,12 +24,8 @@ foreach memory $memories {
 }
 
 set ::clock_tree_built 1
-read_sdc constraints/iqc_func.sdc
+read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
-
-# The model would count the clock ports' driving cell into every arc, and the
-# integrator's own clock tree drives these pins, so they get an ideal edge here.
-set_input_transition 0 [get_ports {clk_core clk_mgmt}]
 
 read_spef $::env(SPEF)
 
