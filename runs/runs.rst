@@ -9,10 +9,16 @@ of global route. Area is the cell area without fillers, taps and memories.
 =============================  =======  ======================  ========  ========  =========  ========  =====  ==========
 run                            commit   stage reached           WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC    area (um²)
 =============================  =======  ======================  ========  ========  =========  ========  =====  ==========
+2026-12-19-interval            dd77a38  synthesis, I = 3 to 5   -66       n/a       n/a        n/a       n/a    8,205
+2026-12-19-placement           5a7db04  placement, repaired     +35       0         +45        n/a       n/a    8,187
 2026-12-20-stock-tree          29e335b  GDS, sign-off subset    +41.7     0         -42.5      111       0      9,103
 2026-12-20-clock-trunk, first  0a25873  GDS, sign-off subset    -1,456    -18,890   +8.8       0         0      8,997
 2026-12-20-clock-trunk         fc2d0fd  GDS, sign-off subset    +25.8     0         +8.8       0         0      8,997
+2026-12-20-signoff             94dd695  GDS, whole sign-off     +25.8     0         +8.1       0         0      8,997
 =============================  =======  ======================  ========  ========  =========  ========  =====  ==========
 
 The first sign-off of the trunk layout failed only on the scan ports' functional
 budget, which the SDC of ``fc2d0fd`` makes false. The layout itself did not change.
+The interval and placement rows read slack with ideal clocks on placement wire
+estimates (synthesis's own estimate for the interval row, at ``I = 5``), and n/a
+marks what the stage had not reached. The whole sign-off run ended in SIGNOFF PASS.

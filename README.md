@@ -8,30 +8,45 @@ precompensator through that model, and commits 20 new taps to the transmit
 slices at the end of every window. It is hardened as one flat ASAP7 macro,
 level `iqc`, at 1.125 GHz, and the DSP places one copy per polarization.
 
-<img src="runs/placement.png" width="360" alt="placed iqc">
+<img src="runs/layout_small.png" width="360" alt="routed iqc">
 
-The design is not signed off. The RTL, the reference model and the testbench
-pass, and the full-size design is placed with its floorplan, scan flops and
-power grid. Clock tree, routing, GDS and a whole sign-off run are still open.
+The routed layout of commit `94dd695` passed one whole `signoff run` in both
+modes at every corner (SIGNOFF PASS, run record 2026-12-20-signoff), and the
+project's own checks passed on the same layout. The RTL is frozen (tag
+`rtl-freeze`) at an update interval of 5 cycles with an update delay of 17
+cycles. That run was made on a build folder that had been brought up to date
+stage by stage, not on a clean checkout, and the DSP top level has not yet
+taken the hand-off views.
 
 ## Targets and results
 
-| target | requirement | measured | run |
+All figures come from the run 2026-12-20-signoff (`runs/`, commit `94dd695`)
+unless the last column names another.
+
+| target | requirement | measured | source |
 |---|---|---|---|
-| results against the reference model | bit-exact | 12 of 12 bench runs pass | `make test`, commit `895acf0` |
-| update time, capture end to tap strobe | at most 400 + 64·I = 720 cycles | 708 cycles (`bench_update_cycles`) | `make test`, commit `895acf0` |
-| update interval I | 3 to 5, nearest 50,000 cells | 5 (61,519 cells) | runs/2026-12-19-interval.rst |
-| update delay, loopback read to tap update | at most 20 cycles | 17 cycles | specification, RTL |
-| core clock, SS 0.63 V 100 C | 888.9 ps | +35 ps placed, ideal clocks | runs/2026-12-19-placement.rst |
-| cells | about 50,000, at most 100,000 | 61,057 after synthesis | runs/2026-12-19-placement.rst |
-| SLVT share | at most 28% | 8.9% synthesis, 7.5% placed | runs/2026-12-19-placement.rst |
-| outline | 1.25 to 1 at 54% | 179.9 by 143.9 um at 54.08% | runs/2026-12-19-placement.rst |
-| pin sides | capture and taps west, loopback and configuration south, clocks northeast | held by the floorplan check | runs/2026-12-19-placement.rst |
-| mutants | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | `make test`, commit `895acf0` |
-| clock insertion and skew | at most 350 ps and 80 ps | not yet measured | |
-| static IR drop | at most 3% per rail | not yet measured | |
-| register fanout after cloning | at most 24 sinks | not yet measured | |
-| hold at FF, shift mode, DRC, LVS | sign-off | not yet run | |
+| results against the reference model | bit-exact | 12 of 12 bench runs, and on both netlists from four starts each | sign-off bench, gatesim |
+| update time, capture end to tap strobe | at most 400 + 64·I = 720 cycles | 708 cycles | `bench_update_cycles` |
+| update interval I | 3 to 5, nearest 50,000 cells | 5 | 2026-12-19-interval |
+| update delay, loopback read to tap update | at most 20 cycles | 17 (identification), 14 (precompensator) | specification, RTL freeze |
+| core clock at SS 0.63 V 100 C | 888.9 ps | setup +25.8 ps | sign-off slack |
+| hold at FF, both modes | 8 ps uncertainty | +8.1 ps (shift), +13.8 ps (func) | sign-off slack |
+| management clock | 4 ns | met in both modes | sign-off slack |
+| cells | about 50,000, at most 100,000 | 58,054 after synthesis | sign-off size |
+| clock insertion delay | at most 350 ps | 284.1 ps SS, 172.3 ps FF | clock-tree script |
+| clock skew, every sink with the memories | at most 80 ps | 19.4 ps SS, 16.8 ps FF | clock-tree script |
+| SLVT share | at most 28% | 6.4% | routed check |
+| outline and starting utilization | 1.25 to 1 at 54% | 177.2 by 141.8 um at 54.02% | floorplan check |
+| pin sides | capture and taps west, loopback and configuration south, clocks northeast | all 512 signal pins on their edge | floorplan check |
+| signal layers | M1 to M7, M8 and M9 for power | no signal above M7 | floorplan check, sign-off routing |
+| static IR drop | at most 3% per rail | 2.50% (estimate) | sign-off ir |
+| register fanout after cloning | at most 24 sinks | at most 24 | routed check |
+| DRC, LVS | no error beyond a stock block's | 0 and 0 | sign-off drc, lvs |
+| coverage | 90% of lines and branches | 99.7% and 99.8% | sign-off coverage |
+| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | sign-off mutants |
+
+Power (33.2 mW on the workload), IR drop and every path at a memory rest on the
+memories' typical-only views and stated power, so those figures are estimates.
 
 ## Using the repository
 
@@ -42,20 +57,34 @@ they run are listed in `tools/README.rst`.
 
 | command | what it does |
 |---|---|
-| `make test` | model self-test, then sign-off's lock, design, bench and mutant checks |
-| `make synth` | full-size synthesis at the slow corner |
-| `make place` | floorplan, scan flops, memories, power grid and placement |
-| `make ci-flow` | placement, then the floorplan, placed-design, early sign-off and equivalence checks |
-| `make signoff` | the whole sign-off run |
+| `make test` | model self-test, then sign-off's lock, design, bench and mutant checks (the CI's test) |
+| `make ci-flow` | synthesis and placement, then the floorplan, placed-design, early sign-off and equivalence checks |
+| `make gds` | the layout to the merged GDS |
+| `make signoff` | the layout, one whole sign-off run, then the project's own checks |
+| `make views` | the hand-off views: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC |
 
 `build/` holds every generated file and is never committed. Each stage reruns
 only when the content of its inputs changes.
 
+## Open items
+
+- The bank-0 read enable in the sequencer (`rtl/iqc_sequencer.sv`, line 405)
+  leaves one control mutant alive: it adds reads whose data no output uses,
+  so no test at the ports can catch it.
+- The restore path that finds the newest slot no longer intact cannot be
+  reached from the ports, since only commits write the tap store, so its
+  branch stays uncovered.
+- DRC runs on a sample of 54 of the die's 270 windows, and the memories are
+  black boxes in DRC and LVS.
+
 ## Documents
 
 - `doc/plan.rst`: the specification (window sequence, arithmetic, tap store,
-  resets, clocks, memories)
+  resets, floorplan, clock tree, RTL freeze)
 - `doc/interface.rst`: ports, packets and registers
+- `doc/integration.rst`: what the top level needs to place, connect and time
+  the block
 - `doc/design_review.rst`: the review findings and what covers each
-- `runs/`: run records
+- `runs/`: the run table (`runs.rst`), run records, the update-path stage
+  table and the sign-off figures (`signoff.csv`)
 - `tests/cases/README.rst`: the test vectors and the bench runs
