@@ -10,9 +10,9 @@ include flow.mk
 SIGNOFF_THREADS ?= 8
 SIGNOFF_OUT ?= build/signoff/test
 
-# the project's test: model self-test, then sign-off's lock, design, bench and mutant checks
+# the project's test: model self-test, then sign-off's lock, design, bench, mutant and coverage checks
 test: model-test
-	signoff run signoff/iqc.toml --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)
+	signoff run signoff/iqc.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)
 
 model-test:
 	python3 -m unittest discover -s tests/model
