@@ -264,7 +264,7 @@ Requests that meet
    * - write to ``CONTROL``, ``STEP`` or ``CAPTURE`` during a window
      - the register changes at once and the window keeps its snapshot
    * - read of ``MODEL_TAP``, ``PRECOMP_TAP`` or the error powers during a window
-     - returns the value at the cycle the core executes the read; which update it includes is not specified
+     - returns the value at the cycle the core executes the read; which update it includes is not specified, and during an update pass the error powers hold the running sum of that window
    * - any request while the core is in reset
      - not accepted: ``cfg_in_ready`` is low
    * - request in flight when a core reset starts
