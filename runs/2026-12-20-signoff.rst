@@ -119,6 +119,19 @@ The project's own checks
    * - equivalence of the final netlist and the RTL
      - EQUIVALENT
 
+From a clean checkout
+---------------------
+
+``make signoff`` on a fresh clone of commit ``d55b631``, with an empty build
+folder and an empty HOME, rebuilt synthesis, layout and GDS, ran the whole
+sign-off and then the project's own checks, and exited 0 after 31 minutes.
+Sign-off again ended in SIGNOFF PASS, and its ``record`` check found all 18
+figures equal to those recorded here, so the flow repeats exactly at its
+pinned thread count::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS iqc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
 Not checked
 -----------
 

@@ -10,13 +10,13 @@ level `iqc`, at 1.125 GHz, and the DSP places one copy per polarization.
 
 <img src="runs/layout_small.png" width="360" alt="routed iqc">
 
-The routed layout of commit `94dd695` passed one whole `signoff run` in both
-modes at every corner (SIGNOFF PASS, run record 2026-12-20-signoff), and the
-project's own checks passed on the same layout. The RTL is frozen (tag
-`rtl-freeze`) at an update interval of 5 cycles with an update delay of 17
-cycles. That run was made on a build folder that had been brought up to date
-stage by stage, not on a clean checkout, and the DSP top level has not yet
-taken the hand-off views.
+The block is signed off at the block level: `make signoff` on a clean checkout
+of commit `d55b631` rebuilt synthesis, layout and GDS, gave SIGNOFF PASS in
+both modes at every corner with the figures recorded in `runs/signoff.csv`, and
+the project's own checks passed on the same layout (31 minutes on 8 cores, run
+record 2026-12-20-signoff). The RTL is frozen (tag `rtl-freeze`) at an update
+interval of 5 cycles with an update delay of 17 cycles. The DSP top level has
+not yet taken the hand-off views.
 
 ## Targets and results
 
