@@ -105,7 +105,7 @@ Bench runs are named by their ``+case`` plusarg.
        late timing fix.
      - medium
      - The loop's multipliers are time-shared within each slot, which keeps
-       the delay at 8 + I + 2·floor(I/2) (16 at I = 4).
+       the delay at 8 + I + 2·floor(I/2), 17 cycles at the chosen I = 5.
      - stage table of the update path; bench checks of the lag against the
        model in every run
    * - R11
