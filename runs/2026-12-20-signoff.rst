@@ -136,6 +136,9 @@ Not checked
 -----------
 
 The memories are black boxes in DRC and LVS, and the kit has no antenna rules.
-DRC ran on 54 of the die's 270 windows. The one surviving control mutant adds
+DRC ran on 54 of the die's 270 windows. Two more draws of 54 windows each
+(``--only drc --seed 2`` and ``--seed 3``) also passed, with 24,704 and 25,311
+markers in the rules that stock blocks break too; windows may repeat between
+draws, so part of the die is still unchecked. The one surviving control mutant adds
 bank-0 reads whose data no output uses, so no test at the ports can catch it.
 The scan simulation and the reset simulation ran without delays.
