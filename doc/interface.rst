@@ -92,6 +92,17 @@ Within one capture sample (bits relative to ``40m``): ``[11:0]`` reference I,
 ``[23:12]`` reference Q, ``[31:24]`` DAC I, ``[39:32]`` DAC Q. Sample ``m`` of
 window beat ``b`` is window sample ``4b + m``.
 
+A loopback sample belongs to every 16th window sample, so the loopback runs on
+a grid of four capture beats. The environment must keep to that grid. Counting
+from the aligning arrival of a window (specification, Capture), arrival ``j``
+must be sampled within one beat of the ``4j``-th valid capture beat, and each
+arrival must come within ``lb_timeout`` cycles of the one before (0 means 256).
+With no capture gaps the arrivals are 2 to 6 cycles apart, so ``lb_timeout``
+must be at least 6, and more when the capture bus has gaps. The time-out is
+there for a capture bus that stops, because the grid then stands still, and a
+loopback that stops with it. An arrival that is lost, late or early ends the
+loopback of that window, and its slot and every later slot are absent.
+
 A word moves on a stream when ``valid`` and ``ready`` are both high at a rising
 edge of ``clk_mgmt``. ``cfg_in_ready`` may be high before ``cfg_in_valid``.
 ``cfg_out_valid`` stays high with its word unchanged until it is accepted.

@@ -75,23 +75,43 @@ stated in terms of those edges.
    ``grid_phase`` of them are discarded; the next 256 are window beats 0 to 255.
    Beat ``b`` carries window samples ``4b`` to ``4b+3``. Gaps in ``cap_valid``
    are allowed anywhere.
-3. Loopback arrivals sampled at edges after ``t_a`` are counted in order. The
-   first ``lb_skip`` are discarded; the next 64 fill slots 0 to 63 with their
-   I, Q and offset, marked present.
-4. Time-out. Let ``t_last`` be the edge of the last counted loopback arrival
-   (``t_a`` at first). If no arrival is sampled at edges ``t_last + 1`` to
-   ``t_last + T``, where ``T`` is ``lb_timeout`` (0 means 256), then at edge
-   ``t_last + T`` the slot that was due and every later slot are absent, and
-   ``lb_valid`` is ignored until the window ends. A time-out while arrivals are
+3. Loopback arrivals sampled at edges after ``t_a`` are numbered ``j = 1, 2, ...``
+   in order. The first ``lb_skip`` are discarded; the next 64 fill slots 0 to 63
+   with their I, Q and offset, marked present, so arrival ``j`` fills slot
+   ``j - lb_skip - 1``.
+4. Every arrival is checked against the beat grid. Let ``n(e)`` be the number
+   of valid capture beats sampled at edges after ``t_a`` up to and including
+   edge ``e``. All beats count here, the ``grid_phase`` beats and the beats
+   after beat 255 included. Arrival ``j`` is on the grid when it is sampled at
+   an edge with ``4j - 1 <= n(e) <= 4j + 1``.
+5. Let ``t_last`` be the edge of the last counted loopback arrival (``t_a`` at
+   first) and ``T`` be ``lb_timeout`` (0 means 256). The loopback ends at the
+   first of these edges, where ``j`` is the arrival that is due:
+
+   * a time-out at edge ``t_last + T``, when no arrival is sampled at edges
+     ``t_last + 1`` to ``t_last + T``
+   * an early arrival, when arrival ``j`` is sampled with ``n(e) < 4j - 1``
+   * a grid miss, when ``n(e)`` reaches ``4j + 2`` and arrival ``j`` has not
+     been sampled. An arrival sampled at that same edge is late and does not
+     count.
+
+   At that edge the slot that was due and every later slot are absent, and
+   ``lb_valid`` is ignored until the window ends. An end while arrivals are
    still being discarded leaves all 64 slots absent.
-5. Capture ends at edge ``E``: the later of the edge that sampled beat 255 and
+6. Capture ends at edge ``E``: the later of the edge that sampled beat 255 and
    the edge at which slot 63 was filled or declared absent. Beats and arrivals
    after their last slot are ignored.
 
-Because the loopback bus has no sequence number, a sample that is late by even
-one cycle would otherwise land in the next slot and shift the rest of the
-window by 16 positions. Declaring every later slot absent keeps the window
-consistent.
+Because the loopback bus has no sequence number, a lost sample would otherwise
+let the next one land in its slot and shift the rest of the window by 16
+positions. For example, take ``T = 16`` and ``lb_skip = 0`` and lose arrival 21.
+Arrival 22 comes about four cycles after arrival 21 was due, well inside the
+time-out. Before it comes, ``n(e)`` reaches ``4 * 21 + 2 = 86``, and the grid
+miss at that edge declares slots 20 to 63 absent. The tolerance of one beat is less
+than half the spacing of four beats, so an arrival is never taken for its
+neighbour. The time-out covers what the grid cannot see. When the capture bus
+stops, ``n(e)`` stops growing, and a loopback that stops with it is caught only
+by the time-out.
 
 Window position
 ~~~~~~~~~~~~~~~
