@@ -2,8 +2,9 @@
 //
 // Once armed, we align the window on the next loopback arrival and then count capture beats and
 // loopback arrivals, dropping the first grid_phase beats and lb_skip arrivals and writing the next
-// 256 beats and 64 arrivals to the DAC, reference and loopback memories. After a loopback time-out
-// the remaining slots count as absent, and lb_filled tells the passes how many slots were written.
+// 256 beats and 64 arrivals to the DAC, reference and loopback memories. Every arrival must come
+// within one beat of its place on the four-beat grid, and after an arrival off the grid or a
+// time-out the remaining slots count as absent. lb_filled tells the passes how many were written.
 // The unit owns the port registers and the write data, while the sequencer registers the write
 // requests into the memory control pins at the same edge.
 module iqc_capture (
@@ -75,18 +76,32 @@ module iqc_capture (
   assign beat_write = capturing && cap_valid_q && !beats_done && beat_skip == 4'd0;
   assign beats_last = beats_done || (beat_write && beat_index == 8'd255);
 
-  // loopback: lb_skip dropped, then up to 64 written until a time-out
-  logic [3:0] lb_skip_left;
-  logic       lb_done;
-  logic       lb_last;
-  logic [8:0] lb_idle;
-  logic [8:0] lb_limit;
-  logic       lb_timed_out;
+  // loopback: lb_skip dropped, then up to 64 written until a time-out or a grid miss
+  logic [3:0]        lb_skip_left;
+  logic              lb_done;
+  logic              lb_last;
+  logic [8:0]        lb_idle;
+  logic [8:0]        lb_limit;
+  logic              lb_timed_out;
+  logic              lb_arrival;
+  logic              lb_on_grid;
+  logic              lb_early;
+  logic              lb_missed;
+  logic signed [3:0] lb_grid;
+  logic signed [3:0] lb_grid_now;
+
+  // lb_grid counts beats minus four per counted arrival, so the next arrival
+  // is on the grid while the count including this edge's beat is 3 to 5
+  assign lb_grid_now = lb_grid + $signed({3'b000, cap_valid_q});
+  assign lb_arrival = capturing && lb_valid_q && !lb_done;
+  assign lb_early = lb_arrival && lb_grid_now < 4'sd3;
+  assign lb_missed = capturing && !lb_done && lb_grid_now == 4'sd6;
+  assign lb_on_grid = lb_arrival && !lb_early && !lb_missed;
 
   assign lb_limit = lb_timeout == 8'd0 ? 9'd256 : {1'b0, lb_timeout};
-  assign lb_write = capturing && lb_valid_q && !lb_done && lb_skip_left == 4'd0;
+  assign lb_write = lb_on_grid && lb_skip_left == 4'd0;
   assign lb_timed_out = capturing && !lb_valid_q && !lb_done && lb_idle == lb_limit;
-  assign lb_last = lb_done || lb_timed_out || (lb_write && lb_filled == 7'd63);
+  assign lb_last = lb_done || lb_timed_out || lb_early || lb_missed || (lb_write && lb_filled == 7'd63);
   assign lb_index = lb_filled[5:0];
 
   // window control
@@ -129,6 +144,7 @@ module iqc_capture (
       lb_skip_left <= lb_skip;
       lb_filled <= 7'd0;
       lb_idle <= 9'd1;
+      lb_grid <= 4'sd0;
     end else if (capturing) begin
       if (cap_valid_q && beat_skip != 4'd0) begin
         beat_skip <= beat_skip - 4'd1;
@@ -136,7 +152,7 @@ module iqc_capture (
       if (beat_write) begin
         beat_index <= beat_index + 8'd1;
       end
-      if (lb_valid_q && !lb_done && lb_skip_left != 4'd0) begin
+      if (lb_on_grid && lb_skip_left != 4'd0) begin
         lb_skip_left <= lb_skip_left - 4'd1;
       end
       if (lb_write) begin
@@ -146,6 +162,11 @@ module iqc_capture (
         lb_idle <= 9'd1;
       end else if (!lb_done) begin
         lb_idle <= lb_idle + 9'd1;
+      end
+      if (lb_on_grid) begin
+        lb_grid <= lb_grid_now - 4'sd4;
+      end else if (!lb_done) begin
+        lb_grid <= lb_grid_now;
       end
     end
   end

@@ -294,6 +294,10 @@ def replay(words):
             assert (control >> 4 & 0xF, control >> 8 & 0xF, control >> 16 & 0xFF) == (
                 snapshot.grid_phase, snapshot.lb_skip, snapshot.lb_timeout), f"{where}: capture fields"
             assert not control & 2 or not all(slot.present for slot in slots), f"{where}: late without time-out"
+            absence = control >> 2 & 3
+            assert absence != 3, f"{where}: reserved absence code"
+            assert not absence or not all(slot.present for slot in slots), f"{where}: lost or early arrival without an absent slot"
+            assert absence != 2 or not control & 2, f"{where}: late sample after an early arrival"
             cut = argument if opcode == 0x08 else None
             result = model.run_window(snapshot, samples, slots, cut_cycles=cut)
             if snapshot.precomp_enable:
