@@ -216,8 +216,11 @@ Word 63 is unused.
 A slot is *intact* when its header carries the marker ``4'b1010`` and a tag
 whose complement matches, and each of its 20 data words carries the low four
 bits of that tag. Tag ``a`` is newer than tag ``b`` when ``(a - b) mod 4096`` is
-between 1 and 2047. The newest intact slot is the intact slot whose tag is
-newer than every other intact tag, the lowest slot index on a tie.
+between 1 and 2047. To find the newest intact slot, the intact slots are taken
+in index order, and a slot replaces the one chosen so far only when its tag is
+newer. For tags written by commits this is the slot with the newest tag, the
+lowest index on a tie. The rule also settles tags that do not order, such as 0,
+1365 and 2730, which only a forged or random store can hold.
 
 A commit with tag ``g`` into slot ``s`` writes, one word a cycle: the header as
 all zeros, the 20 data words, then the header with the tag and its complement.
@@ -226,6 +229,10 @@ not intact. The memory samples the 22 writes at the 22 edges before the edge at
 which the environment samples the strobe. After the commit, slot
 ``s`` is the newest and the next commit goes to ``(s + 1) mod 3`` with tag
 ``g + 1`` (mod 4096).
+
+The store is not cleared at power-up and holds random data. Random words
+pass the intact test with a probability of 2^-96 a slot (marker, complement and
+20 tag nibbles), so start-up after power-up keeps the identity.
 
 Start-up. When a core reset ends, the tap unit reads all 63 words, finds the
 newest intact slot, resumes the tag after it and points the next commit at the
