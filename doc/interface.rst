@@ -257,7 +257,11 @@ Requests that meet
      - held as pending if none is; otherwise dropped and ``STATUS.dropped`` counts it
    * - ``TRIGGER`` while ``freeze`` is set
      - held as pending (or dropped) until ``freeze`` is cleared
-   * - ``RESTORE`` while a window runs or during start-up
+   * - ``RESTORE`` while armed or in capture
+     - the window is dropped without a pass or a count, and the restore is served at once
+   * - ``RESTORE`` in the filter or update pass
+     - the passes complete and count, the commit is dropped, and the restore is served after the update pass
+   * - ``RESTORE`` in the commit, during start-up or during a restore
      - held as pending; a second pending restore is ignored; served before a pending trigger
    * - ``freeze`` set during a window
      - the window runs to its end; no further window starts

@@ -171,7 +171,8 @@ Commit
 ~~~~~~
 
 When both loop pipelines are empty and ``precomp_enable`` is set in the
-snapshot, the tap unit commits. It writes the tap-store slot (see below), then
+snapshot, the tap unit commits, unless a restore arrived during the passes
+(see the restore rules under tap store and restore). It writes the tap-store slot (see below), then
 drives the 20 rounded precompensator taps on ``tap_data`` with ``tap_strobe``
 high for one cycle. With ``precomp_enable`` clear there is no commit, no strobe
 and no store write, and the window ends at the same cycle.
@@ -237,13 +238,45 @@ loaded. The start-up scan ends within 128 cycles of the reset's end. Triggers
 and restores taken in the meantime are pending.
 
 Restore. A restore command, sent after a laser retune, is served while the
-sequencer is idle (else it is pending; a second pending restore is ignored).
-The tap unit reads the 21 words of the newest intact slot known to it and checks
-them all before it loads anything. If the slot is intact, it loads the 20
-precompensator accumulators and drives their rounded taps on the tap bus with a
-strobe. The store is not written. If there is no newest slot, or the read finds
-it no longer intact, nothing is loaded, no strobe is sent and
-``STATUS.restore_failed`` is set until the next restore.
+sequencer is idle. The tap unit reads the 21 words of the newest intact slot
+known to it and checks them all before it loads anything. If the slot is
+intact, it loads the 20 precompensator accumulators and drives their rounded
+taps on the tap bus with a strobe. The store is not written. Neither
+``CONTROL.precomp_enable`` nor the snapshot's copy has any say here, because
+the enable only gates the commit at the end of a window. If there is no newest
+slot, or the read finds it no longer intact, nothing is loaded, no strobe is
+sent and ``STATUS.restore_failed`` is set until the next restore.
+
+A restore that meets a window is handled by the phase the window has reached
+when the command arrives at the sequencer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - outcome
+   * - armed, capture
+     - The window is dropped at once. The capture unit stops and ignores both
+       buses until the next trigger arms it, no pass runs, and the model, the
+       precompensator accumulators, ``WINDOWS``, ``USED`` and the error powers
+       keep their values. The sequencer goes to idle and serves the restore.
+   * - filter pass, update pass
+     - Both passes run to their end and change the model, the accumulators,
+       ``WINDOWS``, ``USED`` and the error powers as in any window. No commit
+       follows (no store write, no window strobe), and the restore is served
+       when the update pass ends, so it reloads the last slot committed before
+       it.
+   * - commit, start-up, restore
+     - The restore is pending and is served once the sequencer is idle. A
+       second pending restore is ignored.
+
+Dropping the window while armed is also the way out when the loopback is lost
+during a retune, because no time-out covers the armed state and the aligning
+arrival may never come. In the passes we drop the commit and not the passes:
+the restore discards their updates to the precompensator anyway, and the
+result then does not depend on the cycle at which the restore arrived. A
+trigger that is pending when the restore arrives stays pending and is taken
+after the restore.
 
 Reset values
 ------------

@@ -75,6 +75,7 @@ module iqc (
   logic         commit_start;
   logic         restore_start;
   logic         arm;
+  logic         capture_cancel;
   logic [3:0]   grid_phase;
   logic [3:0]   lb_skip;
   logic [7:0]   lb_timeout;
@@ -274,6 +275,7 @@ module iqc (
     .commit_start    (commit_start),
     .restore_start   (restore_start),
     .arm             (arm),
+    .capture_cancel  (capture_cancel),
     .grid_phase      (grid_phase),
     .lb_skip         (lb_skip),
     .lb_timeout      (lb_timeout),
@@ -328,6 +330,7 @@ module iqc (
     .lb_valid       (lb_valid),
     .lb_data        (lb_data),
     .arm            (arm),
+    .cancel         (capture_cancel),
     .grid_phase     (grid_phase),
     .lb_skip        (lb_skip),
     .lb_timeout     (lb_timeout),

@@ -19,6 +19,7 @@ module iqc_capture (
 
   // window snapshot from the sequencer
   input  logic         arm,
+  input  logic         cancel,
   input  logic [3:0]   grid_phase,
   input  logic [3:0]   lb_skip,
   input  logic [7:0]   lb_timeout,
@@ -96,8 +97,11 @@ module iqc_capture (
       capturing <= 1'b0;
       capture_done <= 1'b0;
     end else begin
-      capture_done <= capturing && beats_last && lb_last;
-      if (arm) begin
+      capture_done <= capturing && beats_last && lb_last && !cancel;
+      if (cancel) begin
+        armed <= 1'b0;
+        capturing <= 1'b0;
+      end else if (arm) begin
         armed <= 1'b1;
       end else if (armed && lb_valid_q) begin
         armed <= 1'b0;

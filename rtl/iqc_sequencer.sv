@@ -27,6 +27,7 @@ module iqc_sequencer
 
   // capture unit
   output logic        arm,
+  output logic        capture_cancel,
   output logic [3:0]  grid_phase,
   output logic [3:0]  lb_skip,
   output logic [7:0]  lb_timeout,
@@ -105,11 +106,20 @@ module iqc_sequencer
   logic       idle;
   logic       serve_restore;
   logic       take_trigger;
+  logic       window_cancel;
+  logic       commit_cancel;
   logic       phase_end;
 
   assign idle = phase == IDLE && !taps_busy;
   assign serve_restore = idle && (restore_cmd || restore_pending);
   assign take_trigger = idle && !serve_restore && !cfg_control[2] && (trigger_cmd || trigger_pending);
+
+  // A restore drops a window that has not reached its passes. Once a pass has
+  // started, the passes run out and only the commit is dropped, because the
+  // restore overwrites whatever they did to the precompensator.
+  assign window_cancel = restore_cmd && (phase == ARM || phase == CAPTURE);
+  assign commit_cancel = restore_cmd || restore_pending;
+  assign capture_cancel = window_cancel;
 
   always_comb begin
     phase_end = 1'b0;
@@ -128,12 +138,20 @@ module iqc_sequencer
         end
       end
       ARM: begin
-        phase_end = capturing;
-        phase_next = CAPTURE;
+        phase_end = capturing || window_cancel;
+        if (window_cancel) begin
+          phase_next = IDLE;
+        end else begin
+          phase_next = CAPTURE;
+        end
       end
       CAPTURE: begin
-        phase_end = capture_done;
-        phase_next = FILTER;
+        phase_end = capture_done || window_cancel;
+        if (window_cancel) begin
+          phase_next = IDLE;
+        end else begin
+          phase_next = FILTER;
+        end
       end
       FILTER: begin
         phase_end = tick == 9'(FILTER_LENGTH - 1);
@@ -141,7 +159,11 @@ module iqc_sequencer
       end
       UPDATE: begin
         phase_end = tick == 9'(UPDATE_LENGTH - 1);
-        phase_next = COMMIT;
+        if (commit_cancel) begin
+          phase_next = IDLE;
+        end else begin
+          phase_next = COMMIT;
+        end
       end
       COMMIT: begin
         phase_end = tick == 9'(COMMIT_LENGTH - 1);
@@ -228,7 +250,7 @@ module iqc_sequencer
     end else begin
       arm <= take_trigger;
       restore_start <= serve_restore;
-      commit_start <= window_end && precomp_enable;
+      commit_start <= window_end && precomp_enable && !commit_cancel;
       update_start <= phase == FILTER && phase_end;
       filter_clk_en <= phase_end ? phase_next == FILTER : phase == FILTER;
       loop_clk_en <= (phase_end ? phase_next == UPDATE : phase == UPDATE) || taps_busy;

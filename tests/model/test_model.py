@@ -217,6 +217,47 @@ class TapStore(unittest.TestCase):
         self.assertEqual(taps[2], 1024)
         self.assertEqual((model.next_slot, model.next_tag), (1, 2))
 
+    def trained_window(self):
+        """Store slot 0 with tag 1 holding taps of 1100, then a window that moves both loops."""
+        model = iqc.IqcModel()
+        model.acc_h[iqc.model_index(0, 0, 0)] = 1 << 22
+        model.acc_w = [1100 << 12] * iqc.TAPS
+        model.commit()
+        ref_i = {6: 10, 7: 20, 8: 100, 9: -30, 10: 40}
+        dac_i = {6: 1, 7: 2, 8: 3, 9: 4, 10: 5}
+        samples, slots = window(ref_i, {}, dac_i, {}, [Slot(True, 8, 5, -5)])
+        return model, samples, slots
+
+    def test_restore_in_pass(self):
+        plain, samples, slots = self.trained_window()
+        plain.run_window(snapshot(3), samples, slots)
+        model, samples, slots = self.trained_window()
+        store = list(model.store)
+        result = model.run_window(snapshot(3), samples, slots, restore_at="pass")
+        self.assertTrue(result.restored)
+        self.assertTrue(result.strobe)
+        self.assertEqual(result.taps, [1100] * iqc.TAPS)
+        self.assertEqual(result.store_writes, [])
+        self.assertEqual(model.store, store)
+        self.assertEqual(model.acc_w, [1100 << 12] * iqc.TAPS)
+        self.assertNotEqual(plain.acc_w, model.acc_w)
+        self.assertEqual(model.acc_h, plain.acc_h)
+        self.assertEqual(model.readback()[40:], plain.readback()[40:])
+        self.assertEqual((model.windows, model.next_slot, model.next_tag), (1, 1, 2))
+
+    def test_cancel_window(self):
+        model, samples, slots = self.trained_window()
+        acc_h = list(model.acc_h)
+        model.acc_w = [0] * iqc.TAPS
+        result = model.run_window(snapshot(3), samples, slots, restore_at="capture")
+        self.assertTrue(result.restored)
+        self.assertTrue(result.strobe)
+        self.assertEqual(result.taps, [1100] * iqc.TAPS)
+        self.assertEqual(model.acc_h, acc_h)
+        self.assertEqual((model.windows, model.used, model.errpow_id, model.errpow_pc), (0, 0, 0, 0))
+        with self.assertRaises(ValueError):
+            model.run_window(snapshot(3), samples, slots, cut_cycles=10, restore_at="pass")
+
 
 class Registers(unittest.TestCase):
 
