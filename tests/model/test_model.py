@@ -336,8 +336,18 @@ def replay(words):
                 snapshot.grid_phase, snapshot.lb_skip, snapshot.lb_timeout), f"{where}: capture fields"
             assert not control & 2 or not all(slot.present for slot in slots), f"{where}: late without time-out"
             cut = argument if opcode == 0x08 else None
-            result = model.run_window(snapshot, samples, slots, cut_cycles=cut)
-            if snapshot.precomp_enable:
+            restore_at = None
+            if opcode == 0x03 and argument & (1 << 4):
+                restore_at = "capture"
+            if opcode == 0x03 and argument & (1 << 5):
+                assert restore_at is None, f"{where}: two restores"
+                restore_at = "pass"
+            if opcode == 0x03 and argument & (1 << 6):
+                assert restore_at == "pass", f"{where}: loop switched off without a restore in the pass"
+                model.write(iqc.ADDR_CONTROL, model.control & ~2)
+            result = model.run_window(snapshot, samples, slots, cut_cycles=cut, restore_at=restore_at)
+            assert bool(control & 4) == (result.restored and result.strobe), f"{where}: restore strobe bit"
+            if result.strobe:
                 assert taps == [iqc.to_unsigned(tap) for tap in result.taps], f"{where}: strobe taps"
             pending = opcode == 0x03 and bool(argument & 2)
             if pending:
