@@ -347,7 +347,7 @@ def replay(words):
                 model.write(iqc.ADDR_CONTROL, model.control & ~2)
             result = model.run_window(snapshot, samples, slots, cut_cycles=cut, restore_at=restore_at)
             assert bool(control & 4) == (result.restored and result.strobe), f"{where}: restore strobe bit"
-            if result.strobe:
+            if snapshot.precomp_enable or result.restored:
                 assert taps == [iqc.to_unsigned(tap) for tap in result.taps], f"{where}: strobe taps"
             pending = opcode == 0x03 and bool(argument & 2)
             if pending:
