@@ -131,3 +131,82 @@ Bench runs are named by their ``+case`` plusarg.
        leave out the SRAM clock pins, so the project's clock-tree script
        measures insertion and skew over every sink.
      - clock-tree script (from the first routed run)
+
+Second review
+-------------
+
+A second reading of the plan worked six more cases through it after the RTL
+freeze. Three were already handled by the specification as written, one needed
+only a test, and two changed the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - At power-up the tap store holds random words. If start-up judged a slot
+       by its header alone, a 4-bit tag would match its complement in one
+       power-up in six, and random accumulators would replace the identity
+       and be committed at the first window.
+     - high
+     - None needed. Start-up applies the full 21-word intact test (marker,
+       12-bit tag and complement, the tag's low bits in every data word), so
+       a random slot passes with a probability of 2^-96. The plan now states
+       this and how tags that do not order are settled.
+     - bench ``restore`` (random store at power-up, headers drawn to pass a
+       header-only test) and ``tap_store`` (a forged newest slot with one bad
+       data word)
+   * - S2
+     - With a long time-out (16 cycles), a lost loopback sample lets the next
+       one arrive inside the time-out and land in its slot, and every later
+       sample sits 16 positions off. No slot is marked absent.
+     - high
+     - Every arrival, skipped ones included, is checked against the four-beat
+       grid with a tolerance of one beat. An early arrival, or a grid miss,
+       ends the loopback like a time-out.
+     - bench ``absent``: a lost arrival at slot 20 with a 16-cycle time-out,
+       a loss among the skipped arrivals, two kinds of early arrival
+   * - S3
+     - A restore that waits for idle is blocked for ever by a window armed
+       while the loopback is lost, and one served after the window's commit
+       reloads the taps that window has just trained across the retune.
+     - high
+     - A restore drops an armed or capturing window at once. In the passes it
+       drops only the commit, and it is served when the update pass ends.
+     - bench ``restore`` (restore while armed without loopback, in capture,
+       in the update pass), ``triggers`` (restores in the filter pass, and
+       while armed under freeze with a trigger held)
+   * - S4
+     - The plan says a commit happens only while the precompensator loop is
+       enabled. A tap unit that gates its strobe with the enable loads a
+       restore without sending it, so the slices keep their old taps.
+     - medium
+     - None needed in the RTL. The plan now says that the enable gates only
+       the commit at the end of a window.
+     - bench ``enables``: restores with the loop disabled, one of them after
+       the enable was cleared in the update pass
+   * - S5
+     - The shortest core reset (4 core cycles, 3.6 ns) is shorter than a
+       management period, so the management side might never see it and
+       report a lost write as done.
+     - medium
+     - None needed. The core side holds its ready level low for the reset and
+       32 cycles after it, and answers a request in flight with ``RESET``.
+     - bench ``core_reset``: shortest resets one core cycle apart across
+       reads, writes and triggers, and at every management phase while idle,
+       with ``cfg_in_ready`` seen low after each
+   * - S6
+     - A core reset that clears the acknowledge and the read data after the
+       management side's first synchronizer stage has caught the acknowledge
+       returns zeros with good status.
+     - medium
+     - None needed. The response registers have no reset and change only for
+       a new transfer, which the 32-cycle hold-off keeps away until the
+       management side has taken the response.
+     - bench ``core_reset``: reads of ``ID`` cut by shortest resets at every
+       core-cycle offset around the acknowledge

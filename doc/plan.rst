@@ -192,7 +192,7 @@ Commit
 
 When both loop pipelines are empty and ``precomp_enable`` is set in the
 snapshot, the tap unit commits, unless a restore arrived during the passes
-(see the restore rules under tap store and restore). It writes the tap-store slot (see below), then
+(see Tap store and restore). It writes the tap-store slot (see below), then
 drives the 20 rounded precompensator taps on ``tap_data`` with ``tap_strobe``
 high for one cycle. With ``precomp_enable`` clear there is no commit, no strobe
 and no store write, and the window ends at the same cycle.
