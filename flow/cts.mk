@@ -17,6 +17,10 @@ export IQC_SDC_FILE = $(IQC_ROOT)/constraints/iqc_func.sdc
 export IQC_FLOW_CONSTRAINTS = $(IQC_FLOW_DIR)/flow_constraints.tcl
 export IQC_SHIFT_SDC_FILE = $(IQC_ROOT)/constraints/iqc_shift.sdc
 
+# The scan inputs' hold paths lost 7 to 14 ps at the fast corner from the
+# placement estimate to the routed layout, so their shift-mode pass pads to 30 ps.
+export IQC_SHIFT_HOLD_MARGIN = 30
+
 # timing repair, both corners
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 15
