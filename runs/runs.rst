@@ -15,7 +15,13 @@ run                            commit   stage reached           WNS (ps)  TNS (p
 2026-12-20-clock-trunk, first  0a25873  GDS, sign-off subset    -1,456    -18,890   +8.8       0         0      8,997
 2026-12-20-clock-trunk         fc2d0fd  GDS, sign-off subset    +25.8     0         +8.8       0         0      8,997
 2026-12-20-signoff             94dd695  GDS, whole sign-off     +25.8     0         +8.1       0         0      8,997
+2026-12-20-second-review, 1st  509f387  GDS, whole sign-off     +29.9     0         +0.9       n/a       0      8,978
+2026-12-20-second-review       fd1731e  GDS, whole sign-off     +28.6     0         +7.3       142       0      8,967
 =============================  =======  ======================  ========  ========  =========  ========  =====  ==========
+
+Both second-review layouts passed sign-off. The first kept too little hold at the
+scan inputs, and its global-route log was overwritten by the second run before
+its overflow was read.
 
 The first sign-off of the trunk layout failed only on the scan ports' functional
 budget, which the SDC of ``fc2d0fd`` makes false. The layout itself did not change.

@@ -9,20 +9,20 @@ Written by ``scripts/update_path_stages.tcl``.
 ================================  =========  =================  ================
 stage                             registers  setup slack (ps)   hold slack (ps)
 ================================  =========  =================  ================
-loopback read                            21              501.8              20.1
-slot decode                              27              171.8              20.8
-memory reads                            480              216.3              14.6
-sample window                           194              234.8              16.7
-prediction products                     200               26.4              68.2
-prediction sums                          46               22.6              17.2
-error                                    24               19.7              17.8
-update products                         200               27.0              18.6
-delta                                   250              153.8              15.8
-accumulator                             480               23.4              16.3
-rounded tap                             240              153.9              15.7
-precompensator error                    120              107.2              14.9
-precompensator products                 328               20.6              16.5
-gradient                                116               28.7              15.2
-precompensator delta                    100              162.9              14.6
-precompensator accumulator              480               29.9              15.6
+loopback read                            21              489.6              18.6
+slot decode                              27              208.7              21.9
+memory reads                            480              171.1              15.5
+sample window                           194              157.1              16.2
+prediction products                     200               36.7              60.1
+prediction sums                          46               28.5              15.7
+error                                    24               41.1              15.5
+update products                         200               22.8              31.4
+delta                                   250              155.1              15.5
+accumulator                             480               29.7              14.5
+rounded tap                             240              151.0              15.4
+precompensator error                    120              111.6              15.7
+precompensator products                 328               26.2              15.9
+gradient                                116               26.1              17.7
+precompensator delta                    100              100.1              17.8
+precompensator accumulator              480               36.5              15.9
 ================================  =========  =================  ================

@@ -10,18 +10,19 @@ level `iqc`, at 1.125 GHz, and the DSP places one copy per polarization.
 
 <img src="runs/layout_small.png" width="360" alt="routed iqc">
 
-The block is signed off at the block level: `make signoff` on a clean checkout
-of commit `d55b631` rebuilt synthesis, layout and GDS, gave SIGNOFF PASS in
-both modes at every corner with the figures recorded in `runs/signoff.csv`, and
-the project's own checks passed on the same layout (31 minutes on 8 cores, run
-record 2026-12-20-signoff). The RTL is frozen (tag `rtl-freeze`) at an update
-interval of 5 cycles with an update delay of 17 cycles. The DSP top level has
-not yet taken the hand-off views.
+The block is signed off at the block level. The run 2026-12-20-second-review
+took commit `fd1731e` through `make gds` and one whole sign-off run to SIGNOFF
+PASS in both modes at every corner, with the figures recorded in
+`runs/signoff.csv`, and the project's own checks passed on the same layout. The
+update interval (5 cycles) and the update delay (17 cycles) were frozen at the
+RTL freeze (tag `rtl-freeze`). A second review of the plan then changed the
+capture unit's loopback check and the restore rule, not the datapath. The DSP
+top level has not yet taken the hand-off views.
 
 ## Targets and results
 
-All figures come from the run 2026-12-20-signoff (`runs/`, commit `94dd695`)
-unless the last column names another.
+All figures come from the run 2026-12-20-second-review (`runs/`, commit
+`fd1731e`) unless the last column names another.
 
 | target | requirement | measured | source |
 |---|---|---|---|
@@ -29,23 +30,23 @@ unless the last column names another.
 | update time, capture end to tap strobe | at most 400 + 64·I = 720 cycles | 708 cycles | `bench_update_cycles` |
 | update interval I | 3 to 5, nearest 50,000 cells | 5 | 2026-12-19-interval |
 | update delay, loopback read to tap update | at most 20 cycles | 17 (identification), 14 (precompensator) | specification, RTL freeze |
-| core clock at SS 0.63 V 100 C | 888.9 ps | setup +25.8 ps | sign-off slack |
-| hold at FF, both modes | 8 ps uncertainty | +8.1 ps (shift), +13.8 ps (func) | sign-off slack |
+| core clock at SS 0.63 V 100 C | 888.9 ps | setup +28.6 ps | sign-off slack |
+| hold at FF, both modes | 8 ps uncertainty | +7.3 ps (shift), +14.0 ps (func) | sign-off slack |
 | management clock | 4 ns | met in both modes | sign-off slack |
-| cells | about 50,000, at most 100,000 | 58,054 after synthesis | sign-off size |
-| clock insertion delay | at most 350 ps | 284.1 ps SS, 172.3 ps FF | clock-tree script |
-| clock skew, every sink with the memories | at most 80 ps | 19.4 ps SS, 16.8 ps FF | clock-tree script |
-| SLVT share | at most 28% | 6.4% | routed check |
-| outline and starting utilization | 1.25 to 1 at 54% | 177.2 by 141.8 um at 54.02% | floorplan check |
+| cells | about 50,000, at most 100,000 | 58,442 after synthesis | sign-off size |
+| clock insertion delay | at most 350 ps | 296.4 ps SS, 177.4 ps FF | clock-tree script |
+| clock skew, every sink with the memories | at most 80 ps | 32.7 ps SS, 23.3 ps FF | clock-tree script |
+| SLVT share | at most 28% | 8.3% | routed check |
+| outline and starting utilization | 1.25 to 1 at 54% | 177.2 by 141.8 um at 54.11% | floorplan check |
 | pin sides | capture and taps west, loopback and configuration south, clocks northeast | all 512 signal pins on their edge | floorplan check |
 | signal layers | M1 to M7, M8 and M9 for power | no signal above M7 | floorplan check, sign-off routing |
-| static IR drop | at most 3% per rail | 2.50% (estimate) | sign-off ir |
+| static IR drop | at most 3% per rail | 2.54% (estimate) | sign-off ir |
 | register fanout after cloning | at most 24 sinks | at most 24 | routed check |
 | DRC, LVS | no error beyond a stock block's | 0 and 0 | sign-off drc, lvs |
 | coverage | 90% of lines and branches | 99.7% and 99.8% | sign-off coverage |
 | mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | sign-off mutants |
 
-Power (33.2 mW on the workload), IR drop and every path at a memory rest on the
+Power (33.5 mW on the workload), IR drop and every path at a memory rest on the
 memories' typical-only views and stated power, so those figures are estimates.
 
 ## Using the repository
@@ -68,11 +69,11 @@ only when the content of its inputs changes.
 
 ## Open items
 
-- The bank-0 read enable in the sequencer (`rtl/iqc_sequencer.sv`, line 405)
+- The bank-0 read enable in the sequencer (`rtl/iqc_sequencer.sv`, line 427)
   leaves one control mutant alive: it adds reads whose data no output uses,
   so no test at the ports can catch it.
-- A second draw of mutants (`--seed 2`) passes its bars and leaves four
-  survivors. Three only add idle memory reads or hold the identification
+- A second draw of mutants (`--seed 2`), run at the RTL freeze and not since,
+  passed its bars and left four survivors. Three only add idle memory reads or hold the identification
   loop's clock gate open, which no output shows. The fourth
   (`rtl/iqc_config_mgmt.sv`, line 115) brings `cfg_in_ready` back one
   management cycle later after each response; the interface specification
@@ -83,6 +84,13 @@ only when the content of its inputs changes.
   branch stays uncovered.
 - DRC runs on a sample of 54 of the die's 270 windows, and the memories are
   black boxes in DRC and LVS.
+- The core side of the configuration unit reports ready 32 cycles after its
+  reset ends, so that the management side has seen any acknowledge from before
+  the reset. The bench does not catch the removal of that hold-off, because
+  without it the ready level still falls for five core cycles, which a
+  management edge always samples in a simulation without delays.
+- The scan inputs keep +7.3 ps of hold at the fast corner in the shift mode,
+  against 30 ps aimed at on placement estimates.
 
 ## Documents
 
