@@ -95,6 +95,14 @@ The two clocks are asynchronous. The resets are sampled by synchronizers inside
 the block, so they need no timing at the top beyond a bound of one period, and
 each must be held low for at least 4 cycles of its own clock.
 
+The loopback has no sequence number, so the block checks its timing instead.
+The loopback receiver and the transmit slice must keep each loopback sample
+within one valid capture beat of its place on the grid of four beats (interface
+specification, Ports). A sample that comes later or earlier, or
+not at all, ends the loopback of that window, and the window then trains on
+fewer samples. ``CAPTURE.lb_timeout`` must cover the longest spacing of two
+samples, which is 6 cycles with no gaps on the capture bus.
+
 Scan
 ----
 
