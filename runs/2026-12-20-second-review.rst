@@ -135,6 +135,18 @@ On the second layout:
    * - equivalence of the final netlist and the RTL
      - EQUIVALENT
 
+From a clean checkout
+---------------------
+
+``make signoff`` on a fresh clone of commit ``c0dfb7c``, with an empty build
+folder and an empty HOME, rebuilt synthesis, layout and GDS, ran the whole
+sign-off and the project's own checks, and exited 0 after 41 minutes on 8
+cores. Sign-off's ``record`` check found all 18 figures equal to those of the
+second layout::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS iqc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
 Not checked
 -----------
 

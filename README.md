@@ -13,11 +13,13 @@ level `iqc`, at 1.125 GHz, and the DSP places one copy per polarization.
 The block is signed off at the block level. The run 2026-12-20-second-review
 took commit `fd1731e` through `make gds` and one whole sign-off run to SIGNOFF
 PASS in both modes at every corner, with the figures recorded in
-`runs/signoff.csv`, and the project's own checks passed on the same layout. The
-update interval (5 cycles) and the update delay (17 cycles) were frozen at the
-RTL freeze (tag `rtl-freeze`). A second review of the plan then changed the
-capture unit's loopback check and the restore rule, not the datapath. The DSP
-top level has not yet taken the hand-off views.
+`runs/signoff.csv`, and the project's own checks passed on the same layout.
+`make signoff` on a clean checkout of commit `c0dfb7c` repeated every recorded
+figure exactly (41 minutes on 8 cores). The update interval (5 cycles) and the
+update delay (17 cycles) were frozen at the RTL freeze (tag `rtl-freeze`). A
+second review of the plan then changed the capture unit's loopback check and
+the restore rule, not the datapath. The DSP top level has not yet taken the
+hand-off views.
 
 ## Targets and results
 
