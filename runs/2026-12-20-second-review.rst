@@ -35,6 +35,48 @@ register-to-register scan paths that the functional pass had already padded to
 15 ps, and it was stopped before sign-off. With the register paths left out of
 the pass, 121 buffers went in on paths from the input ports.
 
+New tests on bad inputs
+-----------------------
+
+Each new bench check was run once on a design or bench made bad on purpose, in
+scratch copies outside the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - check
+     - bad input
+     - outcome
+   * - lost loopback sample (``absent``)
+     - the capture unit of the RTL freeze
+     - ``tap_strobe low at edge 11784, where the window's strobe is due``
+   * - restore while armed (``restore``)
+     - the sequencer of the RTL freeze
+     - ``op 21 RESTORE while armed: 0 strobes; expected 1``
+   * - restore in the update pass (``enables``, ``triggers``)
+     - the sequencer of the RTL freeze
+     - STATUS shows the late restore still under way where the sequencer
+       should be idle or armed (``op 32 WINDOW: STATUS 00030006``)
+   * - restore served within 64 edges
+     - the bound set to 40 edges
+     - ``strobe at edge 7625, more than 40 edges after the request at edge 7572``
+   * - random and forged tap store (``restore``, ``tap_store``)
+     - the intact test cut to the header, or to a 4-bit complement
+     - a strobe on a restore that must fail, and ``PRECOMP_TAP[0]`` not the
+       identity
+   * - reads cut by a shortest core reset (``core_reset``)
+     - a reset on the core side's response data
+     - ``ID read cut by a short core reset 1.69 ns after it answered OK with 00000000``
+   * - ``cfg_in_ready`` low after a core reset (``core_reset``)
+     - the core side's ready level kept through the reset
+     - ``cfg_in_ready stayed high through the core reset``
+
+Removing the core side's 32-cycle hold-off was not caught, because the ready
+level still falls for five core cycles without it, and a management edge always
+samples that in a simulation without delays. The plain restore with the
+precompensator loop disabled passed on the RTL of the freeze, as it should.
+
 Sign-off report
 ---------------
 
