@@ -189,6 +189,16 @@ second layout::
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS iqc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
+A second draw of mutants (``--only mutants --seed 2 -j 12``) passed its bars
+with 28 of 30 caught over all modules and 17 of 20 in control logic. Its five
+survivors hold the tap store's enable on (``rtl/iqc_sram_64x28.sv:11``), the
+reference memory's enable on in reset (``rtl/iqc_sequencer.sv:450``), the DAC
+memory's enable on outside the update pass (``:462``), the identification
+loop's clock gate open (``rtl/iqc.sv:201``), and bring ``cfg_in_ready`` back a
+management cycle later (``rtl/iqc_config_mgmt.sv:115``). The first four only
+add memory reads whose data nobody takes or keep a clock gate open, which no
+output shows, and the interface specification gives no figure for the last.
+
 Not checked
 -----------
 

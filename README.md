@@ -74,13 +74,14 @@ only when the content of its inputs changes.
 - The bank-0 read enable in the sequencer (`rtl/iqc_sequencer.sv`, line 427)
   leaves one control mutant alive: it adds reads whose data no output uses,
   so no test at the ports can catch it.
-- A second draw of mutants (`--seed 2`), run at the RTL freeze and not since,
-  passed its bars and left four survivors. Three only add idle memory reads or hold the identification
-  loop's clock gate open, which no output shows. The fourth
-  (`rtl/iqc_config_mgmt.sv`, line 115) brings `cfg_in_ready` back one
-  management cycle later after each response; the interface specification
-  gives no figure for that turnaround, so no test written from it can catch
-  the change.
+- A second draw of mutants (`--seed 2`, run 2026-12-20-second-review) passes
+  its bars with 28 of 30 and 17 of 20 and leaves five survivors. Four only add
+  idle memory reads (the tap store's enable held on, the reference and DAC
+  memories' enables) or hold the identification loop's clock gate open, which
+  no output shows. The fifth (`rtl/iqc_config_mgmt.sv`, line 115) brings
+  `cfg_in_ready` back one management cycle later after each response. The
+  interface specification gives no figure for that turnaround, so no test
+  written from it can catch the change.
 - The restore path that finds the newest slot no longer intact cannot be
   reached from the ports, since only commits write the tap store, so its
   branch stays uncovered.
