@@ -150,9 +150,9 @@ only a test, and two changed the design.
      - covered by
    * - S1
      - At power-up the tap store holds random words. If start-up judged a slot
-       by its header alone, a 4-bit tag would match its complement in one
-       power-up in six, and random accumulators would replace the identity
-       and be committed at the first window.
+       by its header alone, a 4-bit tag would match its complement in one of
+       three slots in 18% of power-ups, and random accumulators would replace
+       the identity and be committed at the first window.
      - high
      - None needed. Start-up applies the full 21-word intact test (marker,
        12-bit tag and complement, the tag's low bits in every data word), so
