@@ -441,12 +441,33 @@ is an estimate.
 Floorplan
 ---------
 
-The outline is a rectangle 1.25 wide to 1 high, sized at the floorplan so that
-the synthesized cells and the six memories fill 54% of the core. At RTL freeze
-(``I = 5``, 58,054 cells of 7,767 um² and 5,065 um² of memories) that gives a
-core of 172.9 by 137.4 um (23,755 um²) and a die of 177.2 by 141.8 um, with a
-margin of 2.16 um on every side. The core height is rounded to whole rows and the width to whole
-sites, which moves the utilization by less than 0.1 point.
+The outline is a rectangle 1.25 wide to 1 high, sized so that the synthesized
+cells and the six memories fill 54% of the core. It was derived once, at RTL
+freeze (commit ``d55b631``, ``I = 5``, 58,054 cells of 7,767 um² and 5,065 um²
+of memories), and is fixed from then on, because the DSP top level floorplans
+against it. For a margin ``m`` of 2.16 um on every side and a die height ``H``,
+the core area ``A`` fixes ``H`` through ``(1.25 H - 2m)(H - 2m) = A``. The core
+height is then rounded to whole rows (0.27 um) and the width to whole sites
+(0.054 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - lower left (um)
+     - upper right (um)
+     - size (um)
+   * - die
+     - 0, 0
+     - 177.174, 141.750
+     - 177.174 by 141.750 (25,114 um²)
+   * - core
+     - 2.160, 2.160
+     - 175.014, 139.590
+     - 172.854 by 137.430 (23,755 um²)
+
+A later netlist moves the starting utilization instead of the outline. The
+floorplan check reports it against 54% and fails outside 53 to 55%.
 
 The memories follow the data flow from west to east. Every memory has its pins
 on one edge (M4), so each is turned in R0 or MY to face the logic it serves.
@@ -575,7 +596,7 @@ tap bus (``tap_data[12t + 11 : 12t]``).
 RTL freeze
 ----------
 
-The RTL is frozen at ``I = 5`` (tag ``rtl-freeze``). The update delay is frozen
+The RTL is frozen at ``I = 5`` (commit ``d55b631``). The update delay is frozen
 with it, and the reference model and the testbench hold the design to the lag
 that follows from it.
 

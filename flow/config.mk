@@ -27,13 +27,11 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan
-# The outline is 1.25 wide to 1 high (height over width 0.8) at 54% of the core,
-# from the synthesized cells and the memories. floorplan_size.tcl turns these into
-# DIE_AREA and CORE_AREA.
-export CORE_UTILIZATION = 54
-export CORE_ASPECT_RATIO = 0.8
-export CORE_MARGIN = 2.16
-export PRE_FLOORPLAN_TCL = $(IQC_FLOW_DIR)/floorplan_size.tcl
+# The outline was frozen at the RTL freeze (commit d55b631) and is the one the top
+# level floorplans against, so it stays fixed whatever the netlist. The plan's
+# floorplan section derives it.
+export DIE_AREA = 0 0 177.174 141.750
+export CORE_AREA = 2.160 2.160 175.014 139.590
 export POST_FLOORPLAN_TCL = $(IQC_FLOW_DIR)/scan_swap.tcl
 
 # pins

@@ -10,10 +10,11 @@ import sys
 # targets
 ASPECT = 1.25
 UTILIZATION = 0.54
-# The core is snapped to whole rows (0.27 um) and sites (0.054 um), which moves the
-# starting utilization by under 0.1 points on this outline. 0.25 points leaves room
-# for the die's own ratio being solved before the snap.
-UTILIZATION_TOLERANCE = 0.0025
+# The outline is fixed since the RTL freeze, so a later netlist moves the starting
+# utilization instead. One point either way is about 240 um2 of cells.
+UTILIZATION_TOLERANCE = 0.01
+DIE_AREA = "0 0 177.174 141.750"
+CORE_AREA = "2.160 2.160 175.014 139.590"
 ASPECT_TOLERANCE = 0.002
 STACK_HALO_UM = 10.0
 NORTHEAST_SHARE = 0.75
@@ -110,8 +111,8 @@ def main():
     die_height = (die[3] - die[1]) / units
 
     # settings
-    report.check(settings.get("CORE_UTILIZATION") == "54", f"setting CORE_UTILIZATION = {settings.get('CORE_UTILIZATION')} (54)")
-    report.check(settings.get("CORE_ASPECT_RATIO") == "0.8", f"setting CORE_ASPECT_RATIO = {settings.get('CORE_ASPECT_RATIO')} (0.8)")
+    report.check(settings.get("DIE_AREA") == DIE_AREA, f"setting DIE_AREA = {settings.get('DIE_AREA')} ({DIE_AREA})")
+    report.check(settings.get("CORE_AREA") == CORE_AREA, f"setting CORE_AREA = {settings.get('CORE_AREA')} ({CORE_AREA})")
     report.check(settings.get("MAX_ROUTING_LAYER") == "M7", f"setting MAX_ROUTING_LAYER = {settings.get('MAX_ROUTING_LAYER')} (M7)")
     report.check(settings.get("MIN_ROUTING_LAYER") in SIGNAL_LAYERS, f"setting MIN_ROUTING_LAYER = {settings.get('MIN_ROUTING_LAYER')} (M1 to M7)")
 
@@ -119,6 +120,10 @@ def main():
     aspect = die_width / die_height
     report.check(abs(aspect - ASPECT) <= ASPECT * ASPECT_TOLERANCE,
                  f"die {die_width:.3f} x {die_height:.3f} um, ratio {aspect:.4f} ({ASPECT} within {100 * ASPECT_TOLERANCE:.1f}%)")
+
+    frozen = [float(value) for value in DIE_AREA.split()]
+    report.check(abs(die_width - frozen[2]) < 1.0 / units and abs(die_height - frozen[3]) < 1.0 / units,
+                 f"die of the layout {die_width:.3f} x {die_height:.3f} um ({frozen[2]:.3f} x {frozen[3]:.3f})")
 
     report.check(len(rows) > 0, f"{len(rows)} rows")
     if not rows:

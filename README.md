@@ -16,7 +16,7 @@ PASS in both modes at every corner, with the figures recorded in
 `runs/signoff.csv`, and the project's own checks passed on the same layout.
 `make signoff` on a clean checkout of commit `c0dfb7c` repeated every recorded
 figure exactly (41 minutes on 8 cores). The update interval (5 cycles) and the
-update delay (17 cycles) were frozen at the RTL freeze (tag `rtl-freeze`). A
+update delay (17 cycles) were frozen at the RTL freeze (commit `d55b631`). A
 second review of the plan then changed the capture unit's loopback check and
 the restore rule, not the datapath. The DSP top level has not yet taken the
 hand-off views.
