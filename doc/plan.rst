@@ -491,17 +491,21 @@ on one edge (M4), so each is turned in R0 or MY to face the logic it serves.
      - flush south in its own column below the filter engine
      - east, towards the identification loop
    * - filtered-reference bank 0
-     - flush north, west of bank 1
+     - flush north, one channel west of bank 1
      - west, towards the filter engine
    * - filtered-reference bank 1
-     - flush south, by the east band
+     - flush south in the south-east corner
      - west, towards the precompensator loop
 
 The west I/O band is 14% of the core width and holds the capture input
 registers, the tap output registers and the tap store. The filter engine fills
 the space between the reference memory and bank 0, the loops sit between the
 DAC memory and the banks, and the configuration unit sits in the south-east
-between its pins and the clock corner. Two tall memories never share a column:
+between its pins and the clock corner. A channel as wide as the west band runs
+between the two banks' keep-outs, so the logic north of bank 1 reaches the rest
+through it. With bank 1 away from the east edge, the strip east of both banks
+could only talk to the rest over the memories, where M6 is the one horizontal
+layer, and global route overflowed there. Two tall memories never share a column:
 the reference memory (84 um) over the DAC memory (42 um) would leave 11.4 um of
 the 137.4 um core height between them, which their two keep-outs take almost
 whole. Each memory has a 5 um keep-out, and every row piece left between two

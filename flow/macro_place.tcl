@@ -75,11 +75,13 @@ set dac_x [expr {max($core_left + 0.32 * $core_width, \
   $reference_x + [width_of $loopback] + 2 * $halo + $least_strip)}]
 place_macro -macro_name $dac -orientation MY -location [list $dac_x $core_bottom]
 
-# Bank 1 flush south by the east band, pins west, and bank 0 flush north just west of
-# it, pins west. The tall banks cannot share a column, so their keep-outs abut.
-set east_band [expr {max(0.14 * $core_width, $halo + $least_strip)}]
-set bank1_x [expr {$core_right - $east_band - [width_of $bank1]}]
-set bank0_x [expr {$bank1_x - 2 * $halo - [width_of $bank0]}]
+# Bank 1 flush south-east in the corner, pins west. Bank 0 flush north, pins west,
+# with a channel between the two keep-outs. Logic east of both banks with no way
+# round them talks to the rest only over the memories, where M6 is the one
+# horizontal layer, so no such island is left.
+set channel [expr {max(0.14 * $core_width, $halo + $least_strip)}]
+set bank1_x [expr {$core_right - [width_of $bank1]}]
+set bank0_x [expr {$bank1_x - 2 * $halo - $channel - [width_of $bank0]}]
 place_macro -macro_name $bank1 -orientation R0 -location [list $bank1_x $core_bottom]
 place_macro -macro_name $bank0 -orientation R0 \
   -location [list $bank0_x [expr {$core_top - [height_of $bank0]}]]
@@ -88,19 +90,6 @@ set filter_width [expr {$bank0_x - $reference_x - [width_of $reference] - 2 * $h
 if {$filter_width < $least_strip} {
   error "macro placement: the core is too narrow for the filter engine ($filter_width um)"
 }
-
-# Pocket north of bank 1
-# Logic placed between bank 0 and the east band talks to the datapath west of bank 0
-# over the memory, where only M6 runs across. A soft blockage keeps the placer out of
-# the pocket, and legalization and repair may still use it.
-set pocket_left [expr {round(($bank0_x + [width_of $bank0] + $halo) * $dbu)}]
-set pocket_right [expr {round(($bank1_x + [width_of $bank1]) * $dbu)}]
-set pocket_bottom [expr {round(($core_bottom + [height_of $bank1] + $halo) * $dbu)}]
-set pocket_top [expr {round($core_top * $dbu)}]
-set pocket [odb::dbBlockage_create $block $pocket_left $pocket_bottom $pocket_right $pocket_top]
-$pocket setSoft
-puts [format "macro placement: soft blockage over the pocket north of bank 1, %.1f x %.1f um" \
-  [expr {double($pocket_right - $pocket_left) / $dbu}] [expr {double($pocket_top - $pocket_bottom) / $dbu}]]
 
 # the floorplan is final
 foreach inst [$block getInsts] {
