@@ -73,26 +73,23 @@ proc net_distance {net x y} {
 }
 
 # Memory clock pins on the free branch
-# Each memory gets a buffer of its own beside its clock pin, fed from the net above
-# the nearest leaf or the one above that, and sized, so that the memory is clocked
-# with the free branch's registers. A memory clock pin loads 25 fF, which a leaf
-# could not take on besides its registers.
+# Each memory gets a buffer of its own beside its clock pin, fed from one of the
+# four non-inverting nets of the free branch that come nearest the pin, and sized,
+# so that the memory is clocked with the free branch's registers. A memory clock
+# pin loads 25 fF, which a leaf could not take on besides its registers. Feeds
+# higher in the tree reach the pin over long wires, which placement estimates read
+# late: such a feed came out up to 17 ps early once routed.
 set free_net [$block findNet clk_core_free]
-set leaves {}
+set feeds_all {}
 foreach item [branch_nets $free_net] {
   lassign $item net parity
   set driver [net_driver $net]
   if {$parity == 0 && $driver ne "NULL" && [regexp {^BUF} [[$driver getMaster] getName]]} {
-    foreach iterm [$net getITerms] {
-      if {[string match "SDF*" [[[$iterm getInst] getMaster] getName]]} {
-        lappend leaves $net
-        break
-      }
-    }
+    lappend feeds_all $net
   }
 }
-if {[llength $leaves] == 0} {
-  error "clock tree finish: the free branch has no register leaf"
+if {[llength $feeds_all] == 0} {
+  error "clock tree finish: the free branch has no buffered net"
 }
 
 proc mean_arrival {sinks} {
@@ -106,26 +103,8 @@ set free_mean [mean_arrival $free_sinks]
 foreach inst_name $::memory_clock_pins {
   set pin [[$block findInst $inst_name] findITerm clk]
   lassign [lrange [$pin getAvgXY] 1 2] pin_x pin_y
-  set best ""
-  foreach net $leaves {
-    set distance [net_distance $net $pin_x $pin_y]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-
-  # the nets one and two levels above the leaf
-  set feeds {}
-  set net $best
-  foreach level {1 2} {
-    set driver [net_driver $net]
-    if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
-      break
-    }
-    set net [[$driver findITerm A] getNet]
-    lappend feeds $net
-  }
+  set feeds [lmap item [lrange [lsort -real -index 0 \
+    [lmap net $feeds_all {list [net_distance $net $pin_x $pin_y] $net}]] 0 3] {lindex $item 1}]
 
   set name [string map {. _ / _} $inst_name]
   set buffer [odb::dbInst_create $block [$db findMaster BUFx8_ASAP7_75t_L] "clkbuf_memory_$name"]
@@ -140,7 +119,7 @@ foreach inst_name $::memory_clock_pins {
   foreach feed $feeds {
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $feed
-    foreach size {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} {
+    foreach size {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} {
       $buffer swapMaster [$db findMaster $size]
       estimate_parasitics -placement
       set error [expr {abs([get_property [get_pins "$inst_name/clk"] arrival_max_rise] - $free_mean)}]
@@ -160,10 +139,12 @@ detailed_placement
 
 # Branch matching
 # Each branch below a clock gate and the free branch were built apart. The latest
-# branch sets the target at the slow corner. Each earlier one gets buffers in front
-# of its root, where they drive one pin and add about 25 ps each, while it is more
-# than half a step early. Then every root but the latest takes the size that brings
-# its branch nearest the target.
+# branch sets the target at the slow corner. An earlier one gets a buffer in front
+# of its root, in the size that brings its mean nearest the target, as long as that
+# is nearer than without it. A fixed step overshot once: a BUFx4 in front of the
+# filter gate added 28 ps to a branch 19 ps early, which left it 10 ps late and the
+# latest of all. Then every root but the latest takes the size that brings its
+# branch nearest the target.
 set roots [list [list clk_core_free_root A Y]]
 foreach iterm [[$block findNet clk_core_trunk] getITerms] {
   set inst [$iterm getInst]
@@ -182,21 +163,65 @@ proc branch_means {block roots} {
   }
   lsort -real -index 0 $means
 }
+proc branch_mean {block roots driver} {
+  lindex [lsearch -inline -index 1 [branch_means $block $roots] $driver] 0
+}
+
+# A matching buffer is taken out again by joining its output net back to its input.
+proc remove_match_buffer {buffer} {
+  set input_net [[$buffer findITerm A] getNet]
+  set output_net [[$buffer findITerm Y] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output_net
+}
+
 set means [branch_means $block $roots]
 set target [lindex $means end 0]
+set settled [list [lindex $means end 1]]
 for {set round 1} {$round <= 40} {incr round} {
   puts [format "clock tree finish: branch means %s ps" \
     [join [lmap item $means {format "%s %.1f" [lindex $item 1] [lindex $item 0]}] ", "]]
-  lassign [lindex $means 0] earliest driver input
-  if {$target - $earliest <= 14.0} {
+  set item ""
+  foreach candidate $means {
+    if {[lindex $candidate 1] ni $settled} {
+      set item $candidate
+      break
+    }
+  }
+  if {$item eq ""} {
     break
   }
+  lassign $item mean driver input
+  set error [expr {$target - $mean}]
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $driver/$input] \
     -buffer_name clkbuf_match -net_name clknet_match
+  set buffer [net_driver [[[$block findInst $driver] findITerm $input] getNet]]
+  set best ""
+  foreach size {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L} {
+    $buffer swapMaster [$db findMaster $size]
+    set size_error [expr {abs($target - [branch_mean $block $roots $driver])}]
+    if {$best eq "" || $size_error < $best_error} {
+      set best $size
+      set best_error $size_error
+    }
+  }
+  if {$best_error < $error} {
+    $buffer swapMaster [$db findMaster $best]
+    puts [format "clock tree finish: %s in front of %s, %.1f ps from the target" $best $driver $best_error]
+  } else {
+    remove_match_buffer $buffer
+    lappend settled $driver
+  }
   set means [branch_means $block $roots]
 }
 
-set latest [lindex $means end 1]
+set latest [lindex $settled 0]
 foreach root $roots {
   set driver [lindex $root 0]
   if {$driver eq $latest} {
