@@ -389,7 +389,15 @@ Every flip-flop is a scan flop on one of 8 chains (``scan_in[7:0]``,
 ``scan_out[7:0]``, one ``scan_en``). Chains 0 to 6 are on ``clk_core`` and chain
 7 on ``clk_mgmt``, so no chain crosses clocks, and none ends on a synchronizer's
 first stage. In the RTL the scan outputs are tied low; the chains are stitched
-after placement.
+after placement. Each chain starts at the ungated flop of its clock nearest its
+``scan_in`` pin, so that the scan input's path is short and its capture clock
+arrives near the mean of the tree.
+
+Every port path keeps at least 15 ps of hold slack at the fast corner in both
+modes. A top level reads hold inside an ASAP7 block 4 to 6 ps worse than the
+block alone, so this leaves about 10 ps to the top. After detailed routing the
+flow measures each port's hold on extracted wires and pads any path that is
+short of 15 ps.
 
 Memories
 --------

@@ -174,6 +174,46 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 }
 lappend chains [scan_order $mgmt_flops $second_of $column_width]
 
+# Chain heads
+# The scan input's hold check counts from the mean clock arrival. A head flop behind
+# a clock gate, or far from its port, needed padding that the routed wires then took
+# back. Each chain therefore starts at the ungated flop of its clock nearest its
+# scan input, taken from whichever strip holds it, and the rest keeps its order.
+proc scan_port_center {port} {
+  set box [[lindex [$port getBPins] 0] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set heads [dict create]
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+  lassign [scan_port_center [$block findBTerm "scan_in\[$chain\]"]] port_x port_y
+  set head ""
+  foreach inst [expr {$chain < $core_chains ? $core_flops : $mgmt_flops}] {
+    set name [$inst getName]
+    if {[dict exists $heads $name] || [dict exists $second_of $name] || \
+        [llength [[[$inst findITerm CLK] getNet] getBTerms]] == 0} {
+      continue
+    }
+    lassign [scan_center $inst] x y
+    set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+    if {$head eq "" || $distance < $head_distance} {
+      set head $inst
+      set head_distance $distance
+    }
+  }
+  if {$head eq ""} {
+    error "scan stitch: no ungated flop to head chain $chain"
+  }
+  dict set heads [$head getName] $chain
+}
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+  set kept [lmap inst [lindex $chains $chain] {expr {[dict exists $heads [$inst getName]] ? [continue] : $inst}}]
+  set head [lindex [dict keys [dict filter $heads value $chain]] 0]
+  lset chains $chain [concat [list [$block findInst $head]] $kept]
+  lassign [scan_center [$block findInst $head]] head_x head_y
+  puts [format "scan stitch: chain %d starts at %s (%.1f, %.1f) um" $chain $head \
+    [expr {double($head_x) / $dbu}] [expr {double($head_y) / $dbu}]]
+}
+
 # stitch
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 puts $report "# chain position instance (scan_in to scan_out, each flop inverts: SI to QN)"
