@@ -41,7 +41,7 @@ PLACE_INPUTS = flow/config.mk flow/pins.tcl flow/scan_stitch.tcl flow/place_repa
 CTS_INPUTS = flow/cts.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/shift_hold.tcl flow/flow_constraints.tcl \
   constraints/iqc_func.sdc constraints/iqc_shift.sdc
 ROUTE_INPUTS = flow/route.mk flow/final_layers.tcl
-ECO_INPUTS = flow/route.mk flow/port_hold_eco.tcl constraints/iqc_func.sdc constraints/iqc_shift.sdc
+ECO_INPUTS = flow/route.mk flow/routed_eco.tcl constraints/iqc_func.sdc constraints/iqc_shift.sdc
 
 .PHONY: synth floorplan place cts grt route final gds flow-check flow-timing flow-image signoff-early FORCE
 
@@ -108,19 +108,19 @@ $(FLOW_RESULTS)/5_2_detail.odb: $(FLOW_RESULTS)/grt.def
 	$(ORFS) do-5_2_route
 	cp $(FLOW_RESULTS)/5_2_route.odb $@
 
-# port hold ECO on the routed database, shift mode then functional mode
+# ECO on the routed database, shift mode then functional mode: port hold, then setup
 $(STAMPS)/eco.sum: FORCE
 	$(call update_stamp,$(ECO_INPUTS))
 
-port_hold_eco = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/port_hold_eco.tcl IQC_ECO_MODE=$(1) \
+routed_eco = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/routed_eco.tcl IQC_ECO_MODE=$(1) \
   IQC_ECO_INPUT=$(FLOW_RESULTS)/$(2) IQC_ECO_OUTPUT=$(FLOW_RESULTS)/$(3) RUN_LOG_NAME_STEM=$(4) > /dev/null; \
   grep -q "^port hold ECO: database written" $(FLOW_WORK)/logs/asap7/iqc/base/$(4).log || \
   (tail -30 $(FLOW_WORK)/logs/asap7/iqc/base/$(4).log; exit 1); \
-  grep "^port hold" $(FLOW_WORK)/logs/asap7/iqc/base/$(4).log
+  grep "^port hold\|^routed setup" $(FLOW_WORK)/logs/asap7/iqc/base/$(4).log
 
 $(FLOW_RESULTS)/routed.def: $(FLOW_RESULTS)/5_2_detail.odb $(STAMPS)/eco.sum
-	@$(call port_hold_eco,shift,5_2_detail.odb,5_2_eco_shift.odb,5_2_1_port_hold_shift)
-	@$(call port_hold_eco,func,5_2_eco_shift.odb,5_2_route.odb,5_2_2_port_hold_func)
+	@$(call routed_eco,shift,5_2_detail.odb,5_2_eco_shift.odb,5_2_1_eco_shift)
+	@$(call routed_eco,func,5_2_eco_shift.odb,5_2_route.odb,5_2_2_eco_func)
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call write_def,$(FLOW_RESULTS)/5_route.odb,$@)
 

@@ -1,9 +1,11 @@
-# Port hold ECO on the detailed-routed database, one mode a run
+# ECO on the detailed-routed database, one mode a run: port hold, then setup
 
 # The top level reads hold inside an ASAP7 block 4 to 6 ps worse than the block
 # alone, so every port path must keep IQC_PORT_HOLD_TARGET of hold at the fast
 # corner. Placement estimates read the short port paths up to 20 ps optimistic,
-# so this pass measures on extracted wires and pads what is still short.
+# so this pass measures on extracted wires and pads what is still short. In the
+# functional mode, paths short of IQC_ROUTED_SETUP_MARGIN get faster cells of the
+# same footprint.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(IQC_ECO_INPUT)
@@ -15,6 +17,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FASTROUTE_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
 set target $::env(IQC_PORT_HOLD_TARGET)
+set setup_target [expr {$mode eq "func" ? $::env(IQC_ROUTED_SETUP_MARGIN) : -1e9}]
 set block [ord::get_db_block]
 
 define_process_corner -ext_model_index 0 X
@@ -64,18 +67,27 @@ set short [show "$mode before" $before $target]
 if {[llength $before] == 0} {
   error "port hold ECO: no port path is timed in mode $mode"
 }
+set setup_before [sta::worst_slack -max]
+puts [format "routed setup %s before: worst %.1f ps (target %.1f)" $mode $setup_before $setup_target]
 
-if {$short > 0} {
-  # Register paths keep the tree step's hold margin, so only port paths are repaired.
-  set_false_path -hold -from [all_registers] -to [all_registers]
-
+if {$short > 0 || $setup_before < $setup_target} {
   set cells_before [dict create]
   foreach inst [$block getInsts] {
     dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
-
   global_route -start_incremental
-  repair_timing -hold -hold_margin $target -skip_pin_swap -verbose
+
+  # Setup first: a faster cell can take hold slack that the port pass then restores.
+  if {$setup_before < $setup_target} {
+    repair_timing -setup -setup_margin $setup_target -match_cell_footprint -skip_pin_swap \
+      -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+  }
+
+  # Register paths keep the tree step's hold margin, so only port paths are repaired.
+  if {$short > 0} {
+    set_false_path -hold -from [all_registers] -to [all_registers]
+    repair_timing -hold -hold_margin $target -skip_pin_swap -verbose
+  }
 
   # Only new and resized cells move in legalization.
   set changed {}
@@ -126,6 +138,7 @@ if {$short > 0} {
   if {[show "$mode after" $after $target] > 0} {
     error "port hold ECO: ports still under $target ps in mode $mode"
   }
+  puts [format "routed setup %s after: worst %.1f ps" $mode [sta::worst_slack -max]]
 }
 
 write_db $::env(IQC_ECO_OUTPUT)
