@@ -1,5 +1,12 @@
 # Routing and final settings
 
+# global route
+# Timing-driven global routing kept a few critical nets straight over the banks and
+# the DAC memory, where M6 is the one horizontal layer, and left 2 to 9 gcell
+# edges over the 25% reserve. Routed without slack weights, none is left; the
+# routed ECO then wins back the setup slack that the detours cost.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -critical_nets_percentage 0 -verbose
+
 # final report
 # The platform leaves M8 and M9 without resistance, which stops the drop analysis.
 export PRE_FINAL_REPORT_TCL = $(IQC_FLOW_DIR)/final_layers.tcl
