@@ -26,7 +26,7 @@ ci-flow: place
 
 check-placed:
 	LAYOUT_DEF=$(FLOW_RESULTS)/placed.def FLOW_HOME=$(FLOW_HOME) \
-	  openroad -no_init -threads $(FLOW_THREADS) -exit scripts/check_placed.tcl > $(FLOW_REPORTS)/check_placed.log 2>&1 || \
+	  $(call run_layout_script,scripts/check_placed.tcl) > $(FLOW_REPORTS)/check_placed.log 2>&1 || \
 	  (grep -E '^(MISS|rule|check_placed)' $(FLOW_REPORTS)/check_placed.log; exit 1)
 	@grep -E '^(rule|check_placed)' $(FLOW_REPORTS)/check_placed.log
 
