@@ -554,9 +554,11 @@ built in three parts.
    loop, capture staging) and the root of the free branch sit at the trunk's
    end, and the tree step builds one balanced branch below each, with LVT
    buffers of size 8 and larger and the clock's wire estimate taken on M5.
-3. Each memory's clock pin gets its own buffer, sized to the free branch's
-   mean, and the branches are matched after the tree by buffers in front of the
-   early roots and by the size of each root cell.
+3. Each memory's clock pin gets its own buffer, fed from one of the four
+   nearest nets of the free branch and sized to the branch's mean. The branches
+   are then matched to the latest one by a buffer in front of an early root,
+   in the size that brings the branch nearest, kept only where it does, and by
+   the size of each root cell.
 
 The port registers are on the free branch and never behind a gate, so their
 arrival stays at the mean. ``clk_mgmt`` has its own small tree in the
