@@ -218,7 +218,8 @@ returns to its reset value on a core reset.
      - RO
      - see below
      - ``[2:0]`` state, ``[3]`` trigger pending, ``[4]`` restore pending,
-       ``[5]`` restore_failed, ``[15:8]`` dropped, ``[27:16]`` last tag
+       ``[5]`` restore_failed, ``[6]`` tag_valid, ``[15:8]`` dropped,
+       ``[27:16]`` last tag
    * - ``0x005``
      - ``WINDOWS``
      - RO
@@ -252,8 +253,13 @@ returns to its reset value on a core reset.
 
 ``STATUS.state`` is 0 idle, 1 armed (waiting for the aligning loopback arrival),
 2 capture, 3 filter pass, 4 update pass, 5 commit, 6 restore and 7 start-up.
-``STATUS.dropped`` saturates at 255. ``STATUS.last_tag`` is the tag of the newest
-intact slot, zero if none. ``WINDOWS`` counts windows that reached the end of the
+``STATUS.dropped`` saturates at 255. ``STATUS.tag_valid`` is set while the tap
+unit knows a newest slot, found by start-up or written by a commit, and
+``STATUS.last_tag`` is then that slot's tag. With no intact slot both read zero.
+Tag 0 is a real tag once the tags have wrapped from 4095, so only ``tag_valid``
+tells it from an empty store. An upset in the store changes neither field until
+the next start-up, and a restore that finds the slot damaged sets
+``restore_failed``. ``WINDOWS`` counts windows that reached the end of the
 update pass, with or without a commit.
 
 Requests that meet
@@ -270,7 +276,7 @@ Requests that meet
      - held as pending (or dropped) until ``freeze`` is cleared
    * - ``RESTORE`` while armed or in capture
      - the window is dropped without a pass or a count, and the restore is served at once
-   * - ``RESTORE`` in the filter or update pass
+   * - ``RESTORE`` in the filter or update pass, its last cycle included
      - the passes complete and count, the commit is dropped, and the restore is served after the update pass
    * - ``RESTORE`` in the commit, during start-up or during a restore
      - held as pending; a second pending restore is ignored; served before a pending trigger

@@ -274,6 +274,17 @@ the enable only gates the commit at the end of a window. If there is no newest
 slot, or the read finds it no longer intact, nothing is loaded, no strobe is
 sent and ``STATUS.restore_failed`` is set until the next restore.
 
+The newest slot known to the tap unit is the one that start-up found or the
+last commit wrote, and ``STATUS.tag_valid`` and ``STATUS.last_tag`` report it.
+Only commits write the store, but an upset in the array can still damage that
+slot after its commit. A restore then fails as above and does not fall back to
+an older slot. The tap unit keeps the slot and its tag, so the next commit
+still goes to the following slot with the following tag. If it forgot them,
+that commit would go to slot 0 with tag 1, and an older slot with a higher tag
+would win the next start-up scan. The start-up scan passes over the damaged
+slot and loads the newest slot that is still intact, so a core reset is the way
+back to stored taps after a failed restore.
+
 A restore that meets a window is handled by the phase the window has reached
 when the command arrives at the sequencer:
 
@@ -304,6 +315,14 @@ the restore discards their updates to the precompensator anyway, and the
 result then does not depend on the cycle at which the restore arrived. A
 trigger that is pending when the restore arrives stays pending and is taken
 after the restore.
+
+The boundary between the passes and the commit is exact. A restore that
+arrives in the last cycle of the update pass is in the pass, so the commit is
+dropped and the restore is served as the pass ends. One that arrives in the
+next cycle finds the commit started: the window commits and strobes, and the
+restore then reloads the slot just written and strobes the same taps again.
+With ``precomp_enable`` clear in the snapshot the window has no commit, so the
+sequencer is idle in that cycle and serves the restore at once.
 
 Reset values
 ------------
