@@ -119,6 +119,7 @@ module iqc (
   logic         taps_busy;
   logic         taps_startup;
   logic         restore_failed;
+  logic         tag_valid;
   logic [11:0]  last_tag;
 
   // memory ports
@@ -252,6 +253,7 @@ module iqc (
     .restore_pending (restore_pending),
     .restore_failed  (restore_failed),
     .dropped         (dropped),
+    .tag_valid       (tag_valid),
     .last_tag        (last_tag),
     .windows         (windows),
     .errpow_id       (errpow_id),
@@ -413,6 +415,7 @@ module iqc (
     .tap_wd         (tap_wd),
     .tap_rd         (tap_rd),
     .restore_failed (restore_failed),
+    .tag_valid      (tag_valid),
     .last_tag       (last_tag)
   );
 

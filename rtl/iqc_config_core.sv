@@ -35,6 +35,7 @@ module iqc_config_core
   input  logic         restore_pending,
   input  logic         restore_failed,
   input  logic [7:0]   dropped,
+  input  logic         tag_valid,
   input  logic [11:0]  last_tag,
   input  logic [31:0]  windows,
   input  logic [31:0]  errpow_id,
@@ -159,7 +160,7 @@ module iqc_config_core
       end
 
       ADDRESS_STATUS: begin
-        read_value = {4'd0, last_tag, dropped, 2'd0, restore_failed, restore_pending, trigger_pending, state};
+        read_value = {4'd0, last_tag, dropped, 1'b0, tag_valid, restore_failed, restore_pending, trigger_pending, state};
       end
 
       ADDRESS_WINDOWS: begin

@@ -37,6 +37,7 @@ module iqc_taps
 
   // status
   output logic         restore_failed,
+  output logic         tag_valid,
   output logic [11:0]  last_tag
 );
 
@@ -367,6 +368,7 @@ module iqc_taps
   assign tap_addr = tap_addr_q;
   assign tap_wd = tap_wd_q;
   assign restore_failed = restore_failed_q;
+  assign tag_valid = newest_valid_q;
   assign last_tag = newest_tag_q;
 
 endmodule

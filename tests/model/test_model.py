@@ -175,7 +175,7 @@ class TapStore(unittest.TestCase):
         model = iqc.IqcModel(self.store_with([4095, 0, 4094]))
         self.assertEqual((model.newest_slot, model.next_slot, model.next_tag), (1, 2, 1))
         self.assertEqual(model.precomp_taps()[0], 2)
-        self.assertEqual(model.status(), 0)
+        self.assertEqual(model.status(), 0x40)
 
     def test_startup_with_unordered_tags(self):
         model = iqc.IqcModel(self.store_with([0, 1365, 2730]))
@@ -195,7 +195,7 @@ class TapStore(unittest.TestCase):
         store[iqc.SLOT_WORDS * 1 + 5] ^= 1 << 24
         model = iqc.IqcModel(store)
         self.assertEqual((model.newest_slot, model.next_slot, model.next_tag), (2, 0, 9))
-        self.assertEqual(model.status(), 8 << 16)
+        self.assertEqual(model.status(), 8 << 16 | 0x40)
 
     def test_cut_commit(self):
         model = iqc.IqcModel(self.store_with([1, 2, None]))
@@ -216,7 +216,7 @@ class TapStore(unittest.TestCase):
         self.assertEqual(result.store_writes[0], (0, 0))
         self.assertEqual(result.store_writes[-1], (0, 0xA001FFE))
         self.assertEqual(result.store_writes[3], (3, 0x1400000))
-        self.assertEqual(model.status(), 1 << 16)
+        self.assertEqual(model.status(), 1 << 16 | 0x40)
         model.acc_w = [0] * iqc.TAPS
         strobe, taps = model.restore()
         self.assertTrue(strobe)
@@ -251,6 +251,25 @@ class TapStore(unittest.TestCase):
         self.assertEqual(model.readback()[40:], plain.readback()[40:])
         self.assertEqual((model.windows, model.next_slot, model.next_tag), (1, 1, 2))
 
+    def test_restore_after_pass(self):
+        plain, samples, slots = self.trained_window()
+        plain.run_window(snapshot(3), samples, slots)
+        model, samples, slots = self.trained_window()
+        result = model.run_window(snapshot(3), samples, slots, restore_at="commit")
+        self.assertTrue(result.strobe)
+        self.assertTrue(result.restored)
+        self.assertTrue(result.restore_strobe)
+        self.assertEqual(len(result.store_writes), 22)
+        self.assertEqual(result.store_writes[-1], (21, iqc.header_word(2)))
+        self.assertEqual(model.acc_w, plain.acc_w)
+        self.assertEqual(model.store, plain.store)
+        self.assertEqual(result.taps, plain.precomp_taps())
+        self.assertNotEqual(model.acc_w, [1100 << 12] * iqc.TAPS)
+        self.assertEqual((model.next_slot, model.next_tag, model.status()), (2, 3, 2 << 16 | 0x40))
+        model, samples, slots = self.trained_window()
+        with self.assertRaises(ValueError):
+            model.run_window(snapshot(1), samples, slots, restore_at="commit")
+
     def test_cancel_window(self):
         model, samples, slots = self.trained_window()
         acc_h = list(model.acc_h)
@@ -263,6 +282,75 @@ class TapStore(unittest.TestCase):
         self.assertEqual((model.windows, model.used, model.errpow_id, model.errpow_pc), (0, 0, 0, 0))
         with self.assertRaises(ValueError):
             model.run_window(snapshot(3), samples, slots, cut_cycles=10, restore_at="pass")
+
+
+class Upsets(unittest.TestCase):
+
+    def commit_identity(self, model, count):
+        for _ in range(count):
+            model.commit()
+
+    def test_parse(self):
+        upset = iqc.StoreUpset.parse("50:25:2")
+        self.assertEqual((upset.word, upset.bit, upset.writes, upset.fired), (50, 25, 2, False))
+        for text in ("64:0:1", "3:28:1", "3:0:0", "3:0"):
+            with self.assertRaises(ValueError):
+                iqc.StoreUpset.parse(text)
+
+    def test_tag_zero_is_told_from_an_empty_store(self):
+        empty = iqc.IqcModel()
+        self.assertEqual(empty.read(iqc.ADDR_STATUS), (iqc.STATUS_OK, 0))
+        model = iqc.IqcModel()
+        model.next_tag = 0
+        model.commit()
+        self.assertEqual(model.last_tag(), 0)
+        self.assertEqual(model.read(iqc.ADDR_STATUS), (iqc.STATUS_OK, 0x40))
+
+    def test_upset_in_newest_slot(self):
+        # Tags 1 and 2 in slots 0 and 1, then a tag nibble bit of slot 1's data word 6
+        model = iqc.IqcModel(upset=iqc.StoreUpset(28, 25, 1))
+        model.commit()
+        model.acc_w[0] = 5 << 12
+        model.commit()
+        self.assertTrue(model.upset.fired)
+        self.assertEqual(model.store[28] >> 24, 0)
+        self.assertIsNone(iqc.slot_tag(model.store, 1))
+
+        # The restore fails and loads nothing; the tap unit keeps slot 1 and tag 2
+        model.acc_w[0] = 7 << 12
+        self.assertEqual(model.restore(), (False, [0] * iqc.TAPS))
+        self.assertEqual(model.precomp_taps()[0], 7)
+        self.assertEqual(model.status(), 2 << 16 | 0x40 | 0x20)
+        self.assertEqual((model.newest_slot, model.next_slot, model.next_tag), (1, 2, 3))
+
+        # Start-up falls back to slot 0 and points the next commit at slot 1 again
+        model.core_reset()
+        self.assertEqual(model.status(), 1 << 16 | 0x40)
+        self.assertEqual(model.precomp_taps()[0], 0)
+        self.assertEqual((model.newest_slot, model.next_slot, model.next_tag), (0, 1, 2))
+        self.assertEqual(model.restore()[0], True)
+        model.commit()
+        self.assertEqual(iqc.slot_tag(model.store, 1), 2)
+
+    def test_upset_counts_its_own_word(self):
+        # Slot 1's header is written twice by each commit into slot 1, tags 2 and 5
+        model = iqc.IqcModel(upset=iqc.StoreUpset(21, 0, 4))
+        for _ in range(4):
+            model.commit()
+        self.assertEqual(model.upset.seen, 2)
+        self.assertFalse(model.upset.fired)
+        model.commit()
+        self.assertTrue(model.upset.fired)
+        self.assertEqual(model.store[21], iqc.header_word(5) ^ 1)
+
+    def test_cut_near_the_upset_word(self):
+        samples, slots = window({}, {}, {}, {}, [])
+        model = iqc.IqcModel(upset=iqc.StoreUpset(3, 25, 1))
+        with self.assertRaises(ValueError):
+            model.run_window(snapshot(2), samples, slots, cut_cycles=21)
+        model = iqc.IqcModel(upset=iqc.StoreUpset(6, 25, 1))
+        model.run_window(snapshot(2), samples, slots, cut_cycles=21)
+        self.assertFalse(model.upset.fired)
 
 
 class Registers(unittest.TestCase):
@@ -357,7 +445,7 @@ def replay(words, store=None):
                 assert restore_at == "pass", f"{where}: loop switched off without a restore in the pass"
                 model.write(iqc.ADDR_CONTROL, model.control & ~2)
             result = model.run_window(snapshot, samples, slots, cut_cycles=cut, restore_at=restore_at)
-            assert bool(control >> 12 & 1) == (result.restored and result.strobe), f"{where}: restore strobe bit"
+            assert bool(control >> 12 & 1) == result.restore_strobe, f"{where}: restore strobe bit"
             if snapshot.precomp_enable or result.restored:
                 assert taps == [iqc.to_unsigned(tap) for tap in result.taps], f"{where}: strobe taps"
             pending = opcode == 0x03 and bool(argument & 2)
