@@ -66,7 +66,7 @@
       "+case=enables +seed=6",
       "+case=triggers +seed=7",
       "+case=config +seed=8",
-      "+case=restore +seed=9 +tap_store_image=tests/cases/restore.store",
+      "+case=restore +seed=9 +tap_store_image=tests/cases/restore.store +tap_store_upset=8:25:3",
       "+case=tap_store +seed=10 +tap_store_image=tests/cases/tap_store.store",
       "+case=core_reset +seed=11",
       "+case=mgmt_reset +seed=12"
