@@ -78,9 +78,11 @@ Bench runs are named by their ``+case`` plusarg.
      - The loopback bus has no sequence number. A sample one cycle late lands
        in the next slot and the 53 samples after it sit 16 positions off.
      - medium
-     - After the first time-out in a window every later slot is absent and
-       ``lb_valid`` is ignored until capture ends.
-     - bench ``absent``: a late sample and a stalled loopback stream
+     - The loopback of a window ends at the first time-out, grid miss or early
+       arrival (the grid check came with S2). Every later slot is then absent
+       and ``lb_valid`` is ignored until capture ends.
+     - bench ``absent``: a late sample, a stalled loopback stream, a lost
+       arrival inside the time-out and two kinds of early arrival
    * - R8
      - A trigger taken during the passes starts a capture that overwrites
        words the update pass has still to read.
@@ -210,3 +212,52 @@ only a test, and two changed the design.
        management side has taken the response.
      - bench ``core_reset``: reads of ``ID`` cut by shortest resets at every
        core-cycle offset around the acknowledge
+
+Third review
+------------
+
+A third reading of the plan looked for cases that no test could reach and for
+register fields that read the same in two states. It found three. Two needed
+only a statement in the plan and a test, and one added a ``STATUS`` bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - An upset in the tap store array after a commit leaves the newest slot
+       no longer intact. Only commits write the store, so the restore's
+       branch for such a slot never ran, and the plan did not say whether a
+       restore falls back to an older slot or what ``STATUS`` shows after it.
+     - medium
+     - None needed in the RTL. The plan now says that the restore fails
+       without falling back, that the tap unit keeps the slot and its tag so
+       the tag order holds, and that the next start-up passes over the damaged
+       slot. The tap store's memory model takes an upset from a plusarg.
+     - bench ``restore``: a tag bit of the newest slot flipped after its
+       commit, two failed restores, ``STATUS``, a core reset that loads the
+       older slot, and the slot written again
+   * - T2
+     - A restore that reaches the sequencer in the last cycle of the update
+       pass, or in the cycle after it, falls between two rows of the restore
+       rule, and no test put one there.
+     - medium
+     - None needed in the RTL. The plan now states the boundary: the last
+       cycle is in the pass and drops the commit, the next cycle meets the
+       commit and the restore follows it.
+     - bench ``restore``: one restore in each of the two cycles, placed from
+       the restore path's timing measured at the ports
+   * - T3
+     - ``STATUS.last_tag`` reads 0 with no intact slot and also for a real
+       tag 0 after the tags wrap from 4095, so software cannot tell an empty
+       store from a calibrated one.
+     - low
+     - ``STATUS`` bit 6, ``tag_valid``, is set while the tap unit knows a
+       newest slot. The RTL change is limited to that status output.
+     - bench ``tap_store`` (tag 0 after the wrap, before and after a core
+       reset) and ``restore`` (a random store with no intact slot)

@@ -18,8 +18,11 @@ PASS in both modes at every corner, with the figures recorded in
 figure exactly (41 minutes on 8 cores). The update interval (5 cycles) and the
 update delay (17 cycles) were frozen at the RTL freeze (commit `d55b631`). A
 second review of the plan then changed the capture unit's loopback check and
-the restore rule, not the datapath. The DSP top level has not yet taken the
-hand-off views.
+the restore rule, not the datapath. A third review added `STATUS.tag_valid`
+(bit 6) and tests for an upset in the tap store and for restores at the end of
+the update pass. That RTL change came after the signed-off layout, which has
+not been rebuilt with it. The DSP top level has not yet taken the hand-off
+views.
 
 ## Targets and results
 
@@ -82,9 +85,11 @@ only when the content of its inputs changes.
   `cfg_in_ready` back one management cycle later after each response. The
   interface specification gives no figure for that turnaround, so no test
   written from it can catch the change.
-- The restore path that finds the newest slot no longer intact cannot be
-  reached from the ports, since only commits write the tap store, so its
-  branch stays uncovered.
+- The intact test of a tap store slot reads the marker, the tag, its
+  complement and the tag bits of each data word, not the accumulator bits. An
+  upset in the 24 accumulator bits of a data word therefore passes, and a
+  restore or start-up loads the damaged value. The `restore` run's upset is
+  on a tag bit, which the test does catch.
 - DRC runs on a sample of 54 of the die's 270 windows, and the memories are
   black boxes in DRC and LVS.
 - The core side of the configuration unit reports ready 32 cycles after its
