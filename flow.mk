@@ -40,7 +40,7 @@ FLOORPLAN_INPUTS = $(SYNTH_DIR)/iqc.v constraints/iqc_func.sdc flow/config.mk fl
 PLACE_INPUTS = flow/config.mk flow/pins.tcl flow/scan_stitch.tcl flow/place_repair.tcl
 CTS_INPUTS = flow/cts.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/shift_hold.tcl flow/flow_constraints.tcl \
   constraints/iqc_func.sdc constraints/iqc_shift.sdc
-ROUTE_INPUTS = flow/route.mk flow/final_layers.tcl
+ROUTE_INPUTS = flow/route.mk flow/final_layers.tcl flow/global_route_final.tcl
 ECO_INPUTS = flow/route.mk flow/routed_eco.tcl constraints/iqc_func.sdc constraints/iqc_shift.sdc
 
 .PHONY: synth floorplan place cts grt route final gds flow-check flow-timing flow-image signoff-early FORCE

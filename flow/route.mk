@@ -6,6 +6,7 @@
 # edges over the 25% reserve. Routed without slack weights, none is left; the
 # routed ECO then wins back the setup slack that the detours cost.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -critical_nets_percentage 0 -verbose
+export POST_GLOBAL_ROUTE_TCL = $(IQC_FLOW_DIR)/global_route_final.tcl
 
 # final report
 # The platform leaves M8 and M9 without resistance, which stops the drop analysis.
