@@ -50,6 +50,15 @@ leaves no edge over the reserve. The detours cost setup slack before the routed
 ECO (13.0 ps on the flow's extraction, against 22.3 ps), and the ECO wins it
 back with faster cells of the same footprint (see the port hold record).
 
+With the tap-store status bit of the later RTL, one edge at the DAC memory's pin
+edge came back, this time after the repairs at the end of the stage. Repair adds
+hold buffers near the memory pins, and the incremental updates that follow route
+only the nets they touch, in up to three passes. A whole global route with its
+congestion rounds now closes the stage (commit ``c1f88ae``), and it ends with
+none over the reserve::
+
+    Total          3168667        672726           21.23%             0 /  0 /  0
+
 Two other floorplans were tried and dropped:
 
 * Bank 0 turned to face east (MY), so that both banks' pins face the channel:
@@ -74,8 +83,11 @@ with the new clock matching and heads      aa80011  2           499,339         
 bank 0 in MY (dropped)                     n/a      2           514,663         +20.8
 abutting banks, pocket blocked (dropped)   n/a      9           493,669         +19.4
 routed without slack weights               5cfaccd  0           500,562         +18.9
+with the status bit, repairs routed in part  ee25ede  1           498,101         n/a
+whole route after the repairs              c1f88ae  0           502,235         +32.1
 =========================================  =======  ==========  ==============  ===================
 
 The setup figure is the flow's repair reading on global-route estimates with a
-10 ps margin, not sign-off's. Detailed routing of the last layout ended with no
+10 ps margin, not sign-off's; the log of ``ee25ede`` was overwritten before it was
+read. Detailed routing of the last layout ended with no
 violation. What the final layout reads is in the whole sign-off record.
