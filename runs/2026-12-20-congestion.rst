@@ -83,7 +83,7 @@ with the new clock matching and heads      aa80011  2           499,339         
 bank 0 in MY (dropped)                     n/a      2           514,663         +20.8
 abutting banks, pocket blocked (dropped)   n/a      9           493,669         +19.4
 routed without slack weights               5cfaccd  0           500,562         +18.9
-with the status bit, repairs routed in part  ee25ede  1           498,101         n/a
+status bit, repairs routed in part         ee25ede  1           498,101         n/a
 whole route after the repairs              c1f88ae  0           502,235         +32.1
 =========================================  =======  ==========  ==============  ===================
 
