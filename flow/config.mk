@@ -43,6 +43,7 @@ export MACRO_PLACEMENT_TCL = $(IQC_FLOW_DIR)/macro_place.tcl
 export MACRO_ROWS_HALO_X = 5
 export MACRO_ROWS_HALO_Y = 5
 export TAPCELL_TCL = $(IQC_FLOW_DIR)/tapcell.tcl
+include $(IQC_FLOW_DIR)/spare.mk
 
 # power grid
 export PDN_TCL = $(IQC_FLOW_DIR)/pdn.tcl
