@@ -121,7 +121,7 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
 # checks and reports on the placed design, as it stands
 flow-check:
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_RESULTS)/placed.def --netlist $(SYNTH_DIR)/iqc.v \
-	  --config flow/config.mk --lef-dir $(PLATFORM_DIR)/lef
+	  --config flow/config.mk --lef-dir $(PLATFORM_DIR)/lef --spares flow/spare.mk
 
 flow-timing:
 	LAYOUT_DEF=$(FLOW_RESULTS)/placed.def FLOW_HOME=$(FLOW_HOME) REPORT_DIR=$(FLOW_REPORTS) \
@@ -152,9 +152,10 @@ clock-report:
 
 routed-check:
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_RESULTS)/6_final.def --netlist $(SYNTH_DIR)/iqc.v \
-	  --config flow/config.mk --lef-dir $(PLATFORM_DIR)/lef
+	  --config flow/config.mk --lef-dir $(PLATFORM_DIR)/lef --spares flow/spare.mk
 	$(PYTHON) scripts/check_routed.py --def $(FLOW_RESULTS)/6_final.def --lef-dir $(PLATFORM_DIR)/lef \
-	  --chains $(FLOW_REPORTS)/scan_chains.txt
+	  --chains $(FLOW_REPORTS)/scan_chains.txt --config flow/config.mk --spares flow/spare.mk \
+	  --floorplan-def $(FLOW_RESULTS)/floorplan.def
 
 stage-table:
 	LAYOUT_DEF=$(FLOW_RESULTS)/6_final.def SPEF=$(FLOW_RESULTS)/6_final.spef TABLE=$(CURDIR)/runs/update_path.rst \

@@ -7,6 +7,8 @@ import pathlib
 import re
 import sys
 
+import spare_cells
+
 # targets
 ASPECT = 1.25
 UTILIZATION = 0.54
@@ -101,6 +103,7 @@ def main():
     parser.add_argument("--netlist", required=True, help="the synthesized netlist")
     parser.add_argument("--config", required=True, help="the layout settings (make syntax)")
     parser.add_argument("--lef-dir", required=True)
+    parser.add_argument("--spares", required=True, help="the spare cells' settings (make syntax)")
     args = parser.parse_args()
     report = Report()
 
@@ -136,6 +139,7 @@ def main():
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / units / units
 
     synth_area = 0.0
+    synth_cells = 0
     synth_flops = 0
     unknown = set()
     for line in open(args.netlist):
@@ -147,6 +151,7 @@ def main():
             unknown.add(master)
             continue
         synth_area += sizes[master][0] * sizes[master][1]
+        synth_cells += not master.startswith("fakeram")
         if PLAIN_FLOP.match(master) or SCAN_FLOP.match(master):
             synth_flops += 1
     report.check(not unknown and synth_area > 0, f"synthesized netlist read, {synth_area:.1f} um2 of cells and memories"
@@ -162,9 +167,12 @@ def main():
     unplaced = 0
     plain_flops = []
     scan_flops = 0
+    spare_flops = 0
     for statement in sections["COMPONENTS"]:
         name, master, orientation, box = placed_box(statement, sizes, units)
-        if PLAIN_FLOP.match(master):
+        if PLAIN_FLOP.match(master) and spare_cells.is_spare(name):
+            spare_flops += 1
+        elif PLAIN_FLOP.match(master):
             plain_flops.append(name)
         elif SCAN_FLOP.match(master):
             scan_flops += 1
@@ -205,10 +213,16 @@ def main():
                  f"no cell within {halo_x / units:.2f} x {halo_y / units:.2f} um of a memory"
                  + (f": {len(intruders)} do, such as {intruders[0]}" if intruders else ""))
 
-    # scan
-    report.check(not plain_flops, f"{scan_flops} scan flops, {len(plain_flops)} plain flops"
+    # scan, with the spare flops apart
+    report.check(not plain_flops, f"{scan_flops} scan flops, {len(plain_flops)} plain flops besides {spare_flops} spare flops"
                  + (f", such as {plain_flops[0]}" if plain_flops else ""))
     report.check(scan_flops == synth_flops, f"every flop of the netlist is a scan flop ({scan_flops} of {synth_flops})")
+
+    # spare cells
+    spare_settings = spare_cells.read_settings(args.spares)
+    spare_pins = spare_cells.lef_pins(args.lef_dir, {master for master, _ in spare_settings["cells"].values()})
+    spare_cells.check(report, spare_cells.read_layout(args.def_file, sizes), spare_settings, sizes, spare_pins,
+                      (halo_x, halo_y), synth_cells=synth_cells)
 
     # pins
     misplaced = []

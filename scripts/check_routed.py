@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
-"""Holds a routed DEF to the register fanout limit, the SLVT share, utilization and the scan chains."""
+"""Holds a routed DEF to the register fanout limit, the SLVT share, utilization, the scan chains and the spare cells."""
 
 import argparse
 import collections
 import pathlib
 import re
 import sys
+
+import spare_cells
 
 MAX_REGISTER_FANOUT = 24
 MAX_SLVT_PCT = 28.0
@@ -80,6 +82,9 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef-dir", required=True)
     parser.add_argument("--chains", required=True, help="scan_chains.txt of the stitch step")
+    parser.add_argument("--config", required=True, help="the layout settings (make syntax)")
+    parser.add_argument("--spares", required=True, help="the spare cells' settings (make syntax)")
+    parser.add_argument("--floorplan-def", required=True, help="the floorplan, where the spare cells were placed")
     parser.add_argument("--max-fanout", type=int, default=MAX_REGISTER_FANOUT)
     parser.add_argument("--max-slvt-pct", type=float, default=MAX_SLVT_PCT)
     parser.add_argument("--max-utilization-pct", type=float, default=MAX_FINAL_UTILIZATION_PCT)
@@ -99,8 +104,9 @@ def main():
     # A sink is any other instance pin or port on the net.
     over = []
     registers = 0
+    spares = sum(1 for inst in components if spare_cells.is_spare(inst))
     for inst, master in components.items():
-        if not REGISTER.match(master):
+        if not REGISTER.match(master) or spare_cells.is_spare(inst):
             continue
         registers += 1
         for pin in ("QN", "Q"):
@@ -145,10 +151,10 @@ def main():
                  f"{len(seen)} nets, {levels} levels, at most {widest} loads a net (at most {args.max_fanout})"
                  + (f": {plain(missing[0])} is not reached upright" if missing else ""))
 
-    # threshold mix of the logic cells
+    # threshold mix of the logic cells, spares apart
     logic = collections.Counter()
-    for master in components.values():
-        if PHYSICAL_ONLY.match(master) or master.startswith("fakeram"):
+    for inst, master in components.items():
+        if PHYSICAL_ONLY.match(master) or master.startswith("fakeram") or spare_cells.is_spare(inst):
             continue
         suffix = master.rsplit("_", 1)[-1]
         logic[VT_SUFFIX.get(suffix, "other")] += 1
@@ -156,7 +162,7 @@ def main():
     slvt = 100.0 * logic["SLVT"] / total if total else 100.0
     report.check(total > 0 and logic["other"] == 0 and slvt <= args.max_slvt_pct,
                  f"SLVT share {slvt:.1f}% of {total} logic cells (LVT {100.0 * logic['LVT'] / total:.1f}%, "
-                 f"RVT {100.0 * logic['RVT'] / total:.1f}%; at most {args.max_slvt_pct:.0f}%)")
+                 f"RVT {100.0 * logic['RVT'] / total:.1f}%; at most {args.max_slvt_pct:.0f}%), besides {spares} spare cells")
 
     # final utilization: cells, taps and memories over the core, the box of the rows
     boxes = [(int(x), int(y), int(x) + int(count) * int(step), int(y) + round(sizes[site][1] * units))
@@ -214,6 +220,19 @@ def main():
     report.check(len(chains) == 8 and not broken and flops_on_chains == scan_flops,
                  f"{len(chains)} scan chains hold {flops_on_chains} of {scan_flops} scan flops in the reported order"
                  + (f": {broken[0]}" if broken else ""))
+
+    # spare cells, against the settings and the floorplan
+    settings = {}
+    for line in open(args.config):
+        match = re.match(r"^\s*(?:export\s+)?([A-Z_0-9]+)\s*[:?]?=\s*(.*?)\s*$", line)
+        if match:
+            settings[match.group(1)] = match.group(2)
+    halo = (round(float(settings.get("MACRO_ROWS_HALO_X", "nan")) * units),
+            round(float(settings.get("MACRO_ROWS_HALO_Y", "nan")) * units))
+    spare_settings = spare_cells.read_settings(args.spares)
+    spare_pins = spare_cells.lef_pins(args.lef_dir, {master for master, _ in spare_settings["cells"].values()})
+    spare_cells.check(report, spare_cells.read_layout(args.def_file, sizes), spare_settings, sizes, spare_pins, halo,
+                      reference=spare_cells.read_layout(args.floorplan_def, sizes))
 
     print(f"{report.failures} failed" if report.failures else "routed check passed")
     return 1 if report.failures else 0
