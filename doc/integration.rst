@@ -111,6 +111,33 @@ chain 7 on ``clk_mgmt``. ``scan_en`` drives the chains and the clock gates'
 test enables. The chain order is written by the flow to
 ``scan_chains.txt`` in the layout reports.
 
+Spare cells
+-----------
+
+The layout holds 576 spare cells for metal-only changes, in 48 clusters on a
+grid (Lofoten-IQC specification, Spare cells). They are in the netlist view
+with their tie cells, outputs open, and add nothing at the block's pins. A
+script finds them by name, in OpenROAD or in the router's Tcl::
+
+   # every spare NAND2, and one cluster whole
+   get_cells spare_*_nand2_*
+   get_cells spare_x4y4_*
+
+   # spare flops with their places, from the database
+   foreach inst [[ord::get_db_block] getInsts] {
+     if {[string match spare_*_flop_* [$inst getName]]} {
+       puts "[$inst getName] [$inst getLocation]"
+     }
+   }
+
+   # the tie nets, which each hold one cluster's inputs
+   get_nets spare_tie_*
+
+The spares and their tie nets are marked dont_touch, and the database refuses
+to connect a pin to a dont_touch net. A change therefore clears the mark
+(``setDoNotTouch 0``) on each spare and tie net that it rewires, before it
+moves an input from the tie net to its new net.
+
 Power
 -----
 

@@ -389,7 +389,8 @@ Every flip-flop is a scan flop on one of 8 chains (``scan_in[7:0]``,
 ``scan_out[7:0]``, one ``scan_en``). Chains 0 to 6 are on ``clk_core`` and chain
 7 on ``clk_mgmt``, so no chain crosses clocks, and none ends on a synchronizer's
 first stage. In the RTL the scan outputs are tied low; the chains are stitched
-after placement.
+after placement. The spare flops of the layout are not on the chains (see the
+section on spare cells).
 
 Memories
 --------
@@ -526,6 +527,106 @@ keep-outs is at least 16 um wide so that the well taps reach it.
 Signals route on M1 to M7. The power grid has M1 and M2 rails, straps up to M9,
 and grids over the memories, whose supply pins are on M4. The M8 and M9 straps
 are the block's supply pins.
+
+Spare cells
+-----------
+
+We expect the block's first changes after release to be metal-only, so the
+layout carries spare cells for them. Their number is about 1% of the cells of
+the synthesized netlist. We count against that netlist rather than the placed
+design, because a change rewires logic and never needs a spare for a buffer,
+tap or repair cell. The spares sit in clusters, and each cluster holds the
+cells below, all RVT like two thirds of the synthesized logic, with one
+tie-high and one tie-low cell of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - per cluster
+     - inputs tied
+   * - ``nand2``
+     - NAND2x1
+     - 2
+     - low
+   * - ``nor2``
+     - NOR2x1
+     - 2
+     - high
+   * - ``inv``
+     - INVx2
+     - 2
+     - high
+   * - ``buf``
+     - BUFx2
+     - 2
+     - high
+   * - ``ao22``
+     - AO22x1
+     - 1
+     - low
+   * - ``ao21``
+     - AO21x1
+     - 1
+     - low
+   * - ``aoi21``
+     - AOI21x1
+     - 1
+     - low
+   * - ``flop``
+     - DFFHQNx1
+     - 1
+     - low, clock included
+
+The kit has no 2:1 multiplexer, so a change that needs one takes the AO22 and
+one of the inverters for the select. NAND inputs are tied low and NOR inputs
+high, so that each spare leaks through two transistors in series. The flop's
+clock is tied low with its data, which keeps the spares off the clock tree. The
+spare flops are plain flops and stay off the scan chains. A change that uses
+one and needs it scanned must stitch it as well. Outputs are left open.
+
+The clusters stand on a grid of 9 by 9 equal tiles over the core, at the centre
+of each tile, so the pitch is 19.21 um across and 15.27 um up. A point gets no
+cluster when the square of 4 um centred on it reaches a memory's keep-out or
+the soft blockage north of bank 1. That leaves 48 of the 81 points. The west
+I/O band keeps its clusters, because one takes 1.3 um² of the band's
+3,300 um², next to the capture and tap registers that a change there would
+touch. Each cluster is two abutting rows about 2.5 um long, and every cell lies
+within 2 um of its point.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - per cluster
+     - block
+   * - spare cells
+     - 12
+     - 576 (0.99% of 58,442 synthesized cells)
+   * - tie cells
+     - 2
+     - 96
+   * - flops among the spares
+     - 1
+     - 48
+   * - area with the ties
+     - 1.33 um²
+     - 63.7 um² (0.27% of the core)
+
+The floorplan stage inserts the clusters after the taps and before global
+placement. Every spare and tie net is fixed and marked dont_touch there, so
+placement, buffer removal, repair, the clock tree and filling leave them alone.
+The floorplan and routed checks fail when a cluster is missing or incomplete,
+when a cell is not fixed within 2 um of its point, when an input is off its
+cluster's tie net or an output is wired, or when the spares come to less than
+0.9% or more than 1.1% of the synthesized cells. The routed check also fails
+when a spare's cell, place or orientation differs from the floorplan's.
+
+Instances are named ``spare_<cluster>_<kind>_<n>``, where the cluster is
+``x<column>y<row>`` on the grid counted from the south-west (``spare_x4y4_nand2_1``).
+The ties are ``spare_<cluster>_tiehi`` and ``spare_<cluster>_tielo``, on the nets
+``spare_tie_<cluster>_high`` and ``spare_tie_<cluster>_low``.
 
 Clock tree
 ----------
