@@ -121,7 +121,7 @@ proc scan_order {flops second_of column_width} {
 set core_flops {}
 set mgmt_flops {}
 foreach inst [$block getInsts] {
-  if {![scan_is_flop $inst]} {
+  if {![scan_is_flop $inst] || [string match "spare_*" [$inst getName]]} {
     continue
   }
   set port [scan_clock_port [[$inst findITerm CLK] getNet]]

@@ -13,8 +13,10 @@ export IQC_SPARE_CLEARANCE = 2.0
 # cells of one cluster, as kind:cell:count:tie
 # NAND inputs go low and NOR inputs high so that each leaks through two transistors
 # in series. The kit has no 2:1 mux, so the AO22 stands in, its select inverted by one
-# of the cluster's inverters. The flop's clock is tied low with its data, so the
-# spares add no load to a clock tree.
+# of the cluster's inverters. The flop is the scan flop of the block's own registers,
+# although SDF* is barred from synthesis and repair, so that the layout keeps one flop
+# cell and a change can stitch the spare into a chain. Its clock, data and scan pins are
+# tied low, so the spares add no load to a clock tree and stay off the chains.
 export IQC_SPARE_CLUSTER = \
   nand2:NAND2x1_ASAP7_75t_R:2:low \
   nor2:NOR2x1_ASAP7_75t_R:2:high \
@@ -23,4 +25,4 @@ export IQC_SPARE_CLUSTER = \
   ao22:AO22x1_ASAP7_75t_R:1:low \
   ao21:AO21x1_ASAP7_75t_R:1:low \
   aoi21:AOI21x1_ASAP7_75t_R:1:low \
-  flop:DFFHQNx1_ASAP7_75t_R:1:low
+  flop:SDFHx1_ASAP7_75t_R:1:low
