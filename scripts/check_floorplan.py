@@ -170,7 +170,7 @@ def main():
     spare_flops = 0
     for statement in sections["COMPONENTS"]:
         name, master, orientation, box = placed_box(statement, sizes, units)
-        if PLAIN_FLOP.match(master) and spare_cells.is_spare(name):
+        if (PLAIN_FLOP.match(master) or SCAN_FLOP.match(master)) and spare_cells.is_spare(name):
             spare_flops += 1
         elif PLAIN_FLOP.match(master):
             plain_flops.append(name)

@@ -144,7 +144,8 @@ def main():
                 queue.append((pin_net.get((inst, "Y")), inverted ^ bool(INVERTING.match(master)), level + 1))
             else:
                 reached[(inst, pin)] = inverted
-    enable_pins = [(inst, "SE") for inst, master in components.items() if master.startswith(("SDF", "ICG"))]
+    enable_pins = [(inst, "SE") for inst, master in components.items()
+                   if master.startswith(("SDF", "ICG")) and not spare_cells.is_spare(inst)]
     missing = [inst for inst, pin in enable_pins if reached.get((inst, pin), 1) != 0]
     report.check(enable_net is not None and not missing and 0 < widest <= args.max_fanout,
                  f"scan_en reaches {len(enable_pins) - len(missing)} of {len(enable_pins)} enable pins upright through "
@@ -206,6 +207,9 @@ def main():
             if inst is None:
                 broken.append(f"chain {chain} position {position}: {name} is not in the layout")
                 break
+            if spare_cells.is_spare(inst):
+                broken.append(f"chain {chain} position {position}: {name} is a spare")
+                break
             found = trace(pin_net.get((inst, "SI")))
             if found != expected:
                 broken.append(f"chain {chain} position {position}: {name} is fed from {found}, not {expected}")
@@ -216,7 +220,7 @@ def main():
             traced = trace(pin_net.get(("PIN", f"scan_out[{chain}]")))
             if traced != expected:
                 broken.append(f"chain {chain}: scan_out[{chain}] is fed from {traced}, not {expected}")
-    scan_flops = sum(1 for m in components.values() if m.startswith("SDF"))
+    scan_flops = sum(1 for inst, m in components.items() if m.startswith("SDF") and not spare_cells.is_spare(inst))
     report.check(len(chains) == 8 and not broken and flops_on_chains == scan_flops,
                  f"{len(chains)} scan chains hold {flops_on_chains} of {scan_flops} scan flops in the reported order"
                  + (f": {broken[0]}" if broken else ""))
