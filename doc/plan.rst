@@ -575,24 +575,25 @@ tie-high and one tie-low cell of its own.
      - 1
      - low
    * - ``flop``
-     - DFFHQNx1
+     - SDFHx1
      - 1
-     - low, clock included
+     - low, clock and scan pins included
 
 The kit has no 2:1 multiplexer, so a change that needs one takes the AO22 and
 one of the inverters for the select. NAND inputs are tied low and NOR inputs
-high, so that each spare leaks through two transistors in series. The flop's
-clock is tied low with its data, which keeps the spares off the clock tree. The
-spare flops are plain flops and stay off the scan chains. A change that uses
-one and needs it scanned must stitch it as well. Outputs are left open.
+high, so that each spare leaks through two transistors in series. The spare
+flop is the scan flop of the block's own registers. Its clock is tied low with
+its data, scan enable and scan input, which keeps the spares off the clock tree
+and the scan chains, and a change that uses one can stitch it into a chain with
+the same metal change. Outputs are left open.
 
 The clusters stand on a grid of 9 by 9 equal tiles over the core, at the centre
 of each tile, so the pitch is 19.21 um across and 15.27 um up. A point gets no
 cluster when the square of 4 um centred on it reaches a memory's keep-out or
 the soft blockage north of bank 1. That leaves 48 of the 81 points. The west
-I/O band keeps its clusters, because one takes 1.3 um² of the band's
+I/O band keeps its clusters, because one takes 1.4 um² of the band's
 3,300 um², next to the capture and tap registers that a change there would
-touch. Each cluster is two abutting rows about 2.5 um long, and every cell lies
+touch. Each cluster is two abutting rows about 2.6 um long, and every cell lies
 within 2 um of its point.
 
 .. list-table::
@@ -611,8 +612,8 @@ within 2 um of its point.
      - 1
      - 48
    * - area with the ties
-     - 1.33 um²
-     - 63.7 um² (0.27% of the core)
+     - 1.40 um²
+     - 67.2 um² (0.28% of the core)
 
 The floorplan stage inserts the clusters after the taps and before global
 placement. Every spare and tie net is fixed and marked dont_touch there, so
