@@ -17,7 +17,11 @@ run                            commit   stage reached           WNS (ps)  TNS (p
 2026-12-20-signoff             94dd695  GDS, whole sign-off     +25.8     0         +8.1       0         0      8,997
 2026-12-20-second-review, 1st  509f387  GDS, whole sign-off     +29.9     0         +0.9       n/a       0      8,978
 2026-12-20-second-review       fd1731e  GDS, whole sign-off     +28.6     0         +7.3       142       0      8,967
+2026-12-20-spare-cells         469c114  GDS, sign-off subset    +31.9     0         +10.0      1         0      9,086
 =============================  =======  ======================  ========  ========  =========  ========  =====  ==========
+
+The spare-cell layout passed 17 sign-off checks, all that the spares touch. Its
+area counts the spares and their ties (67.2 um²).
 
 Both second-review layouts passed sign-off. The first kept too little hold at the
 scan inputs, and its global-route log was overwritten by the second run before

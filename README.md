@@ -94,11 +94,16 @@ only when the content of its inputs changes.
   management edge always samples in a simulation without delays.
 - The scan inputs keep +7.3 ps of hold at the fast corner in the shift mode,
   against 30 ps aimed at on placement estimates.
+- The gate-level `tap_store` run fails from some random power-up states (1 to
+  4 of 40 on each netlist), and from one of sign-off's three on one layout so
+  far. A random start can write one word into the tap store before the reset
+  reaches the tap unit, over the image that the bench loads at time zero (run
+  2026-12-20-spare-cells).
 
 ## Documents
 
 - `doc/plan.rst`: the specification (window sequence, arithmetic, tap store,
-  resets, floorplan, clock tree, RTL freeze)
+  resets, floorplan, spare cells, clock tree, RTL freeze)
 - `doc/interface.rst`: ports, packets and registers
 - `doc/integration.rst`: what the top level needs to place, connect and time
   the block
