@@ -616,8 +616,9 @@ within 2 um of its point.
      - 67.2 um² (0.28% of the core)
 
 The floorplan stage inserts the clusters after the taps and before global
-placement. Every spare and tie net is fixed and marked dont_touch there, so
-placement, buffer removal, repair, the clock tree and filling leave them alone.
+placement. Every spare is fixed there, and the spares and tie nets are marked
+dont_touch, so placement, buffer removal, repair, the clock tree and filling
+leave them alone.
 The floorplan and routed checks fail when a cluster is missing or incomplete,
 when a cell is not fixed within 2 um of its point, when an input is off its
 cluster's tie net or an output is wired, or when the spares come to less than
