@@ -36,7 +36,7 @@ endef
 RTL_FILES = $(if $(wildcard $(RTL_LIST)),$(shell grep -v '^\s*\(#\|//\|$$\)' $(RTL_LIST)))
 SYNTH_INPUTS = $(RTL_LIST) $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/iqc_func.sdc
 FLOORPLAN_INPUTS = $(SYNTH_DIR)/iqc.v constraints/iqc_func.sdc flow/config.mk flow/flow_constraints.tcl \
-  flow/scan_swap.tcl flow/pins.tcl flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl
+  flow/scan_swap.tcl flow/pins.tcl flow/macro_place.tcl flow/tapcell.tcl flow/spare.mk flow/spare_cells.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/config.mk flow/pins.tcl flow/scan_stitch.tcl flow/place_repair.tcl
 CTS_INPUTS = flow/cts.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/shift_hold.tcl flow/flow_constraints.tcl \
   constraints/iqc_func.sdc constraints/iqc_shift.sdc
@@ -138,7 +138,7 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
 # checks and reports on the placed design, as it stands
 flow-check:
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_RESULTS)/placed.def --netlist $(SYNTH_DIR)/iqc.v \
-	  --config flow/config.mk --lef-dir $(PLATFORM_DIR)/lef
+	  --config flow/config.mk --lef-dir $(PLATFORM_DIR)/lef --spares flow/spare.mk
 
 flow-timing:
 	LAYOUT_DEF=$(FLOW_RESULTS)/placed.def FLOW_HOME=$(FLOW_HOME) REPORT_DIR=$(FLOW_REPORTS) \
@@ -169,9 +169,10 @@ clock-report:
 
 routed-check:
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_RESULTS)/6_final.def --netlist $(SYNTH_DIR)/iqc.v \
-	  --config flow/config.mk --lef-dir $(PLATFORM_DIR)/lef
+	  --config flow/config.mk --lef-dir $(PLATFORM_DIR)/lef --spares flow/spare.mk
 	$(PYTHON) scripts/check_routed.py --def $(FLOW_RESULTS)/6_final.def --lef-dir $(PLATFORM_DIR)/lef \
-	  --chains $(FLOW_REPORTS)/scan_chains.txt
+	  --chains $(FLOW_REPORTS)/scan_chains.txt --config flow/config.mk --spares flow/spare.mk \
+	  --floorplan-def $(FLOW_RESULTS)/floorplan.def
 
 stage-table:
 	LAYOUT_DEF=$(FLOW_RESULTS)/6_final.def SPEF=$(FLOW_RESULTS)/6_final.spef TABLE=$(CURDIR)/runs/update_path.rst \
