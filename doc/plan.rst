@@ -466,6 +466,74 @@ The SRAM views have typical timing only (clock to output 218 ps, setup and hold
 50 ps), so every read is registered at the macro, and timing that rests on them
 is an estimate.
 
+Power rules
+-----------
+
+A memory is enabled only for an access whose data is used, and a clock gate is
+open only while its registers have work. The rules are stated at the pins: an
+access is a rising edge of ``clk_core`` at which a memory samples ``ce`` high,
+and a gate is open at an edge when it passes that edge to its branch. Edges are
+numbered as in the capture rule. For a window, ``t_a`` and ``E`` are the
+aligning and capture-end edges, ``S = E + 128 * I + 68`` is the strobe edge,
+``u`` is the number of used slots and ``n`` the number of slots filled. The
+window's accesses fall into three spans:
+
+* capture, edges ``t_a + 3`` to ``E + 2``
+* filter pass, edges ``E + 3`` to ``E + 64 * I + 18``
+* update pass, edges ``E + 64 * I + 19`` to ``E + 128 * I + 44``
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory or gate
+     - enabled or open at
+   * - ``u_dac_mem``
+     - 256 writes in the capture, one per window beat, and 2 reads per used
+       slot in the update pass
+   * - ``u_ref_mem``
+     - 256 writes in the capture, 3 reads per used slot in the filter pass and
+       1 in the update pass
+   * - ``u_fr_mem0``
+     - 3 writes per used slot in the filter pass and 3 reads per used slot in
+       the update pass
+   * - ``u_fr_mem1``
+     - 2 writes per used slot in the filter pass and 2 reads per used slot in
+       the update pass
+   * - ``u_lb_mem``
+     - ``n`` writes in the capture and 64 reads in each pass, one per slot
+   * - ``u_tap_mem``
+     - after a core reset, 63 reads at edges ``r1 + 4`` to ``r1 + 66`` and then
+       the 20 data words of the newest intact slot, all within 128 cycles of
+       ``r1``. For a commit, 22 writes at edges ``S - 22`` to ``S - 1``. For a
+       restore that has reached the core, 21 reads and then the 20 data words
+       again when the slot is intact
+   * - filter engine gate
+     - the filter pass
+   * - identification loop gate
+     - the update pass
+   * - precompensator loop gate
+     - the update pass, and two and three edges after each read of the 20 data
+       words that load its accumulators
+   * - capture staging gate
+     - edges ``t_a + 2`` to ``E + 1``
+
+Outside these edges every memory is disabled and every gate closed. A window
+dropped in the armed state or in capture has no passes.
+
+A core reset overrides the table. With ``r0`` the first edge that samples
+``rst_core_n`` low and ``r1`` the first that samples it high, no memory is
+enabled from ``r0 + 4`` to ``r1 + 3``, and every gate is open from ``r0 + 3`` to
+``r1 + 4``, so that the gated registers see the reset. A window under way keeps
+its accesses and gates up to ``r0 + 3`` and then ends.
+
+The RTL of the freeze breaks two of these rules. Both loop gates take the
+sequencer's loop enable, which also stays on while the tap unit works, from its
+first store access of a start-up, commit or restore to the fifth edge after its
+last, and for one edge on a restore that finds no slot. The filter engine
+writes the filtered words of every slot, used or not, 192 to bank 0 and 128 to
+bank 1 in each filter pass. The testbench counts both and reports them
+(*Testbench vectors*, Checks at the pins).
+
 Floorplan
 ---------
 
