@@ -107,9 +107,24 @@ A word moves on a stream when ``valid`` and ``ready`` are both high at a rising
 edge of ``clk_mgmt``. ``cfg_in_ready`` may be high before ``cfg_in_valid``.
 ``cfg_out_valid`` stays high with its word unchanged until it is accepted.
 ``tap_data`` and ``tap_strobe`` reset to zero. ``cfg_in_ready`` and
-``cfg_out_valid`` are low while either domain is in reset. After a core reset
-the core side signals ready again 32 core cycles after it has left reset, so
-that the management side has seen any acknowledge from before the reset.
+``cfg_out_valid`` are low while either domain is in reset.
+
+Two figures fix when ``cfg_in_ready`` returns. They hold at the clock
+frequencies above, and a request in flight or a reset of the management side
+defers both.
+
+* After a response. Let ``v`` be the first ``clk_mgmt`` edge that samples
+  ``cfg_out_valid`` high for a response, and ``a`` the edge that accepts its
+  last word. ``cfg_in_ready`` is sampled high again first at edge
+  ``max(a + 1, v + 3)``. The three cycles after ``v`` let the request level fall
+  and the acknowledge follow it back from the core side.
+* After a core reset. Let ``r0`` and ``r1`` be the first ``clk_core`` edges that
+  sample ``rst_core_n`` low and high. The core side signals ready at core edge
+  ``r1 + 34``, 32 cycles after its own reset has ended, so that the management
+  side has seen any acknowledge from before the reset. ``cfg_in_ready`` is
+  sampled low from the fifth ``clk_mgmt`` edge after core edge ``r0`` until the
+  third ``clk_mgmt`` edge after the first one that follows core edge ``r1 + 34``,
+  and high at that edge, or one edge later when the synchronizer resolves late.
 
 Packets
 -------
