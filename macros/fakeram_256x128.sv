@@ -9,6 +9,17 @@ module fakeram_256x128 (
 );
 
   reg [127:0] mem [0:255];
+  int         probe;
+
+  // The testbench holds ce_in to the power rules of the specification. The
+  // model hands it the level at each falling edge, ahead of the edge that takes it.
+  initial begin
+    probe = iqc_power_probe_pkg::add_probe($sformatf("%m"));
+  end
+
+  always @(negedge clk) begin
+    iqc_power_probe_pkg::record(probe, ce_in, we_in);
+  end
 
   always @(posedge clk) begin
     if (ce_in) begin

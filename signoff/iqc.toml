@@ -24,22 +24,22 @@ modes = ["func"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
-# memories: kit views, own behavioural models
+# memories: kit views, own behavioural models, which report their enables to the testbench
 [[macro]]
 name = "fakeram_256x64"
-model = ["macros/fakeram_256x64.sv"]
+model = ["macros/iqc_power_probe_pkg.sv", "macros/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeram_256x128"
-model = ["macros/fakeram_256x128.sv"]
+model = ["macros/iqc_power_probe_pkg.sv", "macros/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeram7_64x21"
-model = ["macros/fakeram7_64x21.sv"]
+model = ["macros/iqc_power_probe_pkg.sv", "macros/fakeram7_64x21.sv"]
 
 [[macro]]
 name = "fakeram7_64x28"
-model = ["macros/fakeram7_64x28.sv"]
+model = ["macros/iqc_power_probe_pkg.sv", "macros/fakeram7_64x28.sv"]
 
 [power]
 workload = "case=workload"
