@@ -12,14 +12,14 @@ VERIF_MEMORIES = fakeram_256x64 fakeram_256x128 fakeram7_64x21 fakeram7_64x28
 VERIF_LIBS = $(foreach vt,LVT RVT SLVT,$(NLDM_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
   $(foreach group,AO INVBUF OA SIMPLE,$(firstword $(wildcard $(NLDM_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)))) \
   $(foreach memory,$(VERIF_MEMORIES),$(NLDM_DIR)/$(memory).lib)
-VERIF_MACRO_MODELS = $(foreach memory,$(VERIF_MEMORIES),$(CURDIR)/macros/$(memory).sv)
+VERIF_MACRO_MODELS = $(CURDIR)/macros/iqc_power_probe_pkg.sv $(foreach memory,$(VERIF_MEMORIES),$(CURDIR)/macros/$(memory).sv)
 VERIF_CELL_MODELS := $(VERIF_DIR)/models/cells.v
 
 verif_comma := ,
 verif_empty :=
 verif_space := $(verif_empty) $(verif_empty)
 
-.PHONY: equiv scan-sim scan-stitch-scratch reset-sim
+.PHONY: equiv scan-sim scan-stitch-scratch reset-sim power-gates
 
 # cell models at every threshold, from the kit's RVT models
 $(VERIF_CELL_MODELS): scripts/scan_cell_models.py
@@ -113,3 +113,30 @@ reset-sim: $(VERIF_CELL_MODELS)
 	@$(call reset_sim_run,rtl,)
 	@echo "reset-sim: netlist $(RESET_NETLIST)"
 	@$(call reset_sim_run,netlist,+define+RESET_NETLIST)
+
+# The sign-off bench on the RTL with probes bound into the kit's clock-gate cells, so
+# that the power monitor also holds the four gates to their rules. Sign-off's bench
+# may not bind into the design, so only this check covers the gates.
+POWER_DIR = $(VERIF_DIR)/power_gates
+POWER_BENCH = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+
+power-gates: $(VERIF_CELL_MODELS)
+	rm -rf $(POWER_DIR)
+	mkdir -p $(POWER_DIR)
+	printf '%s\n' $(VERIF_CELL_MODELS) $(VERIF_MACRO_MODELS) $(abspath $(RTL_FILES)) $(abspath $(POWER_BENCH)) \
+	  $(CURDIR)/tb/iqc_tb_gate_probes.sv > $(POWER_DIR)/files.f
+	$(PYTHON) -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" > $(POWER_DIR)/runs.txt
+	@period=$$($(PYTHON) -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])"); \
+	status=0; run=0; \
+	while read -r args; do \
+	  run=$$((run + 1)); log=$(POWER_DIR)/run$$run.log; \
+	  $(POPPY_EXE) sim -f $(POWER_DIR)/files.f --top iqc_tb -nospecify --threads $(VERIF_THREADS) --seed $(VERIF_SEED) \
+	    --two-state=random:$(VERIF_SEED) --two-state-module iqc $$args +period_ns=$$period > $$log 2>&1; \
+	  if [ $$? -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log && \
+	     grep -q '^power rules: clock gates checked' $$log; then \
+	    echo "power-gates: $$args: $$(grep '^power rules: clock gates' $$log)"; \
+	  else \
+	    echo "power-gates: $$args: failed, see $$log"; grep -h 'BENCH FAIL' $$log; status=1; \
+	  fi; \
+	done < $(POWER_DIR)/runs.txt; \
+	exit $$status
