@@ -49,6 +49,7 @@
     "files": [
       "tb/iqc_tb_tap_monitor.sv",
       "tb/iqc_tb_stream_monitor.sv",
+      "tb/iqc_tb_power_monitor.sv",
       "tb/iqc_tb.sv"
     ],
     "inc": [],
