@@ -50,6 +50,7 @@
       "tb/iqc_tb_tap_monitor.sv",
       "tb/iqc_tb_stream_monitor.sv",
       "tb/iqc_tb_power_monitor.sv",
+      "tb/iqc_tb_ready_monitor.sv",
       "tb/iqc_tb.sv"
     ],
     "inc": [],
