@@ -44,6 +44,7 @@ own-checks:
 	$(MAKE) stage-table || status=1; \
 	$(MAKE) scan-sim NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
 	$(MAKE) reset-sim || status=1; \
+	$(MAKE) power-gates || status=1; \
 	$(MAKE) equiv EQUIV_DB=$(FLOW_RESULTS)/6_final.odb || status=1; \
 	exit $$status
 
