@@ -109,9 +109,9 @@ edge of ``clk_mgmt``. ``cfg_in_ready`` may be high before ``cfg_in_valid``.
 ``tap_data`` and ``tap_strobe`` reset to zero. ``cfg_in_ready`` and
 ``cfg_out_valid`` are low while either domain is in reset.
 
-Two figures fix when ``cfg_in_ready`` returns. They hold at the clock
-frequencies above, and a request in flight or a reset of the management side
-defers both.
+Two figures fix when ``cfg_in_ready`` returns, at the clock frequencies above.
+A reset of either side during a request, or a request still in flight when the
+core side becomes ready, makes the return later.
 
 * After a response. Let ``v`` be the first ``clk_mgmt`` edge that samples
   ``cfg_out_valid`` high for a response, and ``a`` the edge that accepts its
