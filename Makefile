@@ -42,6 +42,7 @@ own-checks:
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) routed-check || status=1; \
 	$(MAKE) stage-table || status=1; \
+	$(MAKE) port-hold || status=1; \
 	$(MAKE) scan-sim NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
 	$(MAKE) reset-sim || status=1; \
 	$(MAKE) power-gates || status=1; \

@@ -156,7 +156,7 @@ CLOCK_DEF ?= $(FLOW_RESULTS)/6_final.def
 CLOCK_PARASITICS ?= extract
 CLOCK_REPORTS := $(FLOW_REPORTS)/clock
 
-.PHONY: clock-report routed-check stage-table layout-image
+.PHONY: clock-report routed-check stage-table layout-image port-hold
 
 clock-report:
 	@mkdir -p $(CLOCK_REPORTS)
@@ -186,3 +186,11 @@ layout-image:
 	    RESOLUTION=$${size%%:*} PLATFORM_DIR=$(PLATFORM_DIR) \
 	    openroad -no_init -threads $(FLOW_THREADS) -exit scripts/layout_image.tcl || exit 1; \
 	done
+
+# worst hold of every port path at the fast corner, in both modes, on the routed layout
+port-hold:
+	@status=0; for mode in func shift; do \
+	  LAYOUT_DB=$(FLOW_RESULTS)/6_final.odb SPEF=$(FLOW_RESULTS)/6_final.spef SDC=constraints/iqc_$$mode.sdc \
+	    FLOW_HOME=$(FLOW_HOME) $(call run_layout_script,scripts/port_hold.tcl) > $(FLOW_REPORTS)/port_hold_$$mode.log 2>&1 || status=1; \
+	  grep '^port hold' $(FLOW_REPORTS)/port_hold_$$mode.log || status=1; \
+	done; exit $$status
