@@ -73,23 +73,31 @@ proc net_distance {net x y} {
 }
 
 # Memory clock pins on the free branch
-# Each memory gets a buffer of its own beside its clock pin, fed from one of the
-# four non-inverting nets of the free branch that come nearest the pin, and sized,
-# so that the memory is clocked with the free branch's registers. A memory clock
-# pin loads 25 fF, which a leaf could not take on besides its registers. Feeds
-# higher in the tree reach the pin over long wires, which placement estimates read
-# late: such a feed came out up to 17 ps early once routed.
+# Each memory gets a buffer of its own beside its clock pin, fed from a
+# non-inverting net of the free branch and sized, so that the memory is clocked
+# with the free branch's registers. A memory clock pin loads 25 fF, which a leaf
+# could not take on besides its registers. The top two levels of the branch span
+# the core, and placement estimates read their long wires late, so a feed from
+# there came out up to 17 ps early once routed. The feed is therefore chosen from
+# the two nets nearest the pin on each level below the top two.
 set free_net [$block findNet clk_core_free]
 set feeds_all {}
 foreach item [branch_nets $free_net] {
   lassign $item net parity
   set driver [net_driver $net]
   if {$parity == 0 && $driver ne "NULL" && [regexp {^BUF} [[$driver getMaster] getName]]} {
-    lappend feeds_all $net
+    set depth 0
+    for {set above $net} {$above ne $free_net} {set above [[$upper findITerm A] getNet]} {
+      set upper [net_driver $above]
+      incr depth
+    }
+    if {$depth >= 2} {
+      lappend feeds_all [list $depth $net]
+    }
   }
 }
 if {[llength $feeds_all] == 0} {
-  error "clock tree finish: the free branch has no buffered net"
+  error "clock tree finish: the free branch has no buffered net below its top two levels"
 }
 
 proc mean_arrival {sinks} {
@@ -103,8 +111,12 @@ set free_mean [mean_arrival $free_sinks]
 foreach inst_name $::memory_clock_pins {
   set pin [[$block findInst $inst_name] findITerm clk]
   lassign [lrange [$pin getAvgXY] 1 2] pin_x pin_y
-  set feeds [lmap item [lrange [lsort -real -index 0 \
-    [lmap net $feeds_all {list [net_distance $net $pin_x $pin_y] $net}]] 0 3] {lindex $item 1}]
+  set feeds {}
+  foreach depth [lsort -unique -integer [lmap item $feeds_all {lindex $item 0}]] {
+    set level [lmap item [lsearch -all -inline -index 0 -integer $feeds_all $depth] {
+      list [net_distance [lindex $item 1] $pin_x $pin_y] [lindex $item 1]}]
+    lappend feeds {*}[lmap item [lrange [lsort -real -index 0 $level] 0 1] {lindex $item 1}]
+  }
 
   set name [string map {. _ / _} $inst_name]
   set buffer [odb::dbInst_create $block [$db findMaster BUFx8_ASAP7_75t_L] "clkbuf_memory_$name"]
