@@ -1,17 +1,17 @@
 name,figure,value
 iqc,bench_interval,5
 iqc,bench_update_cycles,708
-iqc,cell_area_um2,8967.11
+iqc,cell_area_um2,9165.92
 iqc,core_area_um2,23755.3
 iqc,die_area_um2,25114.4
 iqc,excepted_endpoints,308
 iqc,exceptions,16
-iqc,hold_slack_ns,0.007335
+iqc,hold_slack_ns,0.01342
 iqc,max_delays_ns,14.8889
 iqc,period_ns,0.8889
-iqc,power_mw,33.5035
-iqc,setup_slack_ns,0.028596
-iqc,synth_cells,58442
+iqc,power_mw,33.5389
+iqc,setup_slack_ns,0.035573
+iqc,synth_cells,58322
 iqc,timed_endpoints,30580
 iqc,update_margin_cycles,12
-iqc,wire_length_um,435457
+iqc,wire_length_um,391700

@@ -9,20 +9,20 @@ Written by ``scripts/update_path_stages.tcl``.
 ================================  =========  =================  ================
 stage                             registers  setup slack (ps)   hold slack (ps)
 ================================  =========  =================  ================
-loopback read                            21              489.6              18.6
-slot decode                              27              208.7              21.9
-memory reads                            480              171.1              15.5
-sample window                           194              157.1              16.2
-prediction products                     200               36.7              60.1
-prediction sums                          46               28.5              15.7
-error                                    24               41.1              15.5
-update products                         200               22.8              31.4
-delta                                   250              155.1              15.5
-accumulator                             480               29.7              14.5
-rounded tap                             240              151.0              15.4
-precompensator error                    120              111.6              15.7
-precompensator products                 328               26.2              15.9
-gradient                                116               26.1              17.7
-precompensator delta                    100              100.1              17.8
-precompensator accumulator              480               36.5              15.9
+loopback read                            21              530.2              19.1
+slot decode                              27              235.0              21.8
+memory reads                            480              199.4              15.7
+sample window                           194              248.4              16.2
+prediction products                     200               37.7              16.4
+prediction sums                          46               58.2              16.5
+error                                    24               36.6              15.7
+update products                         200               35.0              21.7
+delta                                   250              149.5              15.7
+accumulator                             480               33.1              15.3
+rounded tap                             240              147.0              15.4
+precompensator error                    120              112.4              15.7
+precompensator products                 328               29.9              14.8
+gradient                                116               38.6              16.8
+precompensator delta                    100              133.4              15.6
+precompensator accumulator              480               31.8              16.4
 ================================  =========  =================  ================
