@@ -82,5 +82,28 @@ port registers from the mean, SS (ps)  -5.6            -8.4
 =====================================  ==============  ==============
 
 The free branch with its memories (22.9 ps) is now the largest part of the
-spread. The final figures, after the spare cells and the later flow changes,
-are in the whole sign-off record.
+spread.
+
+With the spare cells and the tap-store status bit the placement changed, and
+the four nearest nets of the free branch around the banks were all leaves. The
+banks' clocks then came out 26 to 37 ps late even with the largest buffer, and
+the skew over every sink rose to 44.5 ps at SS. Leaving out the top two levels,
+whose long wires the estimates read late, and taking the two nearest nets on
+each level below them (commit ``98a70ce``) brought it to 36.9 ps:
+
+===============================================  ============  ============
+memory buffer feed, final placement              skew SS (ps)  skew FF (ps)
+===============================================  ============  ============
+the four nearest nets of the free branch         44.5          30.0
+the two nearest nets on each level but the top   36.9          32.3
+===============================================  ============  ============
+
+On the final layout the branch means lie within 6.5 ps of each other (244.7 to
+251.2 ps at SS), and the spread comes from the memories: both banks and the
+reference memory at 275.8 to 278.0 ps, 27 to 29 ps after the mean of every
+sink (248.6 ps). The free branch has few registers in the east, so its nets
+near the banks sit deep in the tree, and a feed from the top of the tree came
+out 13 to 18 ps early once routed (the table above). No feed that the
+placement estimates can judge lands the banks on the mean, so this stays open
+at 36.9 ps (limit 80). A tuning of the memory buffers on extracted wires in
+the routed ECO would be the next step.

@@ -18,10 +18,22 @@ run                            commit   stage reached           WNS (ps)  TNS (p
 2026-12-20-second-review, 1st  509f387  GDS, whole sign-off     +29.9     0         +0.9       n/a       0      8,978
 2026-12-20-second-review       fd1731e  GDS, whole sign-off     +28.6     0         +7.3       142       0      8,967
 2026-12-20-spare-cells         469c114  GDS, sign-off subset    +31.9     0         +10.0      1         0      9,086
+2026-12-20-congestion          7c68d25  global route            n/a       n/a       n/a        9         n/a    n/a
+2026-12-20-clock-skew          aa80011  GDS, sign-off subset    +26.4     0         +9.7       2         n/a    n/a
+2026-12-20-port-hold           29aa5b6  GDS, sign-off subset    +34.9     0         +9.7       2         n/a    n/a
+2026-12-20-congestion, last    5cfaccd  GDS, sign-off subset    +36.0     0         +10.6      0         n/a    n/a
+2026-12-20-closure, first      3f8d3fb  GDS, whole sign-off     +35.3     0         +12.7      2         0      9,164
+2026-12-20-closure             98a70ce  GDS, whole sign-off     +35.6     0         +13.4      0         0      9,166
 =============================  =======  ======================  ========  ========  =========  ========  =====  ==========
 
 The spare-cell layout passed 17 sign-off checks, all that the spares touch. Its
 area counts the spares and their ties (67.2 um²).
+
+The closure rows come from the layouts of the global-route, clock and port-hold
+work, read by sign-off's timing checks alone (``--only timing`` or ``--only
+slack``), and then from two whole runs. The spare-cell row is the spares'
+branch before it joined that work. Both closure layouts passed sign-off; the
+first still had 2 gcell edges over the reserve and the banks' clocks late.
 
 Both second-review layouts passed sign-off. The first kept too little hold at the
 scan inputs, and its global-route log was overwritten by the second run before
