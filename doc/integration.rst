@@ -117,7 +117,7 @@ test enables. The chain order is written by the flow to
 Spare cells
 -----------
 
-The layout holds 576 spare cells for metal-only changes, in 48 clusters on a
+The layout holds 612 spare cells for metal-only changes, in 51 clusters on a
 grid (Lofoten-IQC specification, Spare cells). They are in the netlist view
 with their tie cells, outputs open, and add nothing at the block's pins. A
 script finds them by name, in OpenROAD or in the router's Tcl::

@@ -688,8 +688,8 @@ the same metal change. Outputs are left open.
 
 The clusters stand on a grid of 9 by 9 equal tiles over the core, at the centre
 of each tile, so the pitch is 19.21 um across and 15.27 um up. A point gets no
-cluster when the square of 4 um centred on it reaches a memory's keep-out or
-the soft blockage north of bank 1. That leaves 48 of the 81 points. The west
+cluster when the square of 4 um centred on it reaches a memory's keep-out.
+That leaves 51 of the 81 points. The west
 I/O band keeps its clusters, because one takes 1.4 um² of the band's
 3,300 um², next to the capture and tap registers that a change there would
 touch. Each cluster is two abutting rows about 2.6 um long, and every cell lies
@@ -703,16 +703,16 @@ within 2 um of its point.
      - block
    * - spare cells
      - 12
-     - 576 (0.99% of 58,442 synthesized cells)
+     - 612 (1.05% of 58,322 synthesized cells)
    * - tie cells
      - 2
-     - 96
+     - 102
    * - flops among the spares
      - 1
-     - 48
+     - 51
    * - area with the ties
      - 1.40 um²
-     - 67.2 um² (0.28% of the core)
+     - 71.4 um² (0.30% of the core)
 
 The floorplan stage inserts the clusters after the taps and before global
 placement. Every spare is fixed there, and the spares and tie nets are marked

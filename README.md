@@ -10,24 +10,22 @@ level `iqc`, at 1.125 GHz, and the DSP places one copy per polarization.
 
 <img src="runs/layout_small.png" width="360" alt="routed iqc">
 
-The block is signed off at the block level. The run 2026-12-20-second-review
-took commit `fd1731e` through `make gds` and one whole sign-off run to SIGNOFF
-PASS in both modes at every corner, with the figures recorded in
-`runs/signoff.csv`, and the project's own checks passed on the same layout.
-`make signoff` on a clean checkout of commit `c0dfb7c` repeated every recorded
-figure exactly (41 minutes on 8 cores). The update interval (5 cycles) and the
-update delay (17 cycles) were frozen at the RTL freeze (commit `d55b631`). A
-second review of the plan then changed the capture unit's loopback check and
-the restore rule, not the datapath. A third review added `STATUS.tag_valid`
-(bit 6) and tests for an upset in the tap store and for restores at the end of
-the update pass. That RTL change came after the signed-off layout, which has
-not been rebuilt with it. The DSP top level has not yet taken the hand-off
-views.
+The block is signed off at the block level. The run 2026-12-20-closure took
+commit `98a70ce` through `make gds` and one whole sign-off run to SIGNOFF PASS
+in both modes at every corner, with the figures recorded in `runs/signoff.csv`,
+and the project's own checks passed on the same layout. The update interval
+(5 cycles) and the update delay (17 cycles) were frozen at the RTL freeze
+(commit `d55b631`), and so was the outline, which the flow now takes as fixed
+figures. Later reviews changed the capture unit's loopback check, the restore
+rule and the tap store's status (`STATUS.tag_valid`), not the datapath. The
+layout since then has a channel between the banks, port paths held to 15 ps
+of hold by a routed ECO stage, and 612 spare cells for metal-only changes. The
+DSP top level has not yet taken the hand-off views.
 
 ## Targets and results
 
-All figures come from the run 2026-12-20-second-review (`runs/`, commit
-`fd1731e`) unless the last column names another.
+All figures come from the run 2026-12-20-closure (`runs/`, commit `98a70ce`)
+unless the last column names another.
 
 | target | requirement | measured | source |
 |---|---|---|---|
@@ -35,21 +33,25 @@ All figures come from the run 2026-12-20-second-review (`runs/`, commit
 | update time, capture end to tap strobe | at most 400 + 64·I = 720 cycles | 708 cycles | `bench_update_cycles` |
 | update interval I | 3 to 5, nearest 50,000 cells | 5 | 2026-12-19-interval |
 | update delay, loopback read to tap update | at most 20 cycles | 17 (identification), 14 (precompensator) | specification, RTL freeze |
-| core clock at SS 0.63 V 100 C | 888.9 ps | setup +28.6 ps | sign-off slack |
-| hold at FF, both modes | 8 ps uncertainty | +7.3 ps (shift), +14.0 ps (func) | sign-off slack |
+| core clock at SS 0.63 V 100 C | 888.9 ps | setup +35.6 ps | sign-off slack |
+| hold at FF, both modes | 8 ps uncertainty | +13.4 ps | sign-off slack |
+| hold of every port path at FF, both modes | at least 15 ps | +26.6 ps | port hold check, routed ECO |
 | management clock | 4 ns | met in both modes | sign-off slack |
-| cells | about 50,000, at most 100,000 | 58,442 after synthesis | sign-off size |
-| clock insertion delay | at most 350 ps | 296.4 ps SS, 177.4 ps FF | clock-tree script |
-| clock skew, every sink with the memories | at most 80 ps | 32.7 ps SS, 23.3 ps FF | clock-tree script |
-| SLVT share | at most 28% | 8.3% | routed check |
-| outline and starting utilization | 1.25 to 1 at 54% | 177.2 by 141.8 um at 54.11% | floorplan check |
+| cells | about 50,000, at most 100,000 | 58,322 after synthesis | sign-off size |
+| spare cells | about 1% of the cells | 612 in 51 clusters, 71.4 um² with their ties | specification, routed check |
+| clock insertion delay | at most 350 ps | 297.7 ps SS, 188.0 ps FF | clock-tree script |
+| clock skew, every sink with the memories | at most 80 ps | 36.9 ps SS, 32.3 ps FF | clock-tree script |
+| SLVT share | at most 28% | 9.6% | routed check |
+| outline | 24,600 to 25,600 um², fixed since the RTL freeze | 177.174 by 141.750 um, 25,114 um² | sign-off goals, floorplan check |
+| starting utilization | 54% | 54.08% | floorplan check |
+| global route | no gcell edge over the 25% reserve | 0 | flow log, 2026-12-20-congestion |
 | pin sides | capture and taps west, loopback and configuration south, clocks northeast | all 512 signal pins on their edge | floorplan check |
 | signal layers | M1 to M7, M8 and M9 for power | no signal above M7 | floorplan check, sign-off routing |
-| static IR drop | at most 3% per rail | 2.54% (estimate) | sign-off ir |
+| static IR drop | at most 3% per rail | 2.53% (estimate) | sign-off ir |
 | register fanout after cloning | at most 24 sinks | at most 24 | routed check |
 | DRC, LVS | no error beyond a stock block's | 0 and 0 | sign-off drc, lvs |
-| coverage | 90% of lines and branches | 99.7% and 99.8% | sign-off coverage |
-| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | sign-off mutants |
+| coverage | 90% of lines and branches | 100% and 100% | sign-off coverage |
+| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20; 29 of 30 and 20 of 20 with `--seed 2` | sign-off mutants, 2026-12-20-mutants |
 
 Power (33.5 mW on the workload), IR drop and every path at a memory rest on the
 memories' typical-only views and stated power, so those figures are estimates.
@@ -74,36 +76,32 @@ only when the content of its inputs changes.
 
 ## Open items
 
-- The bank-0 read enable in the sequencer (`rtl/iqc_sequencer.sv`, line 427)
-  leaves one control mutant alive: it adds reads whose data no output uses,
-  so no test at the ports can catch it.
-- A second draw of mutants (`--seed 2`, run 2026-12-20-second-review) passes
-  its bars with 28 of 30 and 17 of 20 and leaves five survivors. Four only add
-  idle memory reads (the tap store's enable held on, the reference and DAC
-  memories' enables) or hold the identification loop's clock gate open, which
-  no output shows. The fifth (`rtl/iqc_config_mgmt.sv`, line 115) brings
-  `cfg_in_ready` back one management cycle later after each response. The
-  interface specification gives no figure for that turnaround, so no test
-  written from it can catch the change.
+- The clock skew over every sink is 36.9 ps at SS, more than the second
+  review's 32.7 ps, although the branch matching now holds the branches within
+  6.5 ps. Both banks and the reference memory are clocked 27 to 29 ps after the
+  mean, because the free branch has few registers near them and placement
+  estimates misjudge the long wires of a feed from the top of the tree
+  (run 2026-12-20-clock-skew).
+- The identification loop's clock gate held open (mutant 21 of the `--seed 2`
+  draw) survives sign-off's mutant check, because sign-off's bench may not
+  reach the clock gates. `make power-gates`, one of the project's own checks,
+  probes the gates on the RTL and catches it (run 2026-12-20-mutants).
+- The power rules of the specification name two things the RTL does beyond
+  them: both loop gates stay open while the tap unit works, and the filter
+  engine writes the filtered words of unused slots. The bench counts both and
+  reports them, and the RTL is left as frozen.
 - The intact test of a tap store slot reads the marker, the tag, its
   complement and the tag bits of each data word, not the accumulator bits. An
   upset in the 24 accumulator bits of a data word therefore passes, and a
   restore or start-up loads the damaged value. The `restore` run's upset is
   on a tag bit, which the test does catch.
 - DRC runs on a sample of 54 of the die's 270 windows, and the memories are
-  black boxes in DRC and LVS.
-- The core side of the configuration unit reports ready 32 cycles after its
-  reset ends, so that the management side has seen any acknowledge from before
-  the reset. The bench does not catch the removal of that hold-off, because
-  without it the ready level still falls for five core cycles, which a
-  management edge always samples in a simulation without delays.
-- The scan inputs keep +7.3 ps of hold at the fast corner in the shift mode,
-  against 30 ps aimed at on placement estimates.
-- The gate-level `tap_store` run fails from some random power-up states (1 to
-  4 of 40 on each netlist), and from one of sign-off's three on one layout so
-  far. A random start can write one word into the tap store before the reset
-  reaches the tap unit, over the image that the bench loads at time zero (run
-  2026-12-20-spare-cells).
+  black boxes in DRC and LVS. The spares' tie cells add markers of two rules
+  that sign-off counts among those stock blocks break.
+- Register-to-register hold keeps +13.4 ps at FF. The 15 ps asked of port paths
+  for the top level's flat timing was not asked of internal paths.
+- The signal pins follow placement within their edge spans, so their exact
+  places can move from one layout to the next.
 
 ## Documents
 
