@@ -25,6 +25,14 @@ global route with 2 gcell edges over the reserve, and the project's clock
 report read a skew of 44.5 ps at SS, from the banks' clocks (see the clock skew
 record). Commit ``98a70ce`` changed only the memory clock feeds.
 
+``make signoff`` on a fresh clone of commit ``9d7dc9e``, with an empty build
+folder and an empty HOME, rebuilt synthesis, layout and GDS, ran the whole
+sign-off and the project's own checks, and exited 0 after 21 minutes on 8
+cores. Sign-off's ``record`` check found all 18 figures equal to those above::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS iqc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
 The routed ECO
 --------------
 

@@ -13,7 +13,10 @@ level `iqc`, at 1.125 GHz, and the DSP places one copy per polarization.
 The block is signed off at the block level. The run 2026-12-20-closure took
 commit `98a70ce` through `make gds` and one whole sign-off run to SIGNOFF PASS
 in both modes at every corner, with the figures recorded in `runs/signoff.csv`,
-and the project's own checks passed on the same layout. The update interval
+and the project's own checks passed on the same layout. `make signoff` on a
+clean checkout of commit `9d7dc9e`, with an empty build folder and HOME,
+rebuilt the layout, passed sign-off with all 18 recorded figures equal, and
+passed every own check, in 21 minutes on 8 cores. The update interval
 (5 cycles) and the update delay (17 cycles) were frozen at the RTL freeze
 (commit `d55b631`), and so was the outline, which the flow now takes as fixed
 figures. Later reviews changed the capture unit's loopback check, the restore
