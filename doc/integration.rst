@@ -38,9 +38,11 @@ views and are estimates.
 Placement
 ---------
 
-The macro is a rectangle of 177.2 by 141.8 um, 1.25 wide to 1 high, with its
-pins on the edges below in R0. A mirrored copy (MY) moves the west pins to the
-east edge and the clock pins to the northwest corner.
+The macro is a rectangle of 177.174 by 141.750 um, 1.25 wide to 1 high, fixed
+since the RTL freeze, with its pins on the edges below in R0. A mirrored copy
+(MY) moves the west pins to the east edge and the clock pins to the northwest
+corner. The figures in this note come from the run 2026-12-20-closure (commit
+``98a70ce``) unless they name another.
 
 .. list-table::
    :header-rows: 1
@@ -61,6 +63,40 @@ east edge and the clock pins to the northwest corner.
 Signals use M1 to M7. The supply pins ``VDD`` and ``VSS`` are the M8 and M9
 straps, and the top connects its grid to them on M9. Nothing of the top may
 route over the block on M1 to M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - layer and shape
+     - place in R0
+   * - ``cap_*`` (161)
+     - M4, 0.084 by 0.024 um
+     - west edge, 15.5 to 120.8 um up
+   * - ``tap_*`` (241)
+     - M4, 0.084 by 0.024 um
+     - west edge, 20.8 to 87.5 um up
+   * - ``lb_*`` (21)
+     - M5, 0.024 by 0.084 um
+     - south edge, 18.2 to 38.1 um across
+   * - ``scan_*`` (17)
+     - M5, 0.024 by 0.084 um
+     - south edge, 71.0 to 109.8 um across
+   * - ``cfg_*`` (68)
+     - M5, 0.024 by 0.084 um
+     - south edge, 116.9 to 173.6 um across
+   * - ``clk_*``, ``rst_*`` (4)
+     - M5, 0.024 by 0.084 um
+     - north edge, 152.5 to 152.7 um across
+
+Pins stand on a 0.096 um pitch at the closest. Their exact places follow the
+placement within these spans, so they can move by some microns between two
+layouts; the LEF of the release is the one to floorplan against.
+
+The supply straps on M9 run north to south, 1.6 um wide, eight of each net on
+a 21.6 um pitch. ``VDD`` straps start at x = 8.88 um and ``VSS`` straps at
+x = 5.68 um (left edges, then every 21.6 um), from y = 2.15 um to the top of
+the core. The M8 straps below them run east to west on the same pitch.
 
 Clocks and ports
 ----------------
@@ -91,8 +127,32 @@ rest of the cycle.
      - both
      - 2 ns each way in scan shift at 100 MHz
 
+The mean clock arrival at the block's registers, from the clock pin, is the
+insertion delay that the top balances against. Sign-off read it at each corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock pin
+     - SS
+     - TT
+     - FF
+   * - ``clk_core``
+     - 251.0 ps
+     - 185.7 ps
+     - 149.8 ps
+   * - ``clk_mgmt``
+     - 145.8 ps
+     - 112.9 ps
+     - 94.6 ps
+
+In the functional mode the port registers sit within 5.5 ps of that mean. Over every sink with the
+memories, ``clk_core`` spreads 36.9 ps at SS, because the two banks and the
+reference memory are clocked 27 to 29 ps after the mean.
+
 Every port path of the block keeps at least 15 ps of hold slack at the fast
-corner in both modes, measured from the mean clock arrival.
+corner in both modes, measured from the mean clock arrival (+26.6 ps at worst,
+``cfg_in_data[1]``).
 
 The two clocks are asynchronous. The resets are sampled by synchronizers inside
 the block, so they need no timing at the top beyond a bound of one period, and
@@ -146,4 +206,21 @@ Power
 
 The static IR drop limit of 3% per rail applies to this block's own grid, fed
 at its M9 pins. The drop in the top's grid adds to it, so the top must keep its
-own share within what is left of the chip's budget.
+own share within what is left of the chip's budget. Fed ideally at every M9
+strap, the block drops 2.53% on ``VDD`` and 2.36% on ``VSS``, which leaves the
+top 0.47% on ``VDD``. One copy takes 33.5 mW on the sustained workload. Both
+figures are estimates, because the memories' power is only what their views
+state.
+
+Open items
+----------
+
+* The memories' views are typical-only, so every path at a memory, the power
+  and the IR drop are estimates.
+* DRC ran on a sample of 54 of the 270 windows, and the memories are black
+  boxes in DRC and LVS.
+* The pins can move within their spans between layouts (see Placement).
+* The banks' and the reference memory's clocks arrive 27 to 29 ps after the
+  mean; the block's own timing includes this, but a top that times the block
+  flat sees it as skew.
+* The DSP top level has not yet read these views.
