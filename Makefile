@@ -1,6 +1,6 @@
 # Lofoten-IQC
 
-.PHONY: all test model-test bench ci-flow check-placed signoff own-checks views
+.PHONY: all test model-test bench ci-flow check-placed signoff own-checks views release
 
 all: place
 
@@ -9,6 +9,7 @@ include flow.mk
 
 SIGNOFF_THREADS ?= 8
 SIGNOFF_OUT ?= build/signoff/test
+SIGNOFF_RUN_ARGS ?=
 
 # the project's test: model self-test, then sign-off's lock, design, bench, mutant and coverage checks
 test: model-test
@@ -33,7 +34,7 @@ check-placed:
 # the whole sign-off run on the layout, then the project's own checks; every one runs
 signoff: gds
 	@status=0; \
-	signoff run -j $(SIGNOFF_THREADS) signoff/iqc.toml || status=1; \
+	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_RUN_ARGS) signoff/iqc.toml || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
@@ -67,3 +68,9 @@ views: gds
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEW_DIR)/iqc.gds
 	cp $(FLOW_RESULTS)/6_final.spef $(VIEW_DIR)/iqc.spef
 	cp constraints/iqc_func.sdc constraints/iqc_shift.sdc $(VIEW_DIR)/
+
+# the release: the whole sign-off run at the release bars, its figures recorded, the
+# project's own checks, then the hand-off views
+release:
+	$(MAKE) signoff SIGNOFF_RUN_ARGS="--release --record"
+	$(MAKE) views
