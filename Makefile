@@ -68,6 +68,7 @@ views: gds
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEW_DIR)/iqc.gds
 	cp $(FLOW_RESULTS)/6_final.spef $(VIEW_DIR)/iqc.spef
 	cp constraints/iqc_func.sdc constraints/iqc_shift.sdc $(VIEW_DIR)/
+	$(PYTHON) scripts/view_manifest.py $(VIEW_DIR) > $(VIEW_DIR)/manifest.rst
 
 # the release: the whole sign-off run at the release bars, its figures recorded, the
 # project's own checks, then the hand-off views
