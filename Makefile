@@ -1,6 +1,6 @@
 # Lofoten-IQC
 
-.PHONY: all test model-test bench ci-flow check-placed signoff own-checks views
+.PHONY: all test model-test bench ci-flow check-placed signoff own-checks views trial-top
 
 all: place
 
@@ -67,3 +67,24 @@ views: gds
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEW_DIR)/iqc.gds
 	cp $(FLOW_RESULTS)/6_final.spef $(VIEW_DIR)/iqc.spef
 	cp constraints/iqc_func.sdc constraints/iqc_shift.sdc $(VIEW_DIR)/
+	$(MAKE) trial-top
+
+# trial top with an R0 and an MY copy, read from the views alone, its port timing held
+# to the routed block's at SS (setup) and FF (hold)
+TRIAL_DIR := $(CURDIR)/build/trial_top
+TRIAL_TOLERANCE ?= 5
+
+trial-top:
+	@mkdir -p $(TRIAL_DIR)
+	@status=0; for corner in slow fast; do \
+	  LAYOUT_DB=$(FLOW_RESULTS)/6_final.odb SPEF=$(FLOW_RESULTS)/6_final.spef SDC=$(VIEW_DIR)/views.sdc CORNER=$$corner \
+	    FIGURES=$(TRIAL_DIR)/block_$$corner.txt FLOW_HOME=$(FLOW_HOME) \
+	    $(call run_layout_script,scripts/port_timing.tcl) > $(TRIAL_DIR)/block_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(MISS|port timing)' $(TRIAL_DIR)/block_$$corner.log || status=1; \
+	done; \
+	for corner in slow typical fast; do \
+	  VIEW_DIR=$(VIEW_DIR) TOP_DIR=$(TRIAL_DIR) CORNER=$$corner BLOCK_FIGURES=$(TRIAL_DIR)/block_$$corner.txt \
+	    TOLERANCE=$(TRIAL_TOLERANCE) FLOW_HOME=$(FLOW_HOME) \
+	    $(call run_layout_script,scripts/trial_top.tcl) > $(TRIAL_DIR)/top_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(MISS|trial top)' $(TRIAL_DIR)/top_$$corner.log || status=1; \
+	done; exit $$status
