@@ -68,6 +68,8 @@ views: gds
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEW_DIR)/iqc.gds
 	cp $(FLOW_RESULTS)/6_final.spef $(VIEW_DIR)/iqc.spef
 	cp constraints/iqc_func.sdc constraints/iqc_shift.sdc $(VIEW_DIR)/
+	$(PYTHON) scripts/derate_model.py $(VIEW_DIR)/iqc_slow.lib --factor 1.05
+	$(PYTHON) scripts/derate_model.py $(VIEW_DIR)/iqc_fast.lib --factor 0.95
 	$(PYTHON) scripts/view_manifest.py $(VIEW_DIR) > $(VIEW_DIR)/manifest.rst
 	$(MAKE) trial-top
 

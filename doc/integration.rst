@@ -33,7 +33,14 @@ Views
 The timing models are written from the functional SDC without the clock ports'
 driving cell, which would otherwise be counted into every arc. The top's own
 tree drives these pins. Paths that start or end at the memories rest on their typical-only
-views and are estimates.
+views and are estimates. The model writer leaves the on-chip-variation derate
+out of clock-to-output arcs, so ``make views`` scales those arcs by 1.05 in the
+slow model and by 0.95 in the fast one. A model carries no clock reconvergence,
+so the outputs then read up to 16 ps more pessimistic at the top than in the
+block's own timing, and the inputs agree within 0.2 ps. ``make views`` ends
+with a trial top that reads these views, places an R0 and an MY copy, and holds
+the pins, obstructions, arcs and port timing to the routed block (run
+2026-12-20-trial-top).
 
 Placement
 ---------

@@ -108,8 +108,31 @@ net derate. The arc matches the underated delay, so the model seems to leave the
 derate out of the launch side, about 19 ps at SS. The block also credits 8.31 ps
 of clock reconvergence pessimism between the launching and the reference
 register, which the model can't carry, and the two together give the 10.73 ps.
-The miss stays in until the models are written with the derate in their
-clock-to-output arcs or the integration notes give the top a margin for it.
+Writing the model again with explicit ``-clock`` derates gave a byte-identical
+file, so the writer leaves derates out of clock-to-output arcs whatever the SDC
+says, while its setup and hold checks carry them (the inputs agree within
+0.2 ps).
+
+Fix
+---
+
+``make views`` now scales the clock-to-output tables of the slow model by the
+late derate (1.05) and those of the fast model by the early one (0.95), with
+``scripts/derate_model.py``, which refuses a file already scaled or a factor
+outside 0.8 to 1.2. The typical model is left as written. The outputs then read
+pessimistic at the top by the clock reconvergence that the block credits and a
+model cannot carry, so the check now holds optimism to 5 ps everywhere and lets
+outputs read up to 20 ps pessimistic. On the same layout::
+
+   trial top: slow setup u_r0 tap output top   216.50 ps  block   225.08 ps  difference  -8.58 ps
+   trial top: slow setup u_r0 cfg output top  1796.70 ps  block  1812.94 ps  difference -16.25 ps
+   trial top: slow largest difference 16.25 ps, tolerance 5.0 ps (outputs 20.0 ps pessimistic)
+   trial top: fast hold u_r0 tap output top    29.38 ps  block    35.36 ps  difference  -5.99 ps
+   trial top: fast hold u_r0 cfg output top    53.00 ps  block    61.26 ps  difference  -8.26 ps
+   trial top: fast largest difference 8.26 ps, tolerance 5.0 ps (outputs 20.0 ps pessimistic)
+
+The inputs did not move. The unscaled slow model, put back in a copy of the
+views, still fails the new check on the tap outputs (+10.73 ps).
 
 A bad view
 ----------

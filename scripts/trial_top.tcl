@@ -2,8 +2,8 @@
 #
 # Environment: FLOW_HOME, VIEW_DIR (the views), TOP_DIR (this top's own files), CORNER
 # (slow, typical or fast), BLOCK_FIGURES (the routed block's figures at the same
-# corner, from scripts/port_timing.tcl; slow and fast only) and TOLERANCE in ps
-# (default 5). Exits 1 on any miss.
+# corner, from scripts/port_timing.tcl; slow and fast only), TOLERANCE in ps
+# (default 5) and OUTPUT_PESSIMISM in ps (default 20). Exits 1 on any miss.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set library_dir $platform/lib/NLDM
@@ -12,6 +12,12 @@ set top_dir $::env(TOP_DIR)
 set corner $::env(CORNER)
 set library_corner [dict get {slow SS typical TT fast FF} $corner]
 set tolerance [expr {[info exists ::env(TOLERANCE)] ? $::env(TOLERANCE) : 5.0}]
+
+# A Liberty model carries no clock reconvergence. The routed block credits the
+# common part of an output's launch clock and of its reference register's clock
+# (8 to 16 ps here), which the top cannot, so an output may read that much more
+# pessimistic at the top. Optimism is held to the tolerance everywhere.
+set output_pessimism [expr {[info exists ::env(OUTPUT_PESSIMISM)] ? $::env(OUTPUT_PESSIMISM) : 20.0}]
 set misses 0
 
 proc miss {text} {
@@ -318,12 +324,14 @@ if {$corner eq "typical"} {
       puts [format "trial top: %s %s u_%-2s %-3s %-6s top %8.2f ps  block %8.2f ps  difference %6.2f ps" \
         $corner $check $copy $group $direction $top_slack $block_slack $difference]
       set worst_difference [expr {max($worst_difference, abs($difference))}]
-      if {abs($difference) > $tolerance} {
-        miss "u_$copy $group $direction differs from the block by [format %.2f $difference] ps, over $tolerance ps"
+      set allowed [expr {$direction eq "output" ? $output_pessimism : $tolerance}]
+      if {$difference > $tolerance || -$difference > $allowed} {
+        miss "u_$copy $group $direction differs from the block by [format %.2f $difference] ps, over [format %.1f [expr {$difference > 0 ? $tolerance : $allowed}]] ps"
       }
     }
   }
-  puts [format "trial top: %s largest difference %.2f ps, tolerance %.1f ps" $corner $worst_difference $tolerance]
+  puts [format "trial top: %s largest difference %.2f ps, tolerance %.1f ps (outputs %.1f ps pessimistic)" \
+    $corner $worst_difference $tolerance $output_pessimism]
 }
 
 puts "trial top: $corner $misses misses"
