@@ -93,8 +93,8 @@ trial-top:
 	  grep -E '^(MISS|trial top)' $(TRIAL_DIR)/top_$$corner.log || status=1; \
 	done; exit $$status
 
-# the release: the whole sign-off run at the release bars, its figures recorded, the
-# project's own checks, then the hand-off views
+# the release: the whole sign-off run at the release bars, which also holds every
+# figure to runs/signoff.csv, the project's own checks, then the hand-off views
 release:
-	$(MAKE) signoff SIGNOFF_RUN_ARGS="--release --record"
+	$(MAKE) signoff SIGNOFF_RUN_ARGS=--release
 	$(MAKE) views
