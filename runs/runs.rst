@@ -24,6 +24,7 @@ run                            commit   stage reached           WNS (ps)  TNS (p
 2026-12-20-congestion, last    5cfaccd  GDS, sign-off subset    +36.0     0         +10.6      0         n/a    n/a
 2026-12-20-closure, first      3f8d3fb  GDS, whole sign-off     +35.3     0         +12.7      2         0      9,164
 2026-12-20-closure             98a70ce  GDS, whole sign-off     +35.6     0         +13.4      0         0      9,166
+2026-12-20-release-1.0         f8ff0df  GDS, release sign-off   +35.6     0         +13.4      0         0      9,166
 =============================  =======  ======================  ========  ========  =========  ========  =====  ==========
 
 The spare-cell layout passed 17 sign-off checks, all that the spares touch. Its

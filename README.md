@@ -10,7 +10,19 @@ level `iqc`, at 1.125 GHz, and the DSP places one copy per polarization.
 
 <img src="runs/layout_small.png" width="360" alt="routed iqc">
 
-The block is signed off at the block level. The run 2026-12-20-closure took
+## Release 1.0
+
+Release 1.0 is commit `f8ff0df`. `make release` on a clean checkout of it, with
+an empty build folder and HOME, rebuilt the layout, passed one whole sign-off
+run at the release bars (SIGNOFF PASS, every figure equal to
+`runs/signoff.csv`), passed every one of the project's own checks on that
+layout, and wrote the hand-off views, which a trial top of two copies (R0 and
+MY) read and held to the block's own timing (run 2026-12-20-release-1.0). The
+block is signed off at its own level. The DSP top level's acceptance of the
+views (exit criterion 3) lies outside this repository, and the open items
+below stay open.
+
+The release repeats the layout of the run 2026-12-20-closure, which took
 commit `98a70ce` through `make gds` and one whole sign-off run to SIGNOFF PASS
 in both modes at every corner, with the figures recorded in `runs/signoff.csv`,
 and the project's own checks passed on the same layout. `make signoff` on a
@@ -72,7 +84,8 @@ they run are listed in `tools/README.rst`.
 | `make ci-flow` | synthesis and placement, then the floorplan, placed-design, early sign-off and equivalence checks |
 | `make gds` | the layout to the merged GDS |
 | `make signoff` | the layout, one whole sign-off run, then the project's own checks |
-| `make views` | the hand-off views: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC |
+| `make views` | the hand-off views: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC, with their manifest, then the trial top that reads them |
+| `make release` | `make signoff` at sign-off's release bars, then `make views` |
 
 `build/` holds every generated file and is never committed. Each stage reruns
 only when the content of its inputs changes.
