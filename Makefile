@@ -6,6 +6,7 @@ all: place
 
 include flow.mk
 -include tools/verif.mk
+include eco/eco.mk
 
 SIGNOFF_THREADS ?= 8
 SIGNOFF_OUT ?= build/signoff/test
