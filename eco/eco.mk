@@ -27,3 +27,44 @@ test-1.1: $(ECO_RTL_LIST)
 
 bench-1.1: $(ECO_RTL_LIST)
 	signoff run signoff/iqc_1_1.toml --only design,bench -j $(SIGNOFF_THREADS) --out build/signoff/bench-1.1
+
+# synthesis of the 1.1 RTL: the netlist that equivalence holds the ECO netlist to
+ECO_SYNTH_DIR := $(ECO_WORK)/synth
+ECO_STAMPS := $(ECO_WORK)/stamps
+
+.PHONY: eco-synth
+
+eco-synth: $(ECO_RTL_LIST)
+	$(MAKE) --no-print-directory synth RTL_LIST=$(ECO_RTL_LIST) SYNTH_DIR=$(ECO_SYNTH_DIR) STAMPS=$(ECO_STAMPS)
+
+# metal-only change of the routed 1.0 database, written as a flow variant of its own
+ECO_VARIANT := eco_1_1
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/iqc/$(ECO_VARIANT)
+ECO_LOGS := $(FLOW_WORK)/logs/asap7/iqc/$(ECO_VARIANT)
+ECO_INPUTS = eco/metal_eco.tcl constraints/iqc_func.sdc
+
+.PHONY: eco-route eco-gds
+
+eco-route: $(ECO_RESULTS)/6_1_fill.odb
+eco-gds: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_STAMPS)/metal_eco.sum: FORCE
+	@mkdir -p $(ECO_STAMPS)
+	$(call update_stamp,$(ECO_INPUTS))
+
+$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.gds $(ECO_STAMPS)/metal_eco.sum
+	@mkdir -p $(ECO_RESULTS)
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/eco/metal_eco.tcl \
+	  IQC_ECO_INPUT=$(FLOW_RESULTS)/6_final.odb IQC_ECO_OUTPUT=$@ IQC_ECO_REPORT=$(ECO_RESULTS)/metal_eco.txt \
+	  RUN_LOG_NAME_STEM=5_4_metal_eco > /dev/null
+	@grep -q "^metal ECO: database written" $(ECO_LOGS)/5_4_metal_eco.log || \
+	  (rm -f $@; tail -30 $(ECO_LOGS)/5_4_metal_eco.log; exit 1)
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	@cat $(ECO_RESULTS)/metal_eco.txt
+
+$(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-gds

@@ -3,9 +3,16 @@ include = "signoff/iqc.limits.toml"
 design = "eco/design-1.1.json"
 
 [files]
-synth = "build/flow/synth/iqc.v"
-def = "build/flow/results/asap7/iqc/base/6_final.def"
-gds = "build/flow/results/asap7/iqc/base/6_final.gds"
+synth = "build/eco/1.1/synth/iqc.v"
+def = "build/flow/results/asap7/iqc/eco_1_1/6_final.def"
+gds = "build/flow/results/asap7/iqc/eco_1_1/6_final.gds"
+
+# the change is held to the routed 1.0 layout, which make rebuilds from the 1.0 sources
+[frozen]
+start = "build/flow/results/asap7/iqc/base/6_final.def"
+keep = ["ports", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M8", "M9"]
+reason = "release 1.1 is a metal-only change: spare cells are connected and 22 nets routed again on M1 to M7, and the supply straps on M8 and M9 stay as they are"
 
 # modes
 [[mode]]
