@@ -45,10 +45,10 @@ own-checks:
 	$(MAKE) routed-check || status=1; \
 	$(MAKE) stage-table || status=1; \
 	$(MAKE) port-hold || status=1; \
-	$(MAKE) scan-sim NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
+	$(MAKE) scan-sim NETLIST=$(ROUTED_RESULTS)/6_final.v || status=1; \
 	$(MAKE) reset-sim || status=1; \
 	$(MAKE) power-gates || status=1; \
-	$(MAKE) equiv EQUIV_DB=$(FLOW_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) equiv EQUIV_DB=$(ROUTED_RESULTS)/6_final.odb || status=1; \
 	exit $$status
 
 # hand-off views: GDS, LEF abstract, Liberty at three corners, netlist, SPEF and SDC

@@ -152,7 +152,13 @@ signoff-early:
 	signoff run -j $(FLOW_THREADS) signoff/iqc.toml --early $(FLOW_RESULTS)/placed.def
 
 # checks and reports on the clock tree and the routed design
-CLOCK_DEF ?= $(FLOW_RESULTS)/6_final.def
+# A metal-only change names its own results folder, and the list of spares it uses.
+ROUTED_RESULTS ?= $(FLOW_RESULTS)
+LAYOUT_SYNTH_DIR ?= $(SYNTH_DIR)
+SPARE_CHANGE ?=
+SPARE_CHANGE_ARGS = $(if $(SPARE_CHANGE),--change $(SPARE_CHANGE))
+STAGE_TABLE ?= $(CURDIR)/runs/update_path.rst
+CLOCK_DEF ?= $(ROUTED_RESULTS)/6_final.def
 CLOCK_PARASITICS ?= extract
 CLOCK_REPORTS := $(FLOW_REPORTS)/clock
 
@@ -168,14 +174,14 @@ clock-report:
 	done; exit $$status
 
 routed-check:
-	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_RESULTS)/6_final.def --netlist $(SYNTH_DIR)/iqc.v \
-	  --config flow/config.mk --lef-dir $(PLATFORM_DIR)/lef --spares flow/spare.mk
-	$(PYTHON) scripts/check_routed.py --def $(FLOW_RESULTS)/6_final.def --lef-dir $(PLATFORM_DIR)/lef \
+	$(PYTHON) scripts/check_floorplan.py --def $(ROUTED_RESULTS)/6_final.def --netlist $(LAYOUT_SYNTH_DIR)/iqc.v \
+	  --config flow/config.mk --lef-dir $(PLATFORM_DIR)/lef --spares flow/spare.mk $(SPARE_CHANGE_ARGS)
+	$(PYTHON) scripts/check_routed.py --def $(ROUTED_RESULTS)/6_final.def --lef-dir $(PLATFORM_DIR)/lef \
 	  --chains $(FLOW_REPORTS)/scan_chains.txt --config flow/config.mk --spares flow/spare.mk \
-	  --floorplan-def $(FLOW_RESULTS)/floorplan.def
+	  --floorplan-def $(FLOW_RESULTS)/floorplan.def $(SPARE_CHANGE_ARGS)
 
 stage-table:
-	LAYOUT_DEF=$(FLOW_RESULTS)/6_final.def SPEF=$(FLOW_RESULTS)/6_final.spef TABLE=$(CURDIR)/runs/update_path.rst \
+	LAYOUT_DEF=$(ROUTED_RESULTS)/6_final.def SPEF=$(ROUTED_RESULTS)/6_final.spef TABLE=$(STAGE_TABLE) \
 	  FLOW_HOME=$(FLOW_HOME) $(call run_layout_script,scripts/update_path_stages.tcl) > $(FLOW_REPORTS)/update_path.log 2>&1 \
 	  || (tail -20 $(FLOW_REPORTS)/update_path.log; exit 1)
 	@tail -18 $(FLOW_REPORTS)/update_path.log
@@ -190,7 +196,7 @@ layout-image:
 # worst hold of every port path at the fast corner, in both modes, on the routed layout
 port-hold:
 	@status=0; for mode in func shift; do \
-	  LAYOUT_DB=$(FLOW_RESULTS)/6_final.odb SPEF=$(FLOW_RESULTS)/6_final.spef SDC=constraints/iqc_$$mode.sdc \
+	  LAYOUT_DB=$(ROUTED_RESULTS)/6_final.odb SPEF=$(ROUTED_RESULTS)/6_final.spef SDC=constraints/iqc_$$mode.sdc \
 	    FLOW_HOME=$(FLOW_HOME) $(call run_layout_script,scripts/port_hold.tcl) > $(FLOW_REPORTS)/port_hold_$$mode.log 2>&1 || status=1; \
 	  grep '^port hold' $(FLOW_REPORTS)/port_hold_$$mode.log || status=1; \
 	done; exit $$status

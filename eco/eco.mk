@@ -68,3 +68,14 @@ $(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/6_1_fill.odb
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-gds
+
+# the project's own checks on the changed layout; the routed check reads the list of
+# spares that the change uses, and the stage table goes to a file of its own
+ECO_STAGE_TABLE := $(CURDIR)/runs/update_path_1.1.rst
+ECO_OWN_VARS = ROUTED_RESULTS=$(ECO_RESULTS) SPARE_CHANGE=$(ECO_RESULTS)/metal_eco.txt STAGE_TABLE=$(ECO_STAGE_TABLE) \
+  LAYOUT_SYNTH_DIR=$(SYNTH_DIR) RTL_LIST=$(ECO_RTL_LIST) SYNTH_DIR=$(ECO_SYNTH_DIR)
+
+.PHONY: own-checks-1.1
+
+own-checks-1.1: eco-gds eco-synth
+	$(MAKE) --no-print-directory own-checks $(ECO_OWN_VARS)

@@ -4,7 +4,7 @@
 # filtered-reference banks only while the filter engine has a used slot in its
 # write cycles. We make both changes in the 1.0 netlist by hand: the loop enable's
 # AO221 loses the tap unit term to a tie-low net, and the used-slot OR of the
-# filter engine's valid[7..11] qualifies the bank write terms, built from spare
+# filter engine's valid[7..11] qualifies the bank enables, built from spare
 # cells of the nearest cluster that has the kinds. Only the nets that change are
 # routed again. Equivalence with the 1.1 netlist is proved by sign-off.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -269,22 +269,28 @@ foreach bit {7 8 9 10 11} {
   lappend valid_n [pin_net $flop QN]
   lappend valid_pins [pin $flop QN]
 }
-lassign [take_spares [center $valid_pins] {nand2 nand2 nor2 ao21 inv} "the used-slot term"] \
-  nand_low nand_high nor_cell and_cell inv_cell
+lassign [take_spares [center $valid_pins] {nand2 nand2 nor2 aoi21} "the used-slot term"] \
+  nand_low nand_high nor_cell used_cell
 set valid_7_8 [use_spare $nand_low [list A [lindex $valid_n 0] B [lindex $valid_n 1]] eco_valid_7_8]
 set valid_9_10 [use_spare $nand_high [list A [lindex $valid_n 2] B [lindex $valid_n 3]] eco_valid_9_10]
 set none_7_10 [use_spare $nor_cell [list A $valid_7_8 B $valid_9_10] eco_none_7_10]
-set write_unused [use_spare $and_cell [list A1 $none_7_10 A2 [lindex $valid_n 4] B low] eco_write_unused]
-set write_used [use_spare $inv_cell [list A $write_unused] eco_write_used]
+set write_used [use_spare $used_cell [list A1 $none_7_10 A2 [lindex $valid_n 4] B low] eco_write_used]
 
-# 3. bank write terms: bank 0 through the OR3 of fr0_ce's D, bank 1 through the AO32 of fr1_ce's D
+# 3. bank enables
+# Synthesis shares each bank's write-or-read term with its address register, so
+# the new enable term is built beside it and feeds only the enable flop's AND2.
+# Bank 0: the OR3 takes a read term on A and C and the write term on B.
 set fr0_and [[driver [pin_net {u_sequencer.fr0_ce$_DFF_P_} D]] getInst]
 expect_master [$fr0_and getName] AND2x*
 set fr0_or [[driver [[$fr0_and findITerm B] getNet]] getInst]
 expect_master [$fr0_or getName] OR3x*
-set fr0_write_pin [$fr0_or findITerm B]
-set fr0_no_write [through_inverter [$fr0_write_pin getNet]]
+set fr0_read_a [[$fr0_or findITerm A] getNet]
+set fr0_write [[$fr0_or findITerm B] getNet]
+set fr0_read_c [[$fr0_or findITerm C] getNet]
+through_inverter $fr0_write
 
+# Bank 1: the inverted AO32 takes the inverted write term on A1 and B1, and the
+# inverted read term as A2 & A3 | B2.
 set fr1_and [[driver [pin_net {u_sequencer.fr1_ce$_DFF_P_} D]] getInst]
 expect_master [$fr1_and getName] AND2x*
 set fr1_inv [[driver [[$fr1_and findITerm B] getNet]] getInst]
@@ -297,15 +303,14 @@ if {[[$fr1_ao findITerm B1] getNet] ne $fr1_no_write} {
 }
 set fr1_write [through_inverter $fr1_no_write]
 
-foreach net [list $fr0_no_write $fr1_write] register {write_phase write_phase} {
-  set cone {}
+foreach net [list $fr0_write $fr1_write] {
   set found 0
   set frontier [list $net]
   for {set depth 0} {$depth < 4 && !$found} {incr depth} {
     set next {}
     foreach item $frontier {
       set inst [[driver $item] getInst]
-      if {[string match "u_sequencer.$register*" [$inst getName]]} {
+      if {[string match "u_sequencer.write_phase*" [$inst getName]]} {
         set found 1
       }
       foreach iterm [$inst getITerms] {
@@ -317,17 +322,21 @@ foreach net [list $fr0_no_write $fr1_write] register {write_phase write_phase} {
     set frontier $next
   }
   if {!$found} {
-    eco_error "[$net getName] does not come from u_sequencer.$register within four cells"
+    eco_error "[$net getName] does not come from u_sequencer.write_phase within four cells"
   }
 }
 
-set fr_pins [list $fr0_write_pin [$fr1_ao findITerm A1]]
-lassign [take_spares [center $fr_pins] {nor2 aoi21} "the bank write terms"] fr0_cell fr1_cell
-set fr0_write_used [use_spare $fr0_cell [list A $fr0_no_write B $write_unused] eco_fr0_write_used]
-set fr1_no_write_used [use_spare $fr1_cell [list A1 $fr1_write A2 $write_used B low] eco_fr1_no_write_used]
-reconnect $fr0_write_pin $fr0_write_used
-reconnect [$fr1_ao findITerm A1] $fr1_no_write_used
-reconnect [$fr1_ao findITerm B1] $fr1_no_write_used
+set fr_pins [list [$fr0_and findITerm B] [$fr1_and findITerm B]]
+lassign [take_spares [center $fr_pins] {ao21 nor2 inv aoi21 ao22} "the bank enables"] \
+  fr0_term fr0_nor fr0_inv fr1_read fr1_term
+set fr0_write_or_a [use_spare $fr0_term [list A1 $fr0_write A2 $write_used B $fr0_read_a] eco_fr0_write_used_or_a]
+set fr0_none [use_spare $fr0_nor [list A $fr0_write_or_a B $fr0_read_c] eco_fr0_none]
+set fr0_enable [use_spare $fr0_inv [list A $fr0_none] eco_fr0_enable]
+set fr1_no_read [use_spare $fr1_read [list A1 [[$fr1_ao findITerm A2] getNet] A2 [[$fr1_ao findITerm A3] getNet] \
+  B [[$fr1_ao findITerm B2] getNet]] eco_fr1_no_read]
+set fr1_enable [use_spare $fr1_term [list A1 $fr1_write A2 $write_used B1 $fr1_no_read B2 $fr1_no_read] eco_fr1_enable]
+reconnect [$fr0_and findITerm B] $fr0_enable
+reconnect [$fr1_and findITerm B] $fr1_enable
 
 # Logic that the change leaves without a load is tied off as a spare would be.
 dict for {name net} $touched {

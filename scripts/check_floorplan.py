@@ -104,6 +104,7 @@ def main():
     parser.add_argument("--config", required=True, help="the layout settings (make syntax)")
     parser.add_argument("--lef-dir", required=True)
     parser.add_argument("--spares", required=True, help="the spare cells' settings (make syntax)")
+    parser.add_argument("--change", help="the list of spares and pins that a metal-only change uses")
     args = parser.parse_args()
     report = Report()
 
@@ -222,7 +223,8 @@ def main():
     spare_settings = spare_cells.read_settings(args.spares)
     spare_pins = spare_cells.lef_pins(args.lef_dir, {master for master, _ in spare_settings["cells"].values()})
     spare_cells.check(report, spare_cells.read_layout(args.def_file, sizes), spare_settings, sizes, spare_pins,
-                      (halo_x, halo_y), synth_cells=synth_cells)
+                      (halo_x, halo_y), synth_cells=synth_cells,
+                      change=spare_cells.read_change(args.change) if args.change else None)
 
     # pins
     misplaced = []

@@ -84,6 +84,7 @@ def main():
     parser.add_argument("--chains", required=True, help="scan_chains.txt of the stitch step")
     parser.add_argument("--config", required=True, help="the layout settings (make syntax)")
     parser.add_argument("--spares", required=True, help="the spare cells' settings (make syntax)")
+    parser.add_argument("--change", help="the list of spares and pins that a metal-only change uses")
     parser.add_argument("--floorplan-def", required=True, help="the floorplan, where the spare cells were placed")
     parser.add_argument("--max-fanout", type=int, default=MAX_REGISTER_FANOUT)
     parser.add_argument("--max-slvt-pct", type=float, default=MAX_SLVT_PCT)
@@ -236,7 +237,8 @@ def main():
     spare_settings = spare_cells.read_settings(args.spares)
     spare_pins = spare_cells.lef_pins(args.lef_dir, {master for master, _ in spare_settings["cells"].values()})
     spare_cells.check(report, spare_cells.read_layout(args.def_file, sizes), spare_settings, sizes, spare_pins, halo,
-                      reference=spare_cells.read_layout(args.floorplan_def, sizes))
+                      reference=spare_cells.read_layout(args.floorplan_def, sizes),
+                      change=spare_cells.read_change(args.change) if args.change else None)
 
     print(f"{report.failures} failed" if report.failures else "routed check passed")
     return 1 if report.failures else 0

@@ -55,6 +55,25 @@ def lef_pins(lef_dir, masters):
     return pins
 
 
+USED = re.compile(r"^used (spare_x\d+y\d+_\w+) (\S+) -> (\S+)$")
+TIED = re.compile(r"^tied (\S+)/(\S+) .* (low|high) from cluster (x\d+y\d+),")
+
+
+def read_change(path):
+    """Spares that a metal-only change uses, and other pins it puts on a cluster's tie net."""
+    used, tied = {}, {}
+    for line in pathlib.Path(path).read_text().splitlines():
+        match = USED.match(line)
+        if match:
+            used[match.group(1)] = (match.group(2), match.group(3))
+        match = TIED.match(line)
+        if match:
+            tied[(match.group(1), match.group(2))] = f"spare_tie_{match.group(4)}_{match.group(3)}"
+    if not used and not tied:
+        raise ValueError(f"{path} names no used spare and no tied pin")
+    return {"used": used, "tied": tied}
+
+
 def read_layout(path, sizes):
     """Rows, memories, blockages, spare components and the nets on spare pins of a DEF."""
     text = pathlib.Path(path).read_text()
@@ -132,8 +151,13 @@ def grid_points(layout, settings, halo):
     return free, blocked, pitch_x / units, pitch_y / units
 
 
-def check(report, layout, settings, sizes, pins, halo, synth_cells=None, reference=None):
-    """Report lines on the spare cells; each failed line counts as one failure."""
+def check(report, layout, settings, sizes, pins, halo, synth_cells=None, reference=None, change=None):
+    """Report lines on the spare cells; each failed line counts as one failure.
+
+    With a metal-only change, the spares it lists as used must drive their net and may take
+    signals on their inputs, and the pins it lists as tied may sit on a cluster's tie net."""
+    used = change["used"] if change else {}
+    tied = change["tied"] if change else {}
     units = layout["units"]
     spares = layout["spares"]
     free, blocked, pitch_x, pitch_y = grid_points(layout, settings, halo)
@@ -200,9 +224,21 @@ def check(report, layout, settings, sizes, pins, halo, synth_cells=None, referen
         for member in members:
             pin_net[member] = net
     loose = []
+    used_kinds = {}
     for name, (master, _, _, _) in sorted(spares.items()):
         match = SPARE.match(name)
         cluster, kind = match.group(1), match.group(4)
+        if name in used:
+            listed_master, listed_net = used[name]
+            if listed_master != master:
+                loose.append(f"{name} is a {master}, the change lists a {listed_master}")
+            outputs = [pin for pin, direction in pins.get(master, {}).items() if direction == "OUTPUT"]
+            driven = [pin_net.get((name, pin)) for pin in outputs]
+            if listed_net not in driven or len(layout["nets"].get(listed_net, [])) < 2:
+                loose.append(f"{name} is listed as driving {listed_net}, which it does not drive to a load")
+            kind_name = re.sub(r"_\d+$", "", kind)
+            used_kinds[kind_name] = used_kinds.get(kind_name, 0) + 1
+            continue
         if kind in TIE_CELLS:
             level = TIE_CELLS[kind][1]
             directions = {"H" if level == "high" else "L": "OUTPUT"}
@@ -225,12 +261,22 @@ def check(report, layout, settings, sizes, pins, halo, synth_cells=None, referen
     for net, members in sorted(layout["nets"].items()):
         match = TIE_NET.match(net)
         if match:
-            strangers = [inst for inst, _ in members if not inst.startswith(f"spare_{match.group(1)}_")]
+            strangers = [inst for inst, pin in members if not inst.startswith(f"spare_{match.group(1)}_")
+                         and tied.get((inst, pin)) != net]
             if strangers:
                 loose.append(f"{net} reaches {strangers[0]}")
+    for (inst, pin), net in sorted(tied.items()):
+        if (inst, pin) not in layout["nets"].get(net, []):
+            loose.append(f"{inst}/{pin} is listed as tied to {net}, which does not reach it")
+    for name in sorted(set(used) - set(spares)):
+        loose.append(f"{name} is listed as used and is not in the layout")
+    free_count = sum(1 for name in spares if SPARE.match(name).group(4) in wanted and name not in used)
     report.check(spares and not loose,
-                 f"spare cells: every input on its cluster's tie net, every output open "
+                 f"spare cells: every input of the free spares on its cluster's tie net, every output open "
                  f"({sum(1 for net in layout['nets'] if TIE_NET.match(net))} tie nets)"
+                 + (f"; {len(used)} used by the change ("
+                    + ", ".join(f"{kind} {count}" for kind, count in sorted(used_kinds.items()))
+                    + f"), {len(tied)} other pins tied, {free_count} free" if change else "")
                  + (f": {len(loose)} misses, such as {loose[0]}" if loose else ""))
 
     if reference is not None:
