@@ -52,37 +52,44 @@ own-checks:
 	exit $$status
 
 # hand-off views: GDS, LEF abstract, Liberty at three corners, netlist, SPEF and SDC
-VIEW_DIR := $(CURDIR)/build/views
+# A later release that reuses this layout (a metal-only change) gives its own results
+# and folders, for example VIEW_RESULTS=$(FLOW_WORK)/results/asap7/iqc/eco_1_1
+# VIEW_DIR=build/views-1.1 TRIAL_DIR=build/trial_top-1.1. Only the default results
+# folder is built here, and any other must already hold the final files.
+VIEW_RESULTS ?= $(FLOW_RESULTS)
+VIEW_DIR ?= $(CURDIR)/build/views
+VIEW_FILES = $(addprefix $(VIEW_RESULTS)/6_final.,odb spef gds)
 
 # The models take the functional SDC without the clock ports' driving cell, which
 # write_timing_model would count into every arc; the top's own tree drives those pins.
-views: gds
+views: $(if $(filter $(abspath $(FLOW_RESULTS)),$(abspath $(VIEW_RESULTS))),gds)
+	@for file in $(VIEW_FILES); do test -s $$file || { echo "views: no $$file"; exit 1; }; done
 	@mkdir -p $(VIEW_DIR)
 	grep -v 'set_driving_cell .* $$clock_ports' constraints/iqc_func.sdc > $(VIEW_DIR)/views.sdc
 	@! grep -q 'clock_ports$$' $(VIEW_DIR)/views.sdc || (echo "views: the clock driving cell is still in views.sdc"; exit 1)
 	@for corner in slow typical fast; do \
-	  LAYOUT_DB=$(FLOW_RESULTS)/6_final.odb SPEF=$(FLOW_RESULTS)/6_final.spef CORNER=$$corner VIEW_SDC=$(VIEW_DIR)/views.sdc VIEW_DIR=$(VIEW_DIR) \
+	  LAYOUT_DB=$(VIEW_RESULTS)/6_final.odb SPEF=$(VIEW_RESULTS)/6_final.spef CORNER=$$corner VIEW_SDC=$(VIEW_DIR)/views.sdc VIEW_DIR=$(VIEW_DIR) \
 	    FLOW_HOME=$(FLOW_HOME) $(call run_layout_script,scripts/write_views.tcl) > $(VIEW_DIR)/$$corner.log 2>&1 \
 	    || (tail -20 $(VIEW_DIR)/$$corner.log; exit 1); \
 	  grep '^views:' $(VIEW_DIR)/$$corner.log; \
 	done
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEW_DIR)/iqc.gds
-	cp $(FLOW_RESULTS)/6_final.spef $(VIEW_DIR)/iqc.spef
+	cp $(VIEW_RESULTS)/6_final.gds $(VIEW_DIR)/iqc.gds
+	cp $(VIEW_RESULTS)/6_final.spef $(VIEW_DIR)/iqc.spef
 	cp constraints/iqc_func.sdc constraints/iqc_shift.sdc $(VIEW_DIR)/
 	$(PYTHON) scripts/derate_model.py $(VIEW_DIR)/iqc_slow.lib --factor 1.05
 	$(PYTHON) scripts/derate_model.py $(VIEW_DIR)/iqc_fast.lib --factor 0.95
 	$(PYTHON) scripts/view_manifest.py $(VIEW_DIR) > $(VIEW_DIR)/manifest.rst
-	$(MAKE) trial-top
+	$(MAKE) trial-top VIEW_RESULTS=$(VIEW_RESULTS) VIEW_DIR=$(VIEW_DIR) TRIAL_DIR=$(TRIAL_DIR)
 
 # trial top with an R0 and an MY copy, read from the views alone, its port timing held
 # to the routed block's at SS (setup) and FF (hold)
-TRIAL_DIR := $(CURDIR)/build/trial_top
+TRIAL_DIR ?= $(CURDIR)/build/trial_top
 TRIAL_TOLERANCE ?= 5
 
 trial-top:
 	@mkdir -p $(TRIAL_DIR)
 	@status=0; for corner in slow fast; do \
-	  LAYOUT_DB=$(FLOW_RESULTS)/6_final.odb SPEF=$(FLOW_RESULTS)/6_final.spef SDC=$(VIEW_DIR)/views.sdc CORNER=$$corner \
+	  LAYOUT_DB=$(VIEW_RESULTS)/6_final.odb SPEF=$(VIEW_RESULTS)/6_final.spef SDC=$(VIEW_DIR)/views.sdc CORNER=$$corner \
 	    FIGURES=$(TRIAL_DIR)/block_$$corner.txt FLOW_HOME=$(FLOW_HOME) \
 	    $(call run_layout_script,scripts/port_timing.tcl) > $(TRIAL_DIR)/block_$$corner.log 2>&1 || status=1; \
 	  grep -E '^(MISS|port timing)' $(TRIAL_DIR)/block_$$corner.log || status=1; \
