@@ -89,19 +89,60 @@ puts [format "trial top: abstract %s by %s um, %d signal pins, %d on the west ed
   [llength [lsearch -all [dict values $edges] west]] [llength [lsearch -all [dict values $edges] south]] \
   [llength [lsearch -all [dict values $edges] northeast]]]
 
-# obstructions over the whole block on the signal layers
-foreach layer $signal_layers {
+# obstructions
+# M1 to M7 must be closed to every net of the top. M8 and M9 must be closed to its
+# signals only (EXCEPTPGNET), because the top's grid lands on the supply straps there.
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+  set except_supply [expr {$layer in {M8 M9}}]
   set covered 0
   foreach box [$master getObstructions] {
-    if {[[$box getTechLayer] getName] eq $layer && [$box xMin] <= 0 && [$box yMin] <= 0 &&
-        [$box xMax] >= $width && [$box yMax] >= $height} {
+    if {[[$box getTechLayer] getName] ne $layer} continue
+    if {[$box isExceptPGNets] != $except_supply} {
+      miss "obstruction on $layer [expr {$except_supply ? "blocks the supply grid" : "lets supply wires through"}] at [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    } elseif {[$box xMin] <= 0 && [$box yMin] <= 0 && [$box xMax] >= $width && [$box yMax] >= $height} {
       set covered 1
     }
   }
   if {!$covered} {
-    miss "no obstruction covers the block on $layer"
+    miss "no [expr {$except_supply ? "signal " : ""}]obstruction covers the block on $layer"
   }
 }
+
+# supply straps as the integration notes give them
+# Left edges (M9) and lower edges (M8) in R0, from the block's origin, in database units.
+set strap_width 1600
+set strap_pitch 21600
+set strap_counts {M9 8 M8 7}
+set strap_offsets {VDD 8880 VSS 5680}
+set strap_summary {}
+foreach net {VDD VSS} {
+  set edges_by_layer {M8 {} M9 {}}
+  foreach mpin [[$master findMTerm $net] getMPins] {
+    foreach box [$mpin getGeometry] {
+      set layer [[$box getTechLayer] getName]
+      if {$layer ni {M8 M9}} continue
+      set across [expr {$layer eq "M9" ? [$box getDX] : [$box getDY]}]
+      set along [expr {$layer eq "M9" ? [$box getDY] : [$box getDX]}]
+      if {$across != $strap_width || $along < $height / 2} {
+        miss "supply pin $net has a $layer shape that is no strap at [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+        continue
+      }
+      dict lappend edges_by_layer $layer [expr {$layer eq "M9" ? [$box xMin] : [$box yMin]}]
+    }
+  }
+  foreach layer {M9 M8} {
+    set found [lsort -integer [dict get $edges_by_layer $layer]]
+    set expected {}
+    for {set index 0} {$index < [dict get $strap_counts $layer]} {incr index} {
+      lappend expected [expr {[dict get $strap_offsets $net] + $index * $strap_pitch}]
+    }
+    if {$found ne $expected} {
+      miss "supply pin $net has $layer straps at {$found}, not at {$expected}"
+    }
+    lappend strap_summary "[llength $found] $net on $layer"
+  }
+}
+puts "trial top: supply straps [join $strap_summary {, }], [ord::dbu_to_microns $strap_width] um wide on a [ord::dbu_to_microns $strap_pitch] um pitch"
 
 # top netlist with an R0 and an MY copy
 file mkdir $top_dir
@@ -173,6 +214,29 @@ foreach copy {r0 my} {
     }
   }
   puts "trial top: u_$copy has $moved of $signal_count signal pins on their edges"
+}
+
+# M9 straps of the MY copy
+# Mirroring puts VDD west of VSS. The notes give the left edges from the copy's west edge.
+set inst [[ord::get_db_block] findInst u_my]
+set west [[$inst getBBox] xMin]
+foreach {net offset} {VDD 15494 VSS 18694} {
+  set found {}
+  foreach mpin [[$master findMTerm $net] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] ne "M9"} continue
+      set rect [$box getBox]
+      [$inst getTransform] apply $rect
+      lappend found [expr {[$rect xMin] - $west}]
+    }
+  }
+  set expected {}
+  for {set index 0} {$index < [dict get $strap_counts M9]} {incr index} {
+    lappend expected [expr {$offset + $index * $strap_pitch}]
+  }
+  if {[lsort -integer $found] ne $expected} {
+    miss "u_my $net M9 straps at {[lsort -integer $found]}, not at {$expected}"
+  }
 }
 
 # models

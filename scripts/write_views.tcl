@@ -34,6 +34,35 @@ puts "views: $view_dir/iqc_$corner.lib"
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/iqc.lef
+
+  # Signals are routed up to M7 only, so M8 and M9 hold nothing but the supply straps,
+  # which are the VDD and VSS pins. The obstructions on these two layers are marked
+  # EXCEPTPGNET, so that the top's grid can land on the straps while its signals still
+  # keep off the block.
+  set file [open $view_dir/iqc.lef]
+  set lines [split [read $file] "\n"]
+  close $file
+  set in_obstructions 0
+  set marked {}
+  set lines [lmap line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obstructions 1
+    } elseif {$in_obstructions && [regexp {^\s*END\s*$} $line]} {
+      set in_obstructions 0
+    } elseif {$in_obstructions && [regexp {^(\s*LAYER (M8|M9)) ;$} $line -> head layer]} {
+      lappend marked $layer
+      set line "$head EXCEPTPGNET ;"
+    }
+    set line
+  }]
+  if {[lsort $marked] ne {M8 M9}} {
+    puts "views: the abstract should hold one M8 and one M9 obstruction, found: $marked"
+    exit 1
+  }
+  set file [open $view_dir/iqc.lef w]
+  puts -nonewline $file [join $lines "\n"]
+  close $file
+
   write_verilog $view_dir/iqc.v
   puts "views: $view_dir/iqc.lef $view_dir/iqc.v"
 }
