@@ -1,6 +1,6 @@
 # Lofoten-IQC
 
-.PHONY: all test model-test bench ci-flow check-placed signoff own-checks views trial-top release
+.PHONY: all test model-test bench ci-flow check-placed signoff own-checks views trial-top compare-lef release
 
 all: place
 
@@ -100,6 +100,13 @@ trial-top:
 	    $(call run_layout_script,scripts/trial_top.tcl) > $(TRIAL_DIR)/top_$$corner.log 2>&1 || status=1; \
 	  grep -E '^(MISS|trial top)' $(TRIAL_DIR)/top_$$corner.log || status=1; \
 	done; exit $$status
+
+# the abstracts of two releases, which must be equal apart from comment lines
+LEF_BASE ?= $(CURDIR)/build/views/iqc.lef
+LEF_NEW ?= $(CURDIR)/build/views-1.1/iqc.lef
+
+compare-lef:
+	$(PYTHON) scripts/compare_lef.py $(LEF_BASE) $(LEF_NEW)
 
 # the release: the whole sign-off run at the release bars, which also holds every
 # figure to runs/signoff.csv, the project's own checks, then the hand-off views
