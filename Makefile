@@ -82,7 +82,7 @@ views: $(if $(filter $(abspath $(FLOW_RESULTS)),$(abspath $(VIEW_RESULTS))),gds)
 	$(MAKE) trial-top VIEW_RESULTS=$(VIEW_RESULTS) VIEW_DIR=$(VIEW_DIR) TRIAL_DIR=$(TRIAL_DIR)
 
 # trial top with an R0 and an MY copy, read from the views alone, its port timing held
-# to the routed block's at SS (setup) and FF (hold)
+# to the routed block's at SS (setup) and FF (hold), then a supply grid landed on both
 TRIAL_DIR ?= $(CURDIR)/build/trial_top
 TRIAL_TOLERANCE ?= 5
 
@@ -99,7 +99,11 @@ trial-top:
 	    TOLERANCE=$(TRIAL_TOLERANCE) FLOW_HOME=$(FLOW_HOME) \
 	    $(call run_layout_script,scripts/trial_top.tcl) > $(TRIAL_DIR)/top_$$corner.log 2>&1 || status=1; \
 	  grep -E '^(MISS|trial top)' $(TRIAL_DIR)/top_$$corner.log || status=1; \
-	done; exit $$status
+	done; \
+	VIEW_DIR=$(VIEW_DIR) TOP_DIR=$(TRIAL_DIR) FLOW_HOME=$(FLOW_HOME) \
+	  $(call run_layout_script,scripts/trial_grid.tcl) > $(TRIAL_DIR)/grid.log 2>&1 || status=1; \
+	grep -E '^(MISS|trial grid)' $(TRIAL_DIR)/grid.log || status=1; \
+	exit $$status
 
 # the abstracts of two releases, which must be equal apart from comment lines
 LEF_BASE ?= $(CURDIR)/build/views/iqc.lef
