@@ -40,7 +40,9 @@ so the outputs then read up to 16 ps more pessimistic at the top than in the
 block's own timing, and the inputs agree within 0.2 ps. ``make views`` ends
 with a trial top that reads these views, places an R0 and an MY copy, and holds
 the pins, obstructions, arcs and port timing to the routed block (run
-2026-12-20-trial-top).
+2026-12-20-trial-top), then lands a supply grid on both copies (see Placement).
+The abstract of a later release is compared line by line with the one before
+(``make compare-lef``), and the release states whether the two are equal.
 
 Placement
 ---------
@@ -67,9 +69,14 @@ corner. The figures in this note come from the run 2026-12-20-closure (commit
      - ``clk_core``, ``clk_mgmt``, ``rst_core_n``, ``rst_mgmt_n``
      - end of the transmit clock spine, beside the DAC macros
 
-Signals use M1 to M7. The supply pins ``VDD`` and ``VSS`` are the M8 and M9
-straps, and the top connects its grid to them on M9. Nothing of the top may
-route over the block on M1 to M7.
+Signals use M1 to M7, and M8 and M9 hold nothing but the supply straps, which
+are the pins ``VDD`` and ``VSS``. The top's signals must not cross the block on
+any layer, and its grid may cross only on M8 and M9, where it lands on the
+straps. The abstract says the same. One obstruction covers the whole block on
+each of M1 to M7, and on M8 and M9 the obstruction is marked ``EXCEPTPGNET``,
+so that it holds off signal wires and lets supply wires through. We keep the
+top's signals off M8 and M9 because no view of the block holds their coupling
+to its wires below.
 
 .. list-table::
    :header-rows: 1
@@ -103,7 +110,21 @@ layouts; the LEF of the release is the one to floorplan against.
 The supply straps on M9 run north to south, 1.6 um wide, eight of each net on
 a 21.6 um pitch. ``VDD`` straps start at x = 8.88 um and ``VSS`` straps at
 x = 5.68 um (left edges, then every 21.6 um), from y = 2.15 um to the top of
-the core. The M8 straps below them run east to west on the same pitch.
+the core. The M8 straps below them run east to west from x = 2.16 to
+175.01 um, seven of each net, with lower edges at y = 8.88 um (``VDD``) and
+5.68 um (``VSS``), then every 21.6 um. In an MY copy the order of the nets
+flips, and from the copy's west edge the M9 straps of ``VDD`` start at
+15.494 um and those of ``VSS`` at 18.694 um. The top's straps over an MY copy
+therefore follow a pattern of their own.
+
+The trial top lands a grid on both copies from the abstract alone, with an
+OpenROAD macro grid (``define_pdn_grid -macro``) over each copy, because the
+core grid stops at a block. The router's DRC check found no violation with the
+grid on all 16 M9 straps of each copy, and refused a signal wire on M8 and on
+M9 over each copy (run 2026-12-20-views-1.1). Release 1.0's abstract blocked
+M8 and M9 for every net, and the same grid then gave a short on each of the 32
+straps. That abstract differs from the present one in these two obstruction
+lines only.
 
 Clocks and ports
 ----------------
@@ -231,3 +252,6 @@ Open items
   mean; the block's own timing includes this, but a top that times the block
   flat sees it as skew.
 * The DSP top level has not yet read these views.
+* The grid trial used the router's grid generator and DRC check, which take
+  OpenROAD's commands. A top built with other tools must check that they
+  honour ``EXCEPTPGNET`` on M8 and M9.

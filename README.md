@@ -84,7 +84,9 @@ they run are listed in `tools/README.rst`.
 | `make ci-flow` | synthesis and placement, then the floorplan, placed-design, early sign-off and equivalence checks |
 | `make gds` | the layout to the merged GDS |
 | `make signoff` | the layout, one whole sign-off run, then the project's own checks |
-| `make views` | the hand-off views: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC, with their manifest, then the trial top that reads them |
+| `make views` | the hand-off views: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC, with their manifest, then the trial top that reads them and lands a supply grid on both copies |
+| `make views VIEW_RESULTS=DIR VIEW_DIR=DIR TRIAL_DIR=DIR` | the same from another folder of final results, such as a metal-only release's, into folders of its own |
+| `make compare-lef LEF_BASE=FILE LEF_NEW=FILE` | two releases' abstracts, equal when they match line by line without comment lines, otherwise the difference and a failure |
 | `make release` | `make signoff` at sign-off's release bars, then `make views` |
 
 `build/` holds every generated file and is never committed. Each stage reruns
