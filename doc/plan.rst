@@ -526,13 +526,20 @@ enabled from ``r0 + 4`` to ``r1 + 3``, and every gate is open from ``r0 + 3`` to
 ``r1 + 4``, so that the gated registers see the reset. A window under way keeps
 its accesses and gates up to ``r0 + 3`` and then ends.
 
-The RTL of the freeze breaks two of these rules. Both loop gates take the
-sequencer's loop enable, which also stays on while the tap unit works, from its
-first store access of a start-up, commit or restore to the fifth edge after its
-last, and for one edge on a restore that finds no slot. The filter engine
-writes the filtered words of every slot, used or not, 192 to bank 0 and 128 to
-bank 1 in each filter pass. The testbench counts both and reports them
-(*Testbench vectors*, Checks at the pins).
+Release 1.0 broke two of these rules, and release 1.1 brings both within
+them as a metal-only change (*Release 1.1*). In 1.0 both loop gates took the
+sequencer's loop enable, which also stayed on while the tap unit worked, from
+its first store access of a start-up, commit or restore to the fifth edge after
+its last, and for one edge on a restore that found no slot. The filter engine
+wrote the filtered words of every slot, used or not, 192 to bank 0 and 128 to
+bank 1 in each filter pass. In 1.1 the loop enable follows the update pass
+alone, since the precompensator's accumulator loads open its gate on their own,
+and the filter engine tells the sequencer when a used slot is in its write
+cycles (``valid[7]`` to ``valid[11]`` at ``I = 5``), which qualifies both banks'
+chip enables. The write enables, addresses and data stay as in 1.0, because
+a bank ignores them while its chip enable is low. The testbench counts both
+breaks, reports them for 1.0 and fails on them for 1.1 (*Testbench vectors*,
+Checks at the pins).
 
 Floorplan
 ---------

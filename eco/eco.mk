@@ -79,3 +79,25 @@ ECO_OWN_VARS = ROUTED_RESULTS=$(ECO_RESULTS) SPARE_CHANGE=$(ECO_RESULTS)/metal_e
 
 own-checks-1.1: eco-gds eco-synth
 	$(MAKE) --no-print-directory own-checks $(ECO_OWN_VARS)
+
+# the whole sign-off run on the changed layout, then the own checks on it
+.PHONY: signoff-1.1 views-1.1 release-1.1
+
+signoff-1.1: eco-gds eco-synth
+	@status=0; \
+	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_RUN_ARGS) signoff/iqc_1_1.toml || status=1; \
+	$(MAKE) --no-print-directory own-checks-1.1 || status=1; \
+	exit $$status
+
+# Views of 1.1, and of the 1.0 layout from the same writer, whose abstracts must be equal.
+views-1.1: eco-gds
+	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory views VIEW_RESULTS=$(ECO_RESULTS) VIEW_DIR=$(CURDIR)/build/views-1.1 \
+	  TRIAL_DIR=$(CURDIR)/build/trial_top-1.1
+	$(MAKE) --no-print-directory compare-lef LEF_BASE=$(CURDIR)/build/views/iqc.lef LEF_NEW=$(CURDIR)/build/views-1.1/iqc.lef
+
+# Release 1.1: the 1.0 layout rebuilt, the change applied, sign-off at the release
+# bars with every recorded figure, the own checks, then the views.
+release-1.1:
+	$(MAKE) --no-print-directory signoff-1.1 SIGNOFF_RUN_ARGS=--release
+	$(MAKE) --no-print-directory views-1.1
