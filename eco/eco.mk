@@ -41,7 +41,10 @@ eco-synth: $(ECO_RTL_LIST)
 ECO_VARIANT := eco_1_1
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/iqc/$(ECO_VARIANT)
 ECO_LOGS := $(FLOW_WORK)/logs/asap7/iqc/$(ECO_VARIANT)
-ECO_INPUTS = eco/metal_eco.tcl constraints/iqc_func.sdc
+ECO_INPUTS = eco/metal_eco.tcl eco/eco.mk constraints/iqc_func.sdc
+# Untouched nets within this distance (um) of a changed net's pins are held while the
+# router runs, because its repair passes otherwise move their wires.
+ECO_HOLD_MARGIN ?= 10
 
 .PHONY: eco-route eco-gds
 
@@ -56,6 +59,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.gds $(ECO_STAMPS)/metal_eco
 	@mkdir -p $(ECO_RESULTS)
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/eco/metal_eco.tcl \
 	  IQC_ECO_INPUT=$(FLOW_RESULTS)/6_final.odb IQC_ECO_OUTPUT=$@ IQC_ECO_REPORT=$(ECO_RESULTS)/metal_eco.txt \
+	  IQC_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  RUN_LOG_NAME_STEM=5_4_metal_eco > /dev/null
 	@grep -q "^metal ECO: database written" $(ECO_LOGS)/5_4_metal_eco.log || \
 	  (rm -f $@; tail -30 $(ECO_LOGS)/5_4_metal_eco.log; exit 1)

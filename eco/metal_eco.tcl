@@ -349,6 +349,58 @@ dict for {name net} $touched {
   }
 }
 
+# shapes of a net's wire, as one string
+proc wire_shapes {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return ""
+  }
+  set iterator [odb::new_dbWireShapeItr]
+  set shape [odb::new_dbShape]
+  odb::dbWireShapeItr_begin $iterator $wire
+  set shapes {}
+  while {[odb::dbWireShapeItr_next $iterator $shape]} {
+    if {[$shape isVia]} {
+      lappend shapes [list via [[$shape getTechVia] getName] {*}[$shape getViaXY]]
+    } else {
+      set box [$shape getBox]
+      lappend shapes [list [[$shape getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  odb::delete_dbWireShapeItr $iterator
+  odb::delete_dbShape $shape
+  return $shapes
+}
+
+# The detailed router also rips up and moves wires of untouched nets next to the
+# new ones. Nets near the change are therefore held as special nets, with their
+# wires copied into special wires, while it runs, so that it routes around them.
+proc hold_net {net} {
+  set swire [odb::dbSWire_create $net ROUTED]
+  set iterator [odb::new_dbWireShapeItr]
+  set shape [odb::new_dbShape]
+  odb::dbWireShapeItr_begin $iterator [$net getWire]
+  while {[odb::dbWireShapeItr_next $iterator $shape]} {
+    if {[$shape isVia]} {
+      lassign [$shape getViaXY] x y
+      odb::dbSBox_create $swire [$shape getTechVia] $x $y NONE
+    } else {
+      set box [$shape getBox]
+      odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+    }
+  }
+  odb::delete_dbWireShapeItr $iterator
+  odb::delete_dbShape $shape
+  $net setSpecial
+}
+
+set before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![dict exists $touched [$net getName]]} {
+    dict set before [$net getName] [wire_shapes $net]
+  }
+}
+
 # wires of the changed nets only
 set wires 0
 dict for {name net} $touched {
@@ -362,12 +414,87 @@ puts $report "nets routed again: [dict size $touched] ($wires had wires)"
 foreach name [lsort [dict keys $touched]] {
   puts $report "  $name"
 }
+
+# held area: the box of each changed net's pins, widened by the margin
+set margin [expr {round($::env(IQC_ECO_HOLD_MARGIN) * $dbu)}]
+set areas {}
+dict for {name net} $touched {
+  set box ""
+  foreach iterm [$net getITerms] {
+    set inst_box [[$iterm getInst] getBBox]
+    set corners [list [$inst_box xMin] [$inst_box yMin] [$inst_box xMax] [$inst_box yMax]]
+    if {$box eq ""} {
+      set box $corners
+    } else {
+      set box [list [expr {min([lindex $box 0], [lindex $corners 0])}] [expr {min([lindex $box 1], [lindex $corners 1])}] \
+        [expr {max([lindex $box 2], [lindex $corners 2])}] [expr {max([lindex $box 3], [lindex $corners 3])}]]
+    }
+  }
+  if {$box ne ""} {
+    lappend areas [list [expr {[lindex $box 0] - $margin}] [expr {[lindex $box 1] - $margin}] \
+      [expr {[lindex $box 2] + $margin}] [expr {[lindex $box 3] + $margin}]]
+  }
+}
+set held {}
+if {$margin > 0} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $touched [$net getName]] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set wire_box [[$net getWire] getBBox]
+    foreach area $areas {
+      if {[$wire_box xMin] < [lindex $area 2] && [lindex $area 0] < [$wire_box xMax] &&
+          [$wire_box yMin] < [lindex $area 3] && [lindex $area 1] < [$wire_box yMax]} {
+        hold_net $net
+        lappend held $net
+        break
+      }
+    }
+  }
+}
+puts $report [format "nets held while routing: %d, within %.1f um of the changed nets' pins" [llength $held] \
+  [expr {double($margin) / $dbu}]]
 close $report
 
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_2_metal_eco_drc.rpt \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+foreach net $held {
+  odb::dbNet_destroySWires $net
+  $net clearSpecial
+}
+
+# The router's count above includes the held nets' copies, so it runs once more with
+# nothing held. It must find no violation, and so leave every wire as it is.
+set routed [dict create]
+dict for {name net} $touched {
+  dict set routed $name [wire_shapes $net]
+}
+detailed_route -output_drc $::env(REPORTS_DIR)/5_2_metal_eco_check_drc.rpt \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+set violations [drt::detailed_route_num_drvs]
+if {$violations != 0} {
+  eco_error "the router finds $violations violations on the changed layout"
+}
+dict for {name shapes} $routed {
+  if {[wire_shapes [dict get $touched $name]] ne $shapes} {
+    eco_error "the router's check pass moved the wire of $name"
+  }
+}
 check_antennas
+
+# Every other net keeps its wire exactly.
+set moved {}
+dict for {name shapes} $before {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [wire_shapes $net] ne $shapes} {
+    lappend moved $name
+  }
+}
+if {[llength $moved] > 0} {
+  eco_error "[llength $moved] nets that the change does not touch were routed again: [lrange $moved 0 9]"
+}
+puts "metal ECO: [dict size $touched] nets routed, every other net's wire kept"
 
 write_db $::env(IQC_ECO_OUTPUT)
 puts "metal ECO: database written"
