@@ -105,3 +105,12 @@ views-1.1: eco-gds
 release-1.1:
 	$(MAKE) --no-print-directory signoff-1.1 SIGNOFF_RUN_ARGS=--release
 	$(MAKE) --no-print-directory views-1.1
+
+# picture of the change: old wires grey, new wires red, the spares used blue
+PYTHON_EXE ?= python3
+
+.PHONY: eco-picture
+
+eco-picture:
+	$(PYTHON_EXE) scripts/eco_picture.py --base-def $(FLOW_RESULTS)/6_final.def --changed-def $(ECO_RESULTS)/6_final.def \
+	  --change $(ECO_RESULTS)/metal_eco.txt --lef-dir $(PLATFORM_DIR)/lef --output $(CURDIR)/runs/eco_1.1.png
