@@ -116,17 +116,24 @@ reset-sim: $(VERIF_CELL_MODELS)
 
 # The sign-off bench on the RTL with probes bound into the kit's clock-gate cells, so
 # that the power monitor also holds the four gates to their rules. Sign-off's bench
-# may not bind into the design, so only this check covers the gates.
+# may not bind into the design, so only this check covers the gates. POWER_DESIGN
+# gives the runs and RTL_LIST the RTL; NETLIST= runs a netlist with the cell models.
+POWER_DESIGN ?= design.json
 POWER_DIR = $(VERIF_DIR)/power_gates
-POWER_BENCH = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+POWER_BENCH = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(POWER_DESIGN)'))['bench']['files']))")
+POWER_DUT = $(if $(NETLIST),$(abspath $(NETLIST)),$(abspath $(RTL_FILES)))
 
 power-gates: $(VERIF_CELL_MODELS)
+	@test -f $(POWER_DESIGN) || (echo "power-gates: no design description $(POWER_DESIGN)"; exit 1)
+	@test -z "$(NETLIST)" || test -f $(NETLIST) || (echo "power-gates: no netlist $(NETLIST)"; exit 1)
+	@test -n "$(NETLIST)" || test -n "$(RTL_FILES)" || (echo "power-gates: no RTL in $(RTL_LIST)"; exit 1)
 	rm -rf $(POWER_DIR)
 	mkdir -p $(POWER_DIR)
-	printf '%s\n' $(VERIF_CELL_MODELS) $(VERIF_MACRO_MODELS) $(abspath $(RTL_FILES)) $(abspath $(POWER_BENCH)) \
+	printf '%s\n' $(VERIF_CELL_MODELS) $(VERIF_MACRO_MODELS) $(POWER_DUT) $(abspath $(POWER_BENCH)) \
 	  $(CURDIR)/tb/iqc_tb_gate_probes.sv > $(POWER_DIR)/files.f
-	$(PYTHON) -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" > $(POWER_DIR)/runs.txt
-	@period=$$($(PYTHON) -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])"); \
+	$(PYTHON) -c "import json; print('\n'.join(json.load(open('$(POWER_DESIGN)'))['bench']['plusargs']))" > $(POWER_DIR)/runs.txt
+	@echo "power-gates: $(POWER_DESIGN) on $(if $(NETLIST),the netlist $(NETLIST),the RTL of $(RTL_LIST))"
+	@period=$$($(PYTHON) -c "import json; print(json.load(open('$(POWER_DESIGN)'))['clocks'][0]['period_ns'])"); \
 	status=0; run=0; \
 	while read -r args; do \
 	  run=$$((run + 1)); log=$(POWER_DIR)/run$$run.log; \
