@@ -60,18 +60,18 @@
     "seconds": 2,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+case=workload",
-      "+case=grid +seed=2",
-      "+case=absent +seed=3",
-      "+case=saturation +seed=4",
-      "+case=steps +seed=5",
-      "+case=enables +seed=6",
-      "+case=triggers +seed=7",
-      "+case=config +seed=8",
-      "+case=restore +seed=9 +tap_store_image=tests/cases/restore.store +tap_store_upset=8:25:3",
-      "+case=tap_store +seed=10 +tap_store_image=tests/cases/tap_store.store",
-      "+case=core_reset +seed=11",
-      "+case=mgmt_reset +seed=12"
+      "+case=workload +power_rules=1.1",
+      "+case=grid +seed=2 +power_rules=1.1",
+      "+case=absent +seed=3 +power_rules=1.1",
+      "+case=saturation +seed=4 +power_rules=1.1",
+      "+case=steps +seed=5 +power_rules=1.1",
+      "+case=enables +seed=6 +power_rules=1.1",
+      "+case=triggers +seed=7 +power_rules=1.1",
+      "+case=config +seed=8 +power_rules=1.1",
+      "+case=restore +seed=9 +tap_store_image=tests/cases/restore.store +tap_store_upset=8:25:3 +power_rules=1.1",
+      "+case=tap_store +seed=10 +tap_store_image=tests/cases/tap_store.store +power_rules=1.1",
+      "+case=core_reset +seed=11 +power_rules=1.1",
+      "+case=mgmt_reset +seed=12 +power_rules=1.1"
     ]
   },
   "spec": "doc/plan.rst",

@@ -6,7 +6,7 @@ ECO_WORK := $(CURDIR)/build/eco/$(ECO_NAME)
 ECO_RTL_LIST := $(ECO_WORK)/files.f
 ECO_RTL_STAMP := $(STAMPS)/eco_rtl.sum
 
-.PHONY: eco-rtl test-1.1 bench-1.1
+.PHONY: eco-rtl test-1.1 bench-1.1 power-gates-1.1
 
 # patched copy of rtl/, with a file list in the order of rtl/files.f
 eco-rtl: $(ECO_RTL_LIST)
@@ -27,3 +27,7 @@ test-1.1: $(ECO_RTL_LIST)
 
 bench-1.1: $(ECO_RTL_LIST)
 	signoff run signoff/iqc_1_1.toml --only design,bench -j $(SIGNOFF_THREADS) --out build/signoff/bench-1.1
+
+# the 1.1 runs with the clock gates probed, on the patched RTL or on NETLIST=
+power-gates-1.1: $(ECO_RTL_LIST)
+	$(MAKE) power-gates RTL_LIST=$(ECO_RTL_LIST) POWER_DESIGN=eco/design-1.1.json
