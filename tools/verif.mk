@@ -121,7 +121,8 @@ reset-sim: $(VERIF_CELL_MODELS)
 POWER_DESIGN ?= design.json
 POWER_DIR = $(VERIF_DIR)/power_gates
 POWER_BENCH = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(POWER_DESIGN)'))['bench']['files']))")
-POWER_DUT = $(if $(NETLIST),$(abspath $(NETLIST)),$(abspath $(RTL_FILES)))
+# the bench imports the RTL's package, which a netlist does not carry
+POWER_DUT = $(if $(NETLIST),$(abspath $(filter %_pkg.sv,$(RTL_FILES)) $(NETLIST)),$(abspath $(RTL_FILES)))
 
 power-gates: $(VERIF_CELL_MODELS)
 	@test -f $(POWER_DESIGN) || (echo "power-gates: no design description $(POWER_DESIGN)"; exit 1)
