@@ -467,9 +467,13 @@ def replay(words, store=None, upset=None):
                 model.dropped += 1
 
         elif opcode == 0x04:
-            assert argument >= 4, f"{where}: reset too short"
+            assert argument & 0xFFFF >= 4, f"{where}: reset too short"
+            assert argument & ~(1 << 23) < 1 << 16, f"{where}: reset argument"
             model.core_reset()
+            assert bool(argument >> 23 & 1) == (model.newest_slot is not None), f"{where}: start-up load flag"
         elif opcode == 0x05:
+            assert argument < 4, f"{where}: restore argument"
+            assert bool(argument >> 1 & 1) == (model.newest_slot is None), f"{where}: no-slot flag"
             strobe, taps = model.restore()
             assert words[position] == int(strobe), f"{where}: restore strobe"
             if strobe:
