@@ -6,7 +6,7 @@ ECO_WORK := $(CURDIR)/build/eco/$(ECO_NAME)
 ECO_RTL_LIST := $(ECO_WORK)/files.f
 ECO_RTL_STAMP := $(STAMPS)/eco_rtl.sum
 
-.PHONY: eco-rtl test-1.1 bench-1.1
+.PHONY: eco-rtl test-1.1 bench-1.1 power-gates-1.1
 
 # patched copy of rtl/, with a file list in the order of rtl/files.f
 eco-rtl: $(ECO_RTL_LIST)
@@ -27,6 +27,10 @@ test-1.1: $(ECO_RTL_LIST)
 
 bench-1.1: $(ECO_RTL_LIST)
 	signoff run signoff/iqc_1_1.toml --only design,bench -j $(SIGNOFF_THREADS) --out build/signoff/bench-1.1
+
+# the 1.1 runs with the clock gates probed, on the patched RTL or on NETLIST=
+power-gates-1.1: $(ECO_RTL_LIST)
+	$(MAKE) power-gates RTL_LIST=$(ECO_RTL_LIST) POWER_DESIGN=eco/design-1.1.json
 
 # synthesis of the 1.1 RTL: the netlist that equivalence holds the ECO netlist to
 ECO_SYNTH_DIR := $(ECO_WORK)/synth
@@ -77,12 +81,17 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
 # spares that the change uses, and the stage table goes to a file of its own
 ECO_STAGE_TABLE := $(CURDIR)/runs/update_path_1.1.rst
 ECO_OWN_VARS = ROUTED_RESULTS=$(ECO_RESULTS) SPARE_CHANGE=$(ECO_RESULTS)/metal_eco.txt STAGE_TABLE=$(ECO_STAGE_TABLE) \
-  LAYOUT_SYNTH_DIR=$(SYNTH_DIR) RTL_LIST=$(ECO_RTL_LIST) SYNTH_DIR=$(ECO_SYNTH_DIR)
+  LAYOUT_SYNTH_DIR=$(SYNTH_DIR) RTL_LIST=$(ECO_RTL_LIST) SYNTH_DIR=$(ECO_SYNTH_DIR) POWER_DESIGN=eco/design-1.1.json
 
 .PHONY: own-checks-1.1
 
+# The gate rules also run on the changed layout's netlist, which sign-off's bench
+# checks at the memory pins only.
 own-checks-1.1: eco-gds eco-synth
-	$(MAKE) --no-print-directory own-checks $(ECO_OWN_VARS)
+	@status=0; \
+	$(MAKE) --no-print-directory own-checks $(ECO_OWN_VARS) || status=1; \
+	$(MAKE) --no-print-directory power-gates $(ECO_OWN_VARS) NETLIST=$(ECO_RESULTS)/6_final.v || status=1; \
+	exit $$status
 
 # the whole sign-off run on the changed layout, then the own checks on it
 .PHONY: signoff-1.1 views-1.1 release-1.1
