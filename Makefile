@@ -12,9 +12,11 @@ SIGNOFF_THREADS ?= 8
 SIGNOFF_OUT ?= build/signoff/test
 SIGNOFF_RUN_ARGS ?=
 
-# the project's test: model self-test, then sign-off's lock, design, bench, mutant and coverage checks
+# the project's test: model self-test, then sign-off's lock, design, bench, mutant and
+# coverage checks, on the 1.0 RTL and then on the 1.1 RTL with its power rules
 test: model-test
 	signoff run signoff/iqc.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)
+	$(MAKE) --no-print-directory test-1.1
 
 model-test:
 	python3 -m unittest discover -s tests/model

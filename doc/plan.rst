@@ -832,6 +832,41 @@ rounded taps in time for the prediction of slot ``n+3`` and never for slot
 table of the run records. Later RTL changes need a reason from a report, a
 review or a failing test.
 
+Release 1.1
+-----------
+
+Release 1.1 is the first change after release, and it is metal-only. It keeps
+every cell and place of the 1.0 layout, fill included, with its ports, pins,
+outline and clock tree, and brings the two loop gates and the filtered-reference
+banks within the power rules (*Power rules*). The RTL change is a patch to the
+1.0 RTL (``eco/rtl-1.1.patch``), which make applies to a copy, so that the 1.0
+sources stay as they are and still build the 1.0 layout.
+
+The change is made by hand in the routed 1.0 database, since no tool computes a
+functional patch. We read the synthesized 1.0 netlist around the three
+registers whose next state changes and rewire it as follows:
+
+* ``u_sequencer.loop_clk_en``: its AO221 takes the tap unit's busy term on one
+  input, which goes to the tie-low net of the nearest spare cluster.
+* The used-slot term: two NAND2, a NOR2 and an AOI21 of one cluster form
+  ``valid[7] | ... | valid[11]`` from the flops' inverted outputs.
+* ``u_sequencer.fr0_ce`` and ``u_sequencer.fr1_ce``: synthesis shares each
+  bank's write-or-read term with the bank's address register, so the new enable
+  term is built beside it (an AO21, a NOR2 and an inverter for bank 0, an AOI21
+  and an AO22 for bank 1) and feeds only the enable flop's AND gate.
+
+Each group takes its spares from the nearest cluster that holds all the kinds
+it needs, measured from the centre of the pins that it connects. The ECO script
+(``eco/metal_eco.tcl``) checks the cell types and connections that it relies on
+before it edits anything, and fails when the layout differs. Only the nets that
+change are routed again. The detailed router otherwise also moves wires of
+untouched nets beside the new ones, so the nets within 10 um of a changed net's
+pins are held as special nets while it runs. A second routing pass with nothing
+held must then find no violation, and every other net must keep its wire
+exactly. Sign-off proves the changed netlist equal to the synthesized 1.1
+netlist and to the 1.1 RTL, and holds the base layers, ports, pins, pin order,
+outline and clock tree to the 1.0 layout.
+
 Verification
 ------------
 
