@@ -49,7 +49,7 @@ name = "fakeram7_64x28"
 model = ["macros/iqc_power_probe_pkg.sv", "macros/fakeram7_64x28.sv"]
 
 [power]
-workload = "case=workload"
+workload = "case=workload,power_rules=1.1"
 
 # scan is stitched after placement
 [[inserted]]
