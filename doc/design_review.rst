@@ -261,3 +261,95 @@ only a statement in the plan and a test, and one added a ``STATUS`` bit.
        newest slot. The RTL change is limited to that status output.
      - bench ``tap_store`` (tag 0 after the wrap, before and after a core
        reset) and ``restore`` (a random store with no intact slot)
+
+Release 1.1 review
+------------------
+
+Release 1.1 brings the RTL within the power rules. The loop enable no longer
+follows the tap unit, and the banks are enabled only for used slots. With the
+loop gates no longer held open by the tap unit, we worked through every case
+in which they had covered something else. None needed a further change, and
+each is now a directed test whose effect the bench shows at the pins. The runs
+pass ``+power_rules=1.1``, and the gate parts run in ``make power-gates-1.1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A restore that reaches the core during an update pass is served after
+       it. If the restore cut the loop enable short, the last slots' updates
+       would stay in the pipeline, and a load through a closed gate would be
+       lost.
+     - high
+     - None needed. The update pass keeps the loop enable, and the
+       precompensator gate takes each load and the edge after it.
+     - bench ``restore`` (flags 5 and 7), ``enables`` (flag 5 with the loop
+       off), ``triggers`` (restores in the filter pass): both loop gates open
+       at all 346 update-pass edges, then the precompensator gate open at the
+       21 edges after the 20 loads
+   * - P2
+     - A core reset that falls during a tap unit access no longer finds the
+       loop gates open, so only the reset override opens them for the reset.
+     - high
+     - None needed. The override does not depend on the loop enable.
+     - bench ``core_reset``, ``restore``, ``tap_store`` (``WINDOW_CUT``): the
+       reset sampled low inside a commit's writes, no memory enabled from
+       ``r0 + 4`` to ``r1 + 3`` and every gate open from ``r0 + 3`` to
+       ``r1 + 4``
+   * - P3
+     - A core reset in the filter pass meets the filter gate open and the loop
+       gates closed, and each must be open for the reset.
+     - medium
+     - None needed.
+     - bench ``core_reset``: a reset in the filter pass and one in the update
+       pass, each seen in its pass, with the same reset checks as P2
+   * - P4
+     - A restore that finds no slot opened both loop gates for one edge in
+       1.0, with nothing to load.
+     - low
+     - Removed with the loop enable's tap unit term.
+     - bench ``restore``: the two restores that the model marks as finding no
+       slot read no store word, load nothing and open no loop gate
+   * - P5
+     - Start-up after a core reset loads the precompensator accumulators with
+       the loop gates no longer held open by the tap unit.
+     - high
+     - None needed. The precompensator gate takes every load.
+     - every ``CORE_RESET`` of ``core_reset``, ``restore`` and ``tap_store``:
+       one scan of 63 words, a load of 20 exactly when the model finds an
+       intact slot, the precompensator gate open at its 21 edges, and no other
+       loop-gate edge
+   * - P6
+     - A commit reads the accumulators and writes the store while the loop
+       gates are now closed.
+     - medium
+     - None needed. The commit reads registers and clocks no gated one.
+     - every window with ``precomp_enable``: one burst of 22 writes ending at
+       the strobe, with no loop-gate edge outside the update pass
+   * - P7
+     - A window with no used slot must leave both banks disabled in its filter
+       pass, where 1.0 wrote 192 and 128 words.
+     - low
+     - Removed with the banks' used-slot enable.
+     - bench ``absent``: the two windows with no used slot write nothing to
+       either bank, and the passes still run
+   * - P8
+     - A window with every slot used must keep all 192 and 128 writes.
+     - medium
+     - None needed.
+     - bench ``absent`` (positions 4 and 1019), ``workload`` and most cases:
+       192 and 128 writes in the filter pass
+   * - P9
+     - A window dropped while armed or in capture has no passes, so neither
+       bank nor any pass gate may move for it.
+     - medium
+     - None needed.
+     - bench ``restore`` (``RESTORE`` while armed, flag 4): no window memory
+       access and no filter, identification or staging gate edge after the
+       drop
