@@ -119,7 +119,8 @@ reset-sim: $(VERIF_CELL_MODELS)
 # may not bind into the design, so only this check covers the gates. POWER_DESIGN
 # gives the runs and RTL_LIST the RTL; NETLIST= runs a netlist with the cell models.
 POWER_DESIGN ?= design.json
-POWER_DIR = $(VERIF_DIR)/power_gates
+POWER_DIR ?= $(VERIF_DIR)/power_gates
+POWER_RUNS ?= .
 POWER_BENCH = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(POWER_DESIGN)'))['bench']['files']))")
 # the bench imports the RTL's package, which a netlist does not carry
 POWER_DUT = $(if $(NETLIST),$(abspath $(filter %_pkg.sv,$(RTL_FILES)) $(NETLIST)),$(abspath $(RTL_FILES)))
@@ -132,7 +133,8 @@ power-gates: $(VERIF_CELL_MODELS)
 	mkdir -p $(POWER_DIR)
 	printf '%s\n' $(VERIF_CELL_MODELS) $(VERIF_MACRO_MODELS) $(POWER_DUT) $(abspath $(POWER_BENCH)) \
 	  $(CURDIR)/tb/iqc_tb_gate_probes.sv > $(POWER_DIR)/files.f
-	$(PYTHON) -c "import json; print('\n'.join(json.load(open('$(POWER_DESIGN)'))['bench']['plusargs']))" > $(POWER_DIR)/runs.txt
+	$(PYTHON) -c "import json; print('\n'.join(json.load(open('$(POWER_DESIGN)'))['bench']['plusargs']))" \
+	  | grep -E -- '$(POWER_RUNS)' > $(POWER_DIR)/runs.txt || (echo "power-gates: no run matches $(POWER_RUNS)"; exit 1)
 	@echo "power-gates: $(POWER_DESIGN) on $(if $(NETLIST),the netlist $(NETLIST),the RTL of $(RTL_LIST))"
 	@period=$$($(PYTHON) -c "import json; print(json.load(open('$(POWER_DESIGN)'))['clocks'][0]['period_ns'])"); \
 	status=0; run=0; \
@@ -143,6 +145,7 @@ power-gates: $(VERIF_CELL_MODELS)
 	  if [ $$? -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log && \
 	     grep -q '^power rules: clock gates checked' $$log; then \
 	    echo "power-gates: $$args: $$(grep '^power rules: clock gates' $$log)"; \
+	    grep -h '^power totals' $$log; \
 	  else \
 	    echo "power-gates: $$args: failed, see $$log"; grep -h 'BENCH FAIL' $$log; status=1; \
 	  fi; \
