@@ -123,3 +123,12 @@ PYTHON_EXE ?= python3
 eco-picture:
 	$(PYTHON_EXE) scripts/eco_picture.py --base-def $(FLOW_RESULTS)/6_final.def --changed-def $(ECO_RESULTS)/6_final.def \
 	  --change $(ECO_RESULTS)/metal_eco.txt --lef-dir $(PLATFORM_DIR)/lef --output $(CURDIR)/runs/eco_1.1.png
+
+# memory accesses and gate-open edges of the workload, with the gates probed, on the
+# 1.0 RTL and then the 1.1 RTL
+.PHONY: power-totals
+
+power-totals: $(ECO_RTL_LIST)
+	$(MAKE) --no-print-directory power-gates POWER_RUNS=case=workload POWER_DIR=$(VERIF_DIR)/power_totals_1.0
+	$(MAKE) --no-print-directory power-gates POWER_RUNS=case=workload POWER_DIR=$(VERIF_DIR)/power_totals_1.1 \
+	  RTL_LIST=$(ECO_RTL_LIST) POWER_DESIGN=eco/design-1.1.json
