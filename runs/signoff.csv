@@ -15,3 +15,19 @@ iqc,synth_cells,58322
 iqc,timed_endpoints,30580
 iqc,update_margin_cycles,12
 iqc,wire_length_um,391700
+iqc_1_1,bench_interval,5
+iqc_1_1,bench_update_cycles,708
+iqc_1_1,cell_area_um2,9165.92
+iqc_1_1,core_area_um2,23755.3
+iqc_1_1,die_area_um2,25114.4
+iqc_1_1,excepted_endpoints,308
+iqc_1_1,exceptions,16
+iqc_1_1,hold_slack_ns,0.01342
+iqc_1_1,max_delays_ns,14.8889
+iqc_1_1,period_ns,0.8889
+iqc_1_1,power_mw,33.3799
+iqc_1_1,setup_slack_ns,0.035572
+iqc_1_1,synth_cells,58517
+iqc_1_1,timed_endpoints,30580
+iqc_1_1,update_margin_cycles,12
+iqc_1_1,wire_length_um,391927
