@@ -25,6 +25,9 @@ run                            commit   stage reached           WNS (ps)  TNS (p
 2026-12-20-closure, first      3f8d3fb  GDS, whole sign-off     +35.3     0         +12.7      2         0      9,164
 2026-12-20-closure             98a70ce  GDS, whole sign-off     +35.6     0         +13.4      0         0      9,166
 2026-12-20-release-1.0         f8ff0df  GDS, release sign-off   +35.6     0         +13.4      0         0      9,166
+2026-12-20-eco-1.1, first      7a02bbb  metal ECO, equivalence  n/a       n/a       n/a        n/a       n/a    9,166
+2026-12-20-eco-1.1, second     e15ebba  metal ECO, subset       +35.6     0         +13.4      n/a       0      9,166
+2026-12-20-eco-1.1             37ebfb4  metal ECO, whole        +35.6     0         +13.4      n/a       0      9,166
 =============================  =======  ======================  ========  ========  =========  ========  =====  ==========
 
 The spare-cell layout passed 17 sign-off checks, all that the spares touch. Its
@@ -45,3 +48,8 @@ budget, which the SDC of ``fc2d0fd`` makes false. The layout itself did not chan
 The interval and placement rows read slack with ideal clocks on placement wire
 estimates (synthesis's own estimate for the interval row, at ``I = 5``), and n/a
 marks what the stage had not reached. The whole sign-off run ended in SIGNOFF PASS.
+
+The 1.1 rows are metal-only changes of the 1.0 layout, so no global route ran
+and their overflow is n/a. The first failed sign-off's equivalence check on the
+banks' address registers, the second moved one untouched net, and the third
+passed one whole sign-off run (run 2026-12-20-eco-1.1).
