@@ -229,6 +229,23 @@ to connect a pin to a dont_touch net. A change therefore clears the mark
 (``setDoNotTouch 0``) on each spare and tie net that it rewires, before it
 moves an input from the tie net to its new net.
 
+Release 1.1 uses nine of the spares, in clusters x7y3 (``nand2_0``,
+``nand2_1``, ``nor2_0``, ``aoi21_0``) and x4y3 (``ao21_0``, ``nor2_0``,
+``inv_1``, ``aoi21_0``, ``ao22_0``), and connects one more input to the tie-low
+net of cluster x1y1. The change's report, ``metal_eco.txt`` in the 1.1 results
+folder, lists them, and 603 spares are left for later changes.
+
+Release 1.1
+-----------
+
+Release 1.1 changes nothing that the top level sees at the block's boundary.
+The ports, pins, outline, clock tree and port timing are those of 1.0, and so
+is every cell and its place. Its abstract equals the one this checkout writes
+for the 1.0 layout, which differs from the abstract delivered with 1.0 only in
+the ``EXCEPTPGNET`` of the M8 and M9 obstructions (see Placement). A top that
+took the 1.0 views takes the 1.1 GDS, netlist, SPEF and timing models, and the
+new abstract if it still has the one delivered with 1.0.
+
 Power
 -----
 
@@ -236,9 +253,9 @@ The static IR drop limit of 3% per rail applies to this block's own grid, fed
 at its M9 pins. The drop in the top's grid adds to it, so the top must keep its
 own share within what is left of the chip's budget. Fed ideally at every M9
 strap, the block drops 2.53% on ``VDD`` and 2.36% on ``VSS``, which leaves the
-top 0.47% on ``VDD``. One copy takes 33.5 mW on the sustained workload. Both
-figures are estimates, because the memories' power is only what their views
-state.
+top 0.47% on ``VDD``. One copy takes 33.5 mW on the sustained workload in
+1.0 and 33.4 mW in 1.1. These figures are estimates, because the memories'
+power is only what their views state.
 
 Open items
 ----------

@@ -10,6 +10,49 @@ level `iqc`, at 1.125 GHz, and the DSP places one copy per polarization.
 
 <img src="runs/layout_small.png" width="360" alt="routed iqc">
 
+## Release 1.1
+
+Release 1.1 is commit `b15e8bf`. It is a metal-only change of the 1.0
+layout that brings the loop clock gates and the filtered-reference bank enables
+within the specification's power rules. The loop enable no longer stays on
+while the tap unit works, and both banks are enabled only for used slots. The
+RTL change is a patch on 1.0 (`eco/rtl-1.1.patch`), and `eco/metal_eco.tcl`
+makes it in the routed 1.0 database with nine spare cells of two clusters and
+one input moved to a tie-low net, then routes the 29 nets that change and no
+other. No cell is added, removed, moved or resized, so the base layers are those
+of 1.0, and so are the ports, pins, outline and clock tree. The change touches
+M1 to M7 and their vias, and not M8 or M9.
+
+`make release-1.1` on a clean checkout, with an empty build folder and HOME,
+rebuilt the 1.0 layout, applied the change, passed one whole sign-off run at
+the release bars with `[frozen]` holding the layout to 1.0 (SIGNOFF PASS,
+every figure equal to `runs/signoff.csv`), passed every own check on the
+changed layout, and wrote the views, whose abstract equals the 1.0 layout's
+(run 2026-12-20-release-1.1).
+
+| figure | 1.0 | 1.1 |
+|---|---|---|
+| setup slack, SS | +35.6 ps | +35.6 ps |
+| hold slack, FF | +13.4 ps | +13.4 ps |
+| spare cells free | 612 | 603 (NAND2 2, NOR2 2, AOI21 2, AO21, AO22 and INV in use) |
+| nets routed by the change | | 29 |
+| bank 0 and bank 1 accesses per workload window | 381.8 and 254.5 | 379.5 and 253.0 |
+| loop-gate open edges per workload window | 377.4 | 346.0 |
+| power on the workload (estimate) | 33.54 mW | 33.38 mW |
+| update delay, stage table | 17 cycles | 17 cycles, unchanged |
+| mutants, default draw and `--seed 2` | 30/30, 20/20 and 29/30, 20/20 | the same on the 1.1 RTL |
+
+The memories' power is a stated figure that does not count accesses, so
+sign-off's power shows only the loop gates' saving (run 2026-12-20-eco-1.1).
+The hand-off views of 1.1 carry a corrected abstract, in which the M8 and M9
+obstructions let the top's supply grid reach the straps (`EXCEPTPGNET`). It
+differs from the abstract delivered with 1.0 in those two lines, and equals
+what this checkout writes for the 1.0 layout.
+
+`make release` still rebuilds and signs off the 1.0 layout from this checkout,
+and its views carry the same corrected abstract. The 1.0 deliverables as
+delivered are rebuilt by `make release` on a checkout of commit `f8ff0df`.
+
 ## Release 1.0
 
 Release 1.0 is commit `f8ff0df`. `make release` on a clean checkout of it, with
@@ -80,14 +123,19 @@ they run are listed in `tools/README.rst`.
 
 | command | what it does |
 |---|---|
-| `make test` | model self-test, then sign-off's lock, design, bench, mutant and coverage checks (the CI's test) |
+| `make test` | model self-test, then sign-off's lock, design, bench, mutant and coverage checks on the 1.0 RTL and on the 1.1 RTL (the CI's test) |
 | `make ci-flow` | synthesis and placement, then the floorplan, placed-design, early sign-off and equivalence checks |
 | `make gds` | the layout to the merged GDS |
 | `make signoff` | the layout, one whole sign-off run, then the project's own checks |
 | `make views` | the hand-off views: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC, with their manifest, then the trial top that reads them and lands a supply grid on both copies |
 | `make views VIEW_RESULTS=DIR VIEW_DIR=DIR TRIAL_DIR=DIR` | the same from another folder of final results, such as a metal-only release's, into folders of its own |
 | `make compare-lef LEF_BASE=FILE LEF_NEW=FILE` | two releases' abstracts, equal when they match line by line without comment lines, otherwise the difference and a failure |
-| `make release` | `make signoff` at sign-off's release bars, then `make views` |
+| `make release` | `make signoff` at sign-off's release bars, then `make views` (release 1.0) |
+| `make eco-gds` | the 1.0 layout, then the metal-only change of 1.1 on it, to its GDS |
+| `make signoff-1.1` | the 1.1 layout, one whole sign-off run with `signoff/iqc_1_1.toml`, then the own checks on it |
+| `make views-1.1` | the views of 1.0 and of 1.1, each with its trial top, and the two abstracts compared |
+| `make release-1.1` | `make signoff-1.1` at sign-off's release bars, then `make views-1.1` |
+| `make power-totals` | memory accesses and gate-open edges of the workload on the 1.0 and 1.1 RTL |
 
 `build/` holds every generated file and is never committed. Each stage reruns
 only when the content of its inputs changes.
@@ -104,10 +152,15 @@ only when the content of its inputs changes.
   draw) survives sign-off's mutant check, because sign-off's bench may not
   reach the clock gates. `make power-gates`, one of the project's own checks,
   probes the gates on the RTL and catches it (run 2026-12-20-mutants).
-- The power rules of the specification name two things the RTL does beyond
-  them: both loop gates stay open while the tap unit works, and the filter
-  engine writes the filtered words of unused slots. The bench counts both and
-  reports them, and the RTL is left as frozen.
+- In 1.0 the RTL goes beyond two power rules of the specification (the loop
+  gates during tap unit work, and bank writes of unused slots). Release 1.1
+  brings both within the rules, and its bench fails on either.
+- A bench variant that moved later requests by a few cycles made sign-off's
+  simulator fail the `tap_store` run after a 4-cycle core reset, with
+  `cfg_in_ready` high while a response was still due, on the 1.0 and 1.1 RTL
+  alike. The project's own simulator passed the same runs. The released bench
+  does not reach that phase, and the cause is not known yet
+  (run 2026-12-20-bench-1.1).
 - The intact test of a tap store slot reads the marker, the tag, its
   complement and the tag bits of each data word, not the accumulator bits. An
   upset in the 24 accumulator bits of a data word therefore passes, and a
@@ -129,6 +182,8 @@ only when the content of its inputs changes.
 - `doc/integration.rst`: what the top level needs to place, connect and time
   the block
 - `doc/design_review.rst`: the review findings and what covers each
+- `eco/`: release 1.1, the RTL patch, the metal-only change, its make include
+  and design description (`signoff/iqc_1_1.toml` is its sign-off configuration)
 - `runs/`: the run table (`runs.rst`), run records, the update-path stage
   table and the sign-off figures (`signoff.csv`)
 - `tests/cases/README.rst`: the test vectors and the bench runs
