@@ -28,6 +28,7 @@ run                            commit   stage reached           WNS (ps)  TNS (p
 2026-12-20-eco-1.1, first      7a02bbb  metal ECO, equivalence  n/a       n/a       n/a        n/a       n/a    9,166
 2026-12-20-eco-1.1, second     e15ebba  metal ECO, subset       +35.6     0         +13.4      n/a       0      9,166
 2026-12-20-eco-1.1             37ebfb4  metal ECO, whole        +35.6     0         +13.4      n/a       0      9,166
+2026-12-20-release-1.1         b15e8bf  metal ECO, release      +35.6     0         +13.4      n/a       0      9,166
 =============================  =======  ======================  ========  ========  =========  ========  =====  ==========
 
 The spare-cell layout passed 17 sign-off checks, all that the spares touch. Its
