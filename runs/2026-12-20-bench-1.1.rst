@@ -125,13 +125,78 @@ alike::
     core reset for 4 cycles, 3 commands since the last one
     BENCH FAIL: cfg_in_ready high while a response is still due (configuration streams, management edge 3901, time 15601000)
 
-The simulator of the own checks passed the same runs. We did not find the
-cause, because a traced build of sign-off's bench took too long to compile. The configuration
-unit is not part of the 1.1 change, and the bench now keeps the 1.0 timing, so
-this run no longer reaches that phase. It stays open. A short core reset at
-that phase of a request may answer too early, or the stream check may be too
-strict there, and only a sweep of the reset's phase against the first request
-after it will tell.
+The simulator of the own checks passed the same runs.
+
+The cause is in the bench, and the RTL answers as the interface specification
+asks. After a core reset the bench raises the first request word at once, at
+the falling edge of ``clk_core`` that releases the reset. The core period
+(889 ps at 1 ps resolution) and the 4 ns management period put one falling edge
+in 4,000 exactly on a rising edge of ``clk_mgmt``, and with the shifted timing
+the release of the last 4-cycle reset in ``tap_store`` fell on one, at
+15,597,370 ps. The request word is a nonblocking drive, so the design and
+every monitor should see the old ``cfg_in_valid`` at that edge. Sign-off's
+simulator showed the new value to the bench's own ``clk_mgmt`` processes and
+the old one to the design. A trace added to a scratch copy of the shifted
+bench shows the split (``TRM`` lines are printed by a bench process at each
+rising edge of ``clk_mgmt``, ``st`` and ``req`` are the management side's
+state and request level)::
+
+    TRV 15597370 valid 1 rstc 1
+    TRM 15597370 me3900 ce17545 | valid 1 data 40ea0004 ready 1 | ovalid 0 oready 1 odata 00030041 | st 0 req 0 ack 0 cready 1 rstc 1
+    TRM 15601370 me3901 ce17549 | valid 0 data 915dd322 ready 1 | ovalid 0 oready 0 odata 00030041 | st 0 req 0 ack 0 cready 1 rstc 1
+    BENCH FAIL: cfg_in_ready high while a response is still due (configuration streams, management edge 3901, time 15601000)
+
+The stream monitor counted the STATUS read as taken at edge 3900, and the
+bench dropped ``cfg_in_valid`` for the same reason, but the management side
+stayed in its header state with no request raised, so ``cfg_in_ready`` was
+rightly high at edge 3901. The request never reached the core, which is why
+neither the reset's phase nor the RTL's handling of requests in flight matters
+here. ``short_resets_across_requests`` in the ``core_reset`` run already sweeps
+a shortest core reset across a read, a write and a trigger in steps of one core
+cycle, and both simulators agree with the specification there (OK and run
+before the reset, ``RESET`` with no effect, or run after it).
+
+The bench now raises such a word one core cycle later when the falling edge is
+exactly on a rising edge of ``clk_mgmt``, and ``+release_sweep`` adds a scene
+of nine shortest resets released one core cycle apart around such an edge,
+each followed at once by a STATUS read. In all nine the read was taken within
+one management cycle of the release and answered ``OK`` after start-up. A
+4-cycle reset is over before ``cfg_in_ready`` falls at the fifth ``clk_mgmt``
+edge after ``r0``, so the interface specification's row for a request while
+the core is in reset holds only from that edge on, as its ready figure says.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - sign-off's simulator
+     - simulator of the own checks
+   * - ``tap_store`` with the shifted timing, old bench
+     - fails at management edge 3901
+     - passes
+   * - ``tap_store`` with the shifted timing, fixed bench
+     - passes, 5 windows committed
+     - passes
+   * - ``core_reset +release_sweep``, without the fix
+     - fails with the same message at the reset released 0 ps after a
+       ``clk_mgmt`` edge (step 0)
+     - passes, the word taken one management cycle later at step 0
+   * - ``core_reset +release_sweep``, fixed bench
+     - passes, one word moved
+     - passes, one word moved, taken at the same edge as before
+
+On the fixed bench ``make test`` passed at 4 threads. Each of the twelve runs
+prints the same lines as before apart from the line that counts moved words,
+which reads 0 in all of them, so their timing is unchanged. The 1.0 rules gave
+mutants 30 of 30 and 20 of 20 and coverage of 945 of 945 lines and 412 of 412
+branches, and the 1.1 rules gave 30 of 30, 20 of 20, 945 of 945 and 414 of 414.
+
+The shifted bench and the sweep without the fix were scratch copies and are
+not committed. The bench still lowers and raises ``rst_core_n`` at falling
+edges of ``clk_core``. The design samples it only on ``clk_core``, but the
+stream check samples it on ``clk_mgmt``, so at such an edge the two simulators
+can place a core reset one management edge apart in that check. Its windows
+allow one edge at each end, and no run failed on it, but this was not swept.
 
 Not checked
 -----------
