@@ -107,7 +107,8 @@ A word moves on a stream when ``valid`` and ``ready`` are both high at a rising
 edge of ``clk_mgmt``. ``cfg_in_ready`` may be high before ``cfg_in_valid``.
 ``cfg_out_valid`` stays high with its word unchanged until it is accepted.
 ``tap_data`` and ``tap_strobe`` reset to zero. ``cfg_in_ready`` and
-``cfg_out_valid`` are low while either domain is in reset.
+``cfg_out_valid`` are low while the management domain is in reset, and after a
+core reset as the second figure below gives.
 
 Two figures fix when ``cfg_in_ready`` returns, at the clock frequencies above.
 A reset of either side during a request, or a request still in flight when the
@@ -302,7 +303,7 @@ Requests that meet
    * - read of ``MODEL_TAP``, ``PRECOMP_TAP`` or the error powers during a window
      - returns the value at the cycle the core executes the read; which update it includes is not specified, and during an update pass the error powers hold the running sum of that window
    * - any request while the core is in reset
-     - not accepted: ``cfg_in_ready`` is low
+     - not accepted from the fifth ``clk_mgmt`` edge after ``r0`` on, where ``cfg_in_ready`` is low (After a core reset). A request taken between ``r0`` and that edge is answered as one in flight (next row) when its request level is already up as the core side's reset begins, and otherwise it is sent into the reset and executes once the core side is ready again
    * - request in flight when a core reset starts
      - response with status ``RESET``, no effect
    * - write whose data word is still to come when a core reset starts

@@ -201,7 +201,10 @@ What stays open
   estimates on typical-only SRAM views.
 * Mutant 21 of the ``--seed 2`` draw (the identification gate held open) is
   still caught only by the project's ``power-gates`` check.
-* The stream check's failure after a short core reset in a bench variant
-  (run 2026-12-20-bench-1.1) has no known cause yet.
+* A bench variant failed the stream check after a short core reset. It was
+  found after this release to be a race in the bench, between a request word
+  and a coinciding ``clk_mgmt`` edge, not a fault of the RTL, and the bench
+  was fixed in a later commit without changing any of the twelve runs (run
+  2026-12-20-bench-1.1).
 * Clock skew 36.9 ps at SS, DRC on 54 of 270 windows, and pins that may move
   between full layouts stay as in 1.0.

@@ -155,12 +155,13 @@ only when the content of its inputs changes.
 - In 1.0 the RTL goes beyond two power rules of the specification (the loop
   gates during tap unit work, and bank writes of unused slots). Release 1.1
   brings both within the rules, and its bench fails on either.
-- A bench variant that moved later requests by a few cycles made sign-off's
-  simulator fail the `tap_store` run after a 4-cycle core reset, with
-  `cfg_in_ready` high while a response was still due, on the 1.0 and 1.1 RTL
-  alike. The project's own simulator passed the same runs. The released bench
-  does not reach that phase, and the cause is not known yet
-  (run 2026-12-20-bench-1.1).
+- The bench moves its inputs on falling edges of `clk_core`, and one such edge
+  in about 4,000 lies exactly on a rising edge of `clk_mgmt`. Sign-off's
+  simulator then showed a request word to the bench's monitors and not to the
+  design, and failed a shifted `tap_store` run. The bench now raises such a
+  word one core cycle later and counts how often it does (0 in every run).
+  The reset itself is still moved on those edges, and the stream check's one
+  edge of slack there was not swept (run 2026-12-20-bench-1.1).
 - The intact test of a tap store slot reads the marker, the tag, its
   complement and the tag bits of each data word, not the accumulator bits. An
   upset in the 24 accumulator bits of a data word therefore passes, and a
