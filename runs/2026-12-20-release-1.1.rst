@@ -191,6 +191,16 @@ obstructions (run 2026-12-20-views-1.1). The views of 1.1, from
      - fd2fed1a9b9b
      - clocks clk_core, clk_mgmt
 
+Release 1.0 from the same checkout
+----------------------------------
+
+``make release`` on a fresh clone of commit ``c22b340``, with an empty build
+folder and HOME, rebuilt the 1.0 layout and passed its release run, the own
+checks and the trial top, in 20 minutes::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS iqc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
 What stays open
 ---------------
 

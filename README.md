@@ -49,8 +49,10 @@ obstructions let the top's supply grid reach the straps (`EXCEPTPGNET`). It
 differs from the abstract delivered with 1.0 in those two lines, and equals
 what this checkout writes for the 1.0 layout.
 
-`make release` still rebuilds and signs off the 1.0 layout from this checkout,
-and its views carry the same corrected abstract. The 1.0 deliverables as
+`make release` still rebuilds and signs off the 1.0 layout from this checkout:
+on a clean checkout of commit `c22b340` it passed sign-off at the release bars
+(28 checks, all 18 recorded 1.0 figures equal), every own check and the trial
+top, in 20 minutes. Its views carry the same corrected abstract. The 1.0 deliverables as
 delivered are rebuilt by `make release` on a checkout of commit `f8ff0df`.
 
 ## Release 1.0
