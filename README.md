@@ -30,6 +30,11 @@ every figure equal to `runs/signoff.csv`), passed every own check on the
 changed layout, and wrote the views, whose abstract equals the 1.0 layout's
 (run 2026-12-20-release-1.1).
 
+The 1.0 column comes from the run 2026-12-20-closure (commit `98a70ce`), the
+1.1 column from the run 2026-12-20-eco-1.1 (commit `37ebfb4`), which the
+release run repeated, and the workload counts from `make power-totals` at the
+same commit.
+
 | figure | 1.0 | 1.1 |
 |---|---|---|
 | setup slack, SS | +35.6 ps | +35.6 ps |
