@@ -33,7 +33,8 @@ changed layout, and wrote the views, whose abstract equals the 1.0 layout's
 The 1.0 column comes from the run 2026-12-20-closure (commit `98a70ce`), the
 1.1 column from the run 2026-12-20-eco-1.1 (commit `37ebfb4`), which the
 release run repeated, and the workload counts from `make power-totals` at the
-same commit.
+same commit. The `--seed 2` draws come from the runs 2026-12-20-mutants and
+2026-12-20-bench-1.1.
 
 | figure | 1.0 | 1.1 |
 |---|---|---|
