@@ -1,7 +1,10 @@
 # Lofoten-IQC functional mode (ps, fF)
 
 # core clock
-create_clock -name clk_core -period 888.9 [get_ports clk_core]
+# 888.9 ps (1.125 GHz) for releases 1.0 and 1.1. The 1.2 GHz speed grade reads this file
+# with IQC_CORE_PERIOD = 833.3 in the environment, which the grade's flow and sign-off set.
+set core_period [expr {[info exists ::env(IQC_CORE_PERIOD)] ? $::env(IQC_CORE_PERIOD) : 888.9}]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 25 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
@@ -62,7 +65,7 @@ set_output_delay {*}$mgmt_edge -min 0 $config_outputs
 # resets
 # Each reset port is asynchronous to its clock and lands on a two-flop synchronizer,
 # so the wire is bounded by one period of its own clock and has no hold check.
-set_max_delay 888.9 -ignore_clock_latency -from [get_ports rst_core_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 set_max_delay 4000 -ignore_clock_latency -from [get_ports rst_mgmt_n]
 set_false_path -hold -from [get_ports rst_mgmt_n]
@@ -71,8 +74,8 @@ set_false_path -hold -from [get_ports rst_mgmt_n]
 # Requests and acknowledges cross by four-phase handshakes into two-flop synchronizers,
 # and the data stays stable while the request is up. One core period bounds each path,
 # and the two clocks have no phase relation, so hold is not checked between them.
-set_max_delay 888.9 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_mgmt]
-set_max_delay 888.9 -ignore_clock_latency -from [get_clocks clk_mgmt] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_mgmt]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_mgmt] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_mgmt]
 set_false_path -hold -from [get_clocks clk_mgmt] -to [get_clocks clk_core]
 

@@ -324,7 +324,8 @@ if {$corner eq "typical"} {
   set path_delay [dict get {slow max fast min} $corner]
 
   # clocks, budgets, drivers and loads as in the block's functional constraints
-  create_clock -name clk_core -period 888.9 [get_ports {r0_clk_core my_clk_core}]
+  set core_period [expr {[info exists ::env(IQC_CORE_PERIOD)] ? $::env(IQC_CORE_PERIOD) : 888.9}]
+  create_clock -name clk_core -period $core_period [get_ports {r0_clk_core my_clk_core}]
   create_clock -name clk_mgmt -period 4000 [get_ports {r0_clk_mgmt my_clk_mgmt}]
   set_clock_uncertainty -setup 25 [get_clocks clk_core]
   set_clock_uncertainty -hold 8 [get_clocks clk_core]
