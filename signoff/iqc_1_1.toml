@@ -12,7 +12,7 @@ gds = "build/flow/results/asap7/iqc/eco_1_1/6_final.gds"
 start = "build/flow/results/asap7/iqc/base/6_final.def"
 keep = ["ports", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M8", "M9"]
-reason = "release 1.1 is a metal-only change: spare cells are connected and 22 nets routed again on M1 to M7, and the supply straps on M8 and M9 stay as they are"
+reason = "release 1.1 is a metal-only change: spare cells are connected and 29 nets routed again on M1 to M7, and the supply straps on M8 and M9 stay as they are"
 
 # modes
 [[mode]]
