@@ -7,6 +7,7 @@ all: place
 include flow.mk
 -include tools/verif.mk
 include eco/eco.mk
+include grade/g1200.mk
 
 SIGNOFF_THREADS ?= 8
 SIGNOFF_OUT ?= build/signoff/test
@@ -62,12 +63,15 @@ VIEW_RESULTS ?= $(FLOW_RESULTS)
 VIEW_DIR ?= $(CURDIR)/build/views
 VIEW_FILES = $(addprefix $(VIEW_RESULTS)/6_final.,odb spef gds)
 
+# The views' SDC states the core period, which the source reads from IQC_CORE_PERIOD.
+VIEW_PERIOD = sed 's/^set core_period .*/set core_period $(or $(IQC_CORE_PERIOD),888.9)/'
+
 # The models take the functional SDC without the clock ports' driving cell, which
 # write_timing_model would count into every arc; the top's own tree drives those pins.
 views: $(if $(filter $(abspath $(FLOW_RESULTS)),$(abspath $(VIEW_RESULTS))),gds)
 	@for file in $(VIEW_FILES); do test -s $$file || { echo "views: no $$file"; exit 1; }; done
 	@mkdir -p $(VIEW_DIR)
-	grep -v 'set_driving_cell .* $$clock_ports' constraints/iqc_func.sdc > $(VIEW_DIR)/views.sdc
+	grep -v 'set_driving_cell .* $$clock_ports' constraints/iqc_func.sdc | $(VIEW_PERIOD) > $(VIEW_DIR)/views.sdc
 	@! grep -q 'clock_ports$$' $(VIEW_DIR)/views.sdc || (echo "views: the clock driving cell is still in views.sdc"; exit 1)
 	@for corner in slow typical fast; do \
 	  LAYOUT_DB=$(VIEW_RESULTS)/6_final.odb SPEF=$(VIEW_RESULTS)/6_final.spef CORNER=$$corner VIEW_SDC=$(VIEW_DIR)/views.sdc VIEW_DIR=$(VIEW_DIR) \
@@ -77,7 +81,8 @@ views: $(if $(filter $(abspath $(FLOW_RESULTS)),$(abspath $(VIEW_RESULTS))),gds)
 	done
 	cp $(VIEW_RESULTS)/6_final.gds $(VIEW_DIR)/iqc.gds
 	cp $(VIEW_RESULTS)/6_final.spef $(VIEW_DIR)/iqc.spef
-	cp constraints/iqc_func.sdc constraints/iqc_shift.sdc $(VIEW_DIR)/
+	$(VIEW_PERIOD) < constraints/iqc_func.sdc > $(VIEW_DIR)/iqc_func.sdc
+	cp constraints/iqc_shift.sdc $(VIEW_DIR)/
 	$(PYTHON) scripts/derate_model.py $(VIEW_DIR)/iqc_slow.lib --factor 1.05
 	$(PYTHON) scripts/derate_model.py $(VIEW_DIR)/iqc_fast.lib --factor 0.95
 	$(PYTHON) scripts/view_manifest.py $(VIEW_DIR) > $(VIEW_DIR)/manifest.rst

@@ -8,9 +8,13 @@ PYTHON ?= python3
 RTL_LIST ?= rtl/files.f
 SYNTH_DIR ?= $(CURDIR)/build/flow/synth
 FLOW_WORK := $(CURDIR)/build/flow
-FLOW_RESULTS := $(FLOW_WORK)/results/asap7/iqc/base
-FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/iqc/base
-STAMPS := $(FLOW_WORK)/stamps
+# base is the layout of releases 1.0 and 1.1; a speed grade names its own variant, with
+# its netlist, stamps and settings apart (flow/config.mk reads the variant's file)
+FLOW_VARIANT ?= base
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/iqc/$(FLOW_VARIANT)
+FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/iqc/$(FLOW_VARIANT)
+FLOW_LOGS := $(FLOW_WORK)/logs/asap7/iqc/$(FLOW_VARIANT)
+STAMPS ?= $(FLOW_WORK)/stamps
 
 include tools/tools.mk
 
@@ -20,7 +24,7 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* FAx1_* SDF* ICG* DFFHQx4_*
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
-  NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" SYNTH_NETLIST_FILES=$(SYNTH_DIR)/iqc.v \
+  FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" SYNTH_NETLIST_FILES=$(SYNTH_DIR)/iqc.v \
   $(ORFS_TOOL_VARS)
 
 write_def = LAYOUT_DB=$(1) LAYOUT_DEF=$(2) $(call run_layout_script,flow/write_def.tcl) > $(2).log 2>&1
@@ -33,15 +37,18 @@ define update_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
+# a speed grade's settings file and pin places join every stage's inputs
+VARIANT_SETTINGS = $(if $(filter base,$(FLOW_VARIANT)),,flow/$(FLOW_VARIANT).mk flow/pin_places.tcl)
+
 RTL_FILES = $(if $(wildcard $(RTL_LIST)),$(shell grep -v '^\s*\(#\|//\|$$\)' $(RTL_LIST)))
-SYNTH_INPUTS = $(RTL_LIST) $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/iqc_func.sdc
+SYNTH_INPUTS = $(RTL_LIST) $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/iqc_func.sdc $(VARIANT_SETTINGS)
 FLOORPLAN_INPUTS = $(SYNTH_DIR)/iqc.v constraints/iqc_func.sdc flow/config.mk flow/flow_constraints.tcl \
-  flow/scan_swap.tcl flow/pins.tcl flow/macro_place.tcl flow/tapcell.tcl flow/spare.mk flow/spare_cells.tcl flow/pdn.tcl
-PLACE_INPUTS = flow/config.mk flow/pins.tcl flow/scan_stitch.tcl flow/place_repair.tcl
+  flow/scan_swap.tcl flow/pins.tcl flow/macro_place.tcl flow/tapcell.tcl flow/spare.mk flow/spare_cells.tcl flow/pdn.tcl $(VARIANT_SETTINGS)
+PLACE_INPUTS = flow/config.mk flow/pins.tcl flow/scan_stitch.tcl flow/place_repair.tcl $(VARIANT_SETTINGS)
 CTS_INPUTS = flow/cts.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/shift_hold.tcl flow/flow_constraints.tcl \
-  constraints/iqc_func.sdc constraints/iqc_shift.sdc
-ROUTE_INPUTS = flow/route.mk flow/final_layers.tcl flow/global_route_final.tcl
-ECO_INPUTS = flow/route.mk flow/routed_eco.tcl constraints/iqc_func.sdc constraints/iqc_shift.sdc
+  constraints/iqc_func.sdc constraints/iqc_shift.sdc $(VARIANT_SETTINGS)
+ROUTE_INPUTS = flow/route.mk flow/final_layers.tcl flow/global_route_final.tcl $(VARIANT_SETTINGS)
+ECO_INPUTS = flow/route.mk flow/routed_eco.tcl constraints/iqc_func.sdc constraints/iqc_shift.sdc $(VARIANT_SETTINGS)
 
 .PHONY: synth floorplan place cts grt route final gds flow-check flow-timing flow-image signoff-early FORCE
 
@@ -88,8 +95,8 @@ $(STAMPS)/cts.sum: FORCE
 $(FLOW_RESULTS)/cts.def: $(FLOW_RESULTS)/placed.def $(STAMPS)/cts.sum
 	$(ORFS) do-cts
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold > /dev/null
-	@grep -q "^shift hold: database written" $(FLOW_WORK)/logs/asap7/iqc/base/4_2_shift_hold.log || \
-	  (tail -20 $(FLOW_WORK)/logs/asap7/iqc/base/4_2_shift_hold.log; exit 1)
+	@grep -q "^shift hold: database written" $(FLOW_LOGS)/4_2_shift_hold.log || \
+	  (tail -20 $(FLOW_LOGS)/4_2_shift_hold.log; exit 1)
 	$(call write_def,$(FLOW_RESULTS)/4_cts.odb,$@)
 
 # global route with repair, then detailed route and filler cells
@@ -114,9 +121,9 @@ $(STAMPS)/eco.sum: FORCE
 
 routed_eco = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/routed_eco.tcl IQC_ECO_MODE=$(1) \
   IQC_ECO_INPUT=$(FLOW_RESULTS)/$(2) IQC_ECO_OUTPUT=$(FLOW_RESULTS)/$(3) RUN_LOG_NAME_STEM=$(4) > /dev/null; \
-  grep -q "^port hold ECO: database written" $(FLOW_WORK)/logs/asap7/iqc/base/$(4).log || \
-  (tail -30 $(FLOW_WORK)/logs/asap7/iqc/base/$(4).log; exit 1); \
-  grep "^port hold\|^routed setup" $(FLOW_WORK)/logs/asap7/iqc/base/$(4).log
+  grep -q "^port hold ECO: database written" $(FLOW_LOGS)/$(4).log || \
+  (tail -30 $(FLOW_LOGS)/$(4).log; exit 1); \
+  grep "^port hold\|^routed setup" $(FLOW_LOGS)/$(4).log
 
 $(FLOW_RESULTS)/routed.def: $(FLOW_RESULTS)/5_2_detail.odb $(STAMPS)/eco.sum
 	@$(call routed_eco,shift,5_2_detail.odb,5_2_eco_shift.odb,5_2_1_eco_shift)
@@ -144,8 +151,10 @@ flow-timing:
 	LAYOUT_DEF=$(FLOW_RESULTS)/placed.def FLOW_HOME=$(FLOW_HOME) REPORT_DIR=$(FLOW_REPORTS) \
 	  $(call run_layout_script,scripts/placed_timing.tcl) | tee $(FLOW_REPORTS)/placed_timing.log
 
+PLACEMENT_IMAGE ?= $(CURDIR)/runs/placement.png
+
 flow-image:
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_RESULTS)/placed.def IMAGE=$(CURDIR)/runs/placement.png PLATFORM_DIR=$(PLATFORM_DIR) \
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_RESULTS)/placed.def IMAGE=$(PLACEMENT_IMAGE) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  openroad -no_init -threads $(FLOW_THREADS) -exit scripts/layout_image.tcl
 
 signoff-early:
@@ -186,8 +195,10 @@ stage-table:
 	  || (tail -20 $(FLOW_REPORTS)/update_path.log; exit 1)
 	@tail -18 $(FLOW_REPORTS)/update_path.log
 
+LAYOUT_IMAGE ?= layout
+
 layout-image:
-	for size in 0.19:layout 0.3:layout_small; do \
+	for size in 0.19:$(LAYOUT_IMAGE) 0.3:$(LAYOUT_IMAGE)_small; do \
 	  QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_RESULTS)/6_final.def IMAGE=$(CURDIR)/runs/$${size#*:}.png \
 	    RESOLUTION=$${size%%:*} PLATFORM_DIR=$(PLATFORM_DIR) \
 	    openroad -no_init -threads $(FLOW_THREADS) -exit scripts/layout_image.tcl || exit 1; \
@@ -200,3 +211,23 @@ port-hold:
 	    FLOW_HOME=$(FLOW_HOME) $(call run_layout_script,scripts/port_hold.tcl) > $(FLOW_REPORTS)/port_hold_$$mode.log 2>&1 || status=1; \
 	  grep '^port hold' $(FLOW_REPORTS)/port_hold_$$mode.log || status=1; \
 	done; exit $$status
+
+# the worst setup paths of a stage's layout, sorted by stage of the update path and by cause
+SUMMARY_DEF ?= $(FLOW_RESULTS)/cts.def
+SUMMARY_SPEF ?=
+SUMMARY_CLOCKS ?= propagated
+SUMMARY_PATHS ?= 3000
+SUMMARY_MARGIN ?= 0
+SUMMARY_OUT ?= $(FLOW_REPORTS)/path_summary.rst
+
+.PHONY: path-summary
+
+path-summary:
+	LAYOUT_DEF=$(SUMMARY_DEF) SPEF=$(SUMMARY_SPEF) CLOCKS=$(SUMMARY_CLOCKS) PATHS=$(SUMMARY_PATHS) \
+	  REPORT=$(FLOW_REPORTS)/path_summary.json FLOW_HOME=$(FLOW_HOME) \
+	  $(call run_layout_script,scripts/path_summary.tcl) > $(FLOW_REPORTS)/path_summary.log 2>&1 \
+	  || (tail -20 $(FLOW_REPORTS)/path_summary.log; exit 1)
+	@grep -A1 "^worst slack\|^tns" $(FLOW_REPORTS)/path_summary.log
+	$(PYTHON) scripts/path_summary.py --json $(FLOW_REPORTS)/path_summary.json --stages scripts/update_path_stage_list.tcl \
+	  --margin $(SUMMARY_MARGIN) --title "$(SUMMARY_TITLE)" > $(SUMMARY_OUT)
+	@cat $(SUMMARY_OUT)

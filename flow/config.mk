@@ -63,3 +63,8 @@ export MAX_ROUTING_LAYER = M7
 # later stages, each in a file of its own so that a change reruns only its stage
 include $(IQC_FLOW_DIR)/cts.mk
 include $(IQC_FLOW_DIR)/route.mk
+
+# a speed grade's own settings, read last so that they win over those above
+ifeq ($(FLOW_VARIANT),g1200)
+include $(IQC_FLOW_DIR)/g1200.mk
+endif
