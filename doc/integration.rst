@@ -254,8 +254,9 @@ at its M9 pins. The drop in the top's grid adds to it, so the top must keep its
 own share within what is left of the chip's budget. Fed ideally at every M9
 strap, the block drops 2.53% on ``VDD`` and 2.36% on ``VSS``, which leaves the
 top 0.47% on ``VDD``. One copy takes 33.5 mW on the sustained workload in
-1.0 and 33.4 mW in 1.1. These figures are estimates, because the memories'
-power is only what their views state.
+1.0 and 33.4 mW in 1.1. These figures are estimates. Of each, 23.65 mW is the
+memories', which sign-off charges per clock edge and not per access, so it
+hardly changes with the workload and does not show the 1.1 bank saving.
 
 Open items
 ----------

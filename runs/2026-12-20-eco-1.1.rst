@@ -173,12 +173,42 @@ bank writes fall by only 3 and 2 per unused slot:
 
 The loop gates lose the 251 edges that the commits of the 8 windows held them
 open for, about 31 a window. Sign-off's power falls by 0.16 mW, nearly all in the clock
-tree behind the loop gates (2.167 to 2.110 mW). The memories' share
-(23.65 mW) does not move, because their views state one power figure and do not
-count accesses, so the saving in the banks is not in sign-off's figure. A
-window with few used slots saves more: in the bench's ``absent`` case, 40 of 64
-slots are present and the filter pass writes 117 words to bank 0 instead of
-192.
+tree behind the loop gates (2.167 to 2.110 mW). A window with few used slots
+saves more: in the bench's ``absent`` case, 40 of 64 slots are present and the
+filter pass writes 117 words to bank 0 instead of 192.
+
+The saving in the banks is not in sign-off's figure, because sign-off charges
+the memories per clock edge and not per access. Each memory's Liberty view
+gives its clock pin 1.345 pJ at every rising and falling edge, whatever the
+chip enable, and the memories sit on the ungated branch of the tree. Six
+memories at two edges per 888.9 ps cycle make 18.16 mW. An access adds only
+0.013 pJ per transition of the memory's inputs. Sign-off then adds the fixed
+per-memory figures of its limits (``[power.macro_mw]``, 1.0 mW for each large
+memory and 0.3 mW for each small one) to the power as well as to the IR drop.
+In the per-instance power of the closure run of 1.0 and the 1.1 run above, the
+memories' figure moves by 0.2 uW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - memories' power (mW)
+     - 1.0
+     - 1.1
+   * - internal, Liberty
+     - 18.182
+     - 18.182
+   * - switching of their output nets
+     - 0.099
+     - 0.099
+   * - leakage, Liberty
+     - 0.773
+     - 0.773
+   * - fixed per memory, sign-off limits
+     - 4.600
+     - 4.600
+   * - ``macro_power_mw``
+     - 23.655
+     - 23.655
 
 Not checked
 -----------

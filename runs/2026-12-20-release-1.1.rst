@@ -206,9 +206,10 @@ What stays open
 
 * The DSP top level has not taken the views (exit criterion 3), which lies
   outside this repository.
-* The memories' power is a stated figure, so sign-off's power figure carries
-  only the loop gates' saving, and the power, IR drop and memory paths remain
-  estimates on typical-only SRAM views.
+* Sign-off charges the memories per clock edge and not per access (run
+  2026-12-20-eco-1.1), so its power figure carries only the loop gates' saving
+  and not the banks'. The power, IR drop and memory paths remain estimates on
+  typical-only SRAM views.
 * Mutant 21 of the ``--seed 2`` draw (the identification gate held open) is
   still caught only by the project's ``power-gates`` check.
 * A bench variant failed the stream check after a short core reset. It was

@@ -85,8 +85,8 @@ the memories), static IR drop 2.50% (17.5 mV), no router violation, no DRC
 violation beyond the 26,772 markers of the 12 rules that stock blocks also break,
 30 of 30 mutants caught over all modules and 19 of 20 in control logic, and
 99.7% of lines and 99.8% of branches covered. Power and IR drop rest on
-the memories' stated power, and every path at a memory on its typical-only
-view, so those figures are estimates.
+memory power that is charged per clock edge and not per access, and every path
+at a memory on its typical-only view, so those figures are estimates.
 
 The project's own checks
 ------------------------

@@ -48,8 +48,14 @@ same commit. The `--seed 2` draws come from the runs 2026-12-20-mutants and
 | update delay, stage table | 17 cycles | 17 cycles, unchanged |
 | mutants, default draw and `--seed 2` | 30/30, 20/20 and 29/30, 20/20 | the same on the 1.1 RTL |
 
-The memories' power is a stated figure that does not count accesses, so
-sign-off's power shows only the loop gates' saving (run 2026-12-20-eco-1.1).
+Sign-off's power cannot show the bank saving. The memories' clocks are never
+gated, and their Liberty views charge the clock pin 1.345 pJ at every rising
+and falling edge, enabled or not. Sign-off also adds the fixed per-memory
+figures of its limits (`[power.macro_mw]`, 4.6 mW for the six memories). The
+memories' 23.65 mW of the 33.38 mW (`macro_power_mw`) is therefore the same in
+1.0 and 1.1, and sign-off's power shows only the loop gates' saving (run
+2026-12-20-eco-1.1).
+
 The hand-off views of 1.1 carry a corrected abstract, in which the M8 and M9
 obstructions let the top's supply grid reach the straps (`EXCEPTPGNET`). It
 differs from the abstract delivered with 1.0 in those two lines, and equals
@@ -120,7 +126,8 @@ unless the last column names another.
 | mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20; 29 of 30 and 20 of 20 with `--seed 2` | sign-off mutants, 2026-12-20-mutants |
 
 Power (33.5 mW on the workload), IR drop and every path at a memory rest on the
-memories' typical-only views and stated power, so those figures are estimates.
+memories' typical-only views, whose power is charged per clock edge and not per
+access, so those figures are estimates.
 
 ## Using the repository
 
