@@ -867,6 +867,81 @@ exactly. Sign-off proves the changed netlist equal to the synthesized 1.1
 netlist and to the 1.1 RTL, and holds the base layers, ports, pins, pin order,
 outline and clock tree to the 1.0 layout.
 
+Speed grade 1.2 GHz
+-------------------
+
+The speed grade runs ``clk_core`` at 1.2 GHz (833.3 ps) and is otherwise
+release 1.1. Its results are bit-exact with 1.1, and every cycle count stays as
+it was, so the update delay is 17 cycles at ``I = 5`` and the update time
+708 cycles. The grade is the 1.1 RTL laid out anew: synthesis, floorplan,
+placement, clock tree and routing start again from that RTL, and no cell or
+wire is taken from the 1.0 layout.
+
+The grade is pin-compatible with 1.1, so the top level swaps one abstract for
+the other and moves nothing. The outline is the same 177.174 by 141.750 um, and
+so are the ports, the pin shapes, the pin order and the edges. The pin placer
+is not allowed to choose. Every one of the 512 signal pins is placed from a
+committed list (``flow/pin_places.tcl``) that ``scripts/pin_places.py``
+generates from the routed 1.0 layout, whose pins 1.1 kept. Sign-off's frozen
+check holds the grade's ports, pins, pin order and outline against the routed
+1.0 layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - 1.2 GHz grade
+   * - ``clk_core``, setup at SS 0.63 V 100 C
+     - 833.3 ps, uncertainty 25 ps
+   * - hold at FF, every clock
+     - uncertainty 8 ps
+   * - ``clk_mgmt``
+     - 250 MHz, asynchronous to ``clk_core``
+   * - scan shift
+     - 100 MHz on both clocks
+   * - capture input ``cap_*``
+     - arrives at most 360 ps after the edge
+   * - loopback input ``lb_*``
+     - arrives at most 445 ps after the edge
+   * - tap output ``tap_*``
+     - valid at most 445 ps before the next edge
+   * - configuration ``cfg_*``
+     - 1.8 ns each way
+   * - hold of every port path at FF, both modes
+     - at least +15 ps
+   * - clock insertion delay, clock skew
+     - at most 350 ps, at most 80 ps
+   * - SLVT cells
+     - at most 28% of the cells, LVT unrestricted
+   * - register fanout
+     - at most 24 sinks
+   * - static IR drop
+     - at most 3% per rail at the grade's workload power
+   * - layers
+     - signals on M1 to M7, M8 and M9 for power
+
+Only the core period differs from 1.0. The port budgets keep the absolute
+times of 1.0 rather than their share of the period, because the neighbours'
+wires do not get faster with the block's clock. The whole cut falls on the
+block's side: after the 360 ps budget and the 25 ps uncertainty, a capture
+input has 448.3 ps left to its register, against 503.9 ps in 1.0.
+
+The grade is closed by implementation alone. The means are synthesis, the
+choice of threshold voltage within the SLVT share, sizing, placement and
+floorplan, and the clock tree. The RTL stays the 1.1 RTL unchanged. A path that
+only an RTL change would close is not closed here. It is reported with the
+stage it lies in, its slack and the RTL change it would need.
+
+The functional SDC takes the core period from ``IQC_CORE_PERIOD`` and uses
+888.9 ps when it is unset, so 1.0 and 1.1 still build as before. The grade's
+flow variant is ``g1200``, and its sign-off configuration is
+``signoff/iqc_g1200.toml``.
+
+Closure
+~~~~~~~
+
+The closure figures of the grade will be added here from its sign-off run.
+
 Verification
 ------------
 
