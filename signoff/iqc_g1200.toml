@@ -51,7 +51,7 @@ name = "fakeram7_64x28"
 model = ["macros/iqc_power_probe_pkg.sv", "macros/fakeram7_64x28.sv"]
 
 [power]
-workload = "case=workload,power_rules=1.1"
+workload = "case=workload,power_rules=1.1,period_ns=0.8333"
 
 # scan is stitched after placement
 [[inserted]]
