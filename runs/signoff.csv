@@ -31,3 +31,19 @@ iqc_1_1,synth_cells,58517
 iqc_1_1,timed_endpoints,30580
 iqc_1_1,update_margin_cycles,12
 iqc_1_1,wire_length_um,391927
+iqc_g1200,bench_interval,5
+iqc_g1200,bench_update_cycles,708
+iqc_g1200,cell_area_um2,9171.62
+iqc_g1200,core_area_um2,23755.3
+iqc_g1200,die_area_um2,25114.4
+iqc_g1200,excepted_endpoints,308
+iqc_g1200,exceptions,16
+iqc_g1200,hold_slack_ns,0.014257
+iqc_g1200,max_delays_ns,14.8333
+iqc_g1200,period_ns,0.8333
+iqc_g1200,power_mw,35.1058
+iqc_g1200,setup_slack_ns,0.034466
+iqc_g1200,synth_cells,57979
+iqc_g1200,timed_endpoints,30580
+iqc_g1200,update_margin_cycles,12
+iqc_g1200,wire_length_um,393249
