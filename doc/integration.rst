@@ -246,6 +246,50 @@ the ``EXCEPTPGNET`` of the M8 and M9 obstructions (see Placement). A top that
 took the 1.0 views takes the 1.1 GDS, netlist, SPEF and timing models, and the
 new abstract if it still has the one delivered with 1.0.
 
+Speed grade 1.2 GHz
+-------------------
+
+Release 2.0 is the 1.2 GHz grade, a new layout of the 1.1 RTL with
+``clk_core`` at 833.3 ps, and it takes the place of a 1.1 copy at the top
+level. Its views come from ``make views-g1200`` into ``build/views-g1200/``,
+with the same files as above, and its trial top passed on them (run
+2026-12-20-g1200).
+
+These do not change from 1.1. The outline, the ports, the pin shapes, their
+order and edges, the routing layers, the supply pins and straps on M8 and M9,
+and the port budgets in absolute time. The grade's abstract equals 1.1's line
+by line besides comments, so a top that holds the 1.1 abstract keeps it.
+
+These change. The core clock is 833.3 ps, and ``iqc_func.sdc`` in the views
+states it. The Liberty models, netlist, SPEF and GDS are the grade's own, since
+every cell and wire is new, so the top must take all of them together. The
+clock latency at the registers is a little longer, and the port slack against
+the same budgets is smaller:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port timing of the views (trial top)
+     - 1.1
+     - 1.2 GHz grade
+   * - ``clk_core`` mean register latency, SS / FF
+     - 218.0 / 137.5 ps
+     - 227.0 / 142.8 ps
+   * - setup slack, capture / loopback input, SS
+     - 68.9 / 98.4 ps
+     - 62.3 / 64.3 ps
+   * - setup slack, tap output, SS
+     - 225.1 ps
+     - 148.5 ps
+   * - hold slack, worst port, FF
+     - 27.8 ps
+     - 23.4 ps
+
+One copy takes 35.1 mW on the workload instead of 33.4 mW, and the static IR
+drop of its own grid is 2.68% on the worse rail instead of 2.53%, which leaves
+the top 0.32% of the 3%. SLVT cells are 8.9% of the logic cells and LVT cells
+27.0% (1.1: 9.6% and 24.8%), and sign-off reads the same leakage, 0.86 mW.
+
 Power
 -----
 

@@ -940,7 +940,16 @@ flow variant is ``g1200``, and its sign-off configuration is
 Closure
 ~~~~~~~
 
-The closure figures of the grade will be added here from its sign-off run.
+The grade closed in its first layout, with the synthesis settings, floorplan
+and memory places of 1.0 (run 2026-12-20-g1200). Synthesis at 833.3 ps and the
+repair at placement, after the tree and on the routed layout met the period
+with the SLVT share at 8.9%. Sign-off read +34.5 ps of setup slack at SS and
++14.3 ps of hold at FF. Every stage of the update path keeps at least 30 ps, so
+no path needed an RTL change. The worst runs from ``product_low`` to
+``gradient`` in the precompensator, through a carry chain of majority cells,
+and the next stages within a few ps are the accumulators and the products.
+The power on the workload is 35.1 mW, of which the memories take 24.9 mW,
+because their views charge every clock edge and so grow with the clock.
 
 Verification
 ------------

@@ -29,6 +29,8 @@ run                            commit   stage reached           WNS (ps)  TNS (p
 2026-12-20-eco-1.1, second     e15ebba  metal ECO, subset       +35.6     0         +13.4      n/a       0      9,166
 2026-12-20-eco-1.1             37ebfb4  metal ECO, whole        +35.6     0         +13.4      n/a       0      9,166
 2026-12-20-release-1.1         b15e8bf  metal ECO, release      +35.6     0         +13.4      n/a       0      9,166
+2026-12-20-g1200, tree         34710d9  clock tree, estimate    +6.4      0         n/a        1         n/a    n/a
+2026-12-20-g1200               86a4b7f  GDS, whole sign-off     +34.5     0         +14.3      1         0      9,172
 =============================  =======  ======================  ========  ========  =========  ========  =====  ==========
 
 The spare-cell layout passed 17 sign-off checks, all that the spares touch. Its
@@ -54,3 +56,9 @@ The 1.1 rows are metal-only changes of the 1.0 layout, so no global route ran
 and their overflow is n/a. The first failed sign-off's equivalence check on the
 banks' address registers, the second moved one untouched net, and the third
 passed one whole sign-off run (run 2026-12-20-eco-1.1).
+
+The g1200 rows are the 1.2 GHz grade, a new layout of the 1.1 RTL at 833.3 ps,
+so their slack is against that period. The tree row reads setup on the
+placement estimate with the clock tree built (``make g1200-path-summary``).
+The grade went from it to routing with no change, and its first routed layout
+passed one whole sign-off run (run 2026-12-20-g1200).
