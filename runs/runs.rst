@@ -31,6 +31,7 @@ run                            commit   stage reached           WNS (ps)  TNS (p
 2026-12-20-release-1.1         b15e8bf  metal ECO, release      +35.6     0         +13.4      n/a       0      9,166
 2026-12-20-g1200, tree         34710d9  clock tree, estimate    +6.4      0         n/a        1         n/a    n/a
 2026-12-20-g1200               86a4b7f  GDS, whole sign-off     +34.5     0         +14.3      1         0      9,172
+2026-12-20-release-2.0         56df2b0  GDS, release sign-off   +34.5     0         +14.3      1         0      9,172
 =============================  =======  ======================  ========  ========  =========  ========  =====  ==========
 
 The spare-cell layout passed 17 sign-off checks, all that the spares touch. Its
@@ -61,4 +62,5 @@ The g1200 rows are the 1.2 GHz grade, a new layout of the 1.1 RTL at 833.3 ps,
 so their slack is against that period. The tree row reads setup on the
 placement estimate with the clock tree built (``make g1200-path-summary``).
 The grade went from it to routing with no change, and its first routed layout
-passed one whole sign-off run (run 2026-12-20-g1200).
+passed one whole sign-off run (run 2026-12-20-g1200), then the release run on a
+clean checkout (run 2026-12-20-release-2.0).

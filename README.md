@@ -7,8 +7,61 @@ widely linear 5-tap model of the loopback path, adapts the widely linear 5-tap
 precompensator through that model, and commits 20 new taps to the transmit
 slices at the end of every window. It is hardened as one flat ASAP7 macro,
 level `iqc`, at 1.125 GHz, and the DSP places one copy per polarization.
+Release 2.0 is a 1.2 GHz speed grade of it that drops into the same place.
 
-<img src="runs/layout_small.png" width="360" alt="routed iqc">
+<img src="runs/layout_g1200_small.png" width="360" alt="routed iqc, 1.2 GHz grade">
+
+## Release 2.0, the 1.2 GHz speed grade
+
+Release 2.0 is commit `56df2b0`. It is the 1.1 function, bit-exact and with
+the same update delay of 17 cycles, laid out anew from the 1.1 RTL with
+`clk_core` at 833.3 ps (flow variant `g1200`, sign-off configuration
+`signoff/iqc_g1200.toml`). The RTL is the 1.1 patch on the 1.0 sources,
+unchanged. Every other target is that of 1.0, and the port budgets keep their
+absolute times. The grade is pin-compatible with 1.1: the outline, ports, pin
+shapes, pin order and edges are those of the routed 1.0 layout, which
+`flow/pin_places.tcl` (written by `scripts/pin_places.py`) places and
+sign-off's `[frozen]` check holds. Its abstract equals 1.1's, so the top swaps
+one for the other.
+
+The grade closed in its first layout, with no change to synthesis settings,
+floorplan or memory places: the repair at placement, after the tree and on the
+routed layout met 833.3 ps with the SLVT share at 8.9% (run 2026-12-20-g1200).
+`make release-2.0` on a clean checkout, with an empty build folder and HOME,
+laid out the grade and the 1.0 layout that `[frozen]` reads, passed one whole
+sign-off run at the release bars (SIGNOFF PASS, 30 checks, every
+recorded figure equal), passed every own check, and wrote the views with their
+trial top (run 2026-12-20-release-2.0). `make release-1.1` on the same commit
+still passed with all recorded figures equal.
+
+The 1.1 column comes from the run 2026-12-20-eco-1.1 (commit `37ebfb4`), the
+grade's from the run 2026-12-20-g1200 (commit `86a4b7f`), which the release
+run repeated.
+
+| figure | 1.1 | 1.2 GHz grade |
+|---|---|---|
+| period of `clk_core` | 888.9 ps | 833.3 ps |
+| setup slack, SS | +35.6 ps | +34.5 ps |
+| hold slack, FF | +13.4 ps | +14.3 ps |
+| port hold, FF, both modes (own check) | +26.6 ps | +22.1 ps |
+| clock latency and skew, SS | 251.0 and 24.2 ps | 258.5 and 22.7 ps |
+| SLVT, LVT share of logic cells | 9.6%, 24.8% | 8.9%, 27.0% |
+| power on the workload (estimate) | 33.38 mW | 35.11 mW |
+| of which the memories | 23.65 mW | 24.85 mW |
+| static IR drop, worst rail (estimate) | 2.53% | 2.68% |
+| synthesized cells | 58,517 | 57,979 |
+| update delay, stage table | 17 cycles | 17 cycles (`runs/update_path_g1200.rst`) |
+
+The power rises with the clock, 1.20 mW of it in the memories. Their views
+charge the clock pin 1.345 pJ at every edge whatever the chip enable, and the
+memories are never gated, so their share grows in proportion to the frequency
+whatever the logic does. The workload's energy fell slightly (331.6 to
+330.0 nJ).
+
+Every target of the grade is met in sign-off and the own checks. Still open
+are the top level's use of the views, which lies outside this repository, and
+the estimates that rest on the memories' typical-only views (power, IR drop and
+memory paths). The items under Open items hold for the grade as for 1.1.
 
 ## Release 1.1
 
@@ -138,7 +191,7 @@ they run are listed in `tools/README.rst`.
 
 | command | what it does |
 |---|---|
-| `make test` | model self-test, then sign-off's lock, design, bench, mutant and coverage checks on the 1.0 RTL and on the 1.1 RTL (the CI's test) |
+| `make test` | model self-test, then sign-off's lock, design, bench, mutant and coverage checks on the 1.0 RTL and on the 1.1 RTL, and the 1.1 RTL's bench at the grade's period (the CI's test) |
 | `make ci-flow` | synthesis and placement, then the floorplan, placed-design, early sign-off and equivalence checks |
 | `make gds` | the layout to the merged GDS |
 | `make signoff` | the layout, one whole sign-off run, then the project's own checks |
@@ -151,6 +204,13 @@ they run are listed in `tools/README.rst`.
 | `make views-1.1` | the views of 1.0 and of 1.1, each with its trial top, and the two abstracts compared |
 | `make release-1.1` | `make signoff-1.1` at sign-off's release bars, then `make views-1.1` |
 | `make power-totals` | memory accesses and gate-open edges of the workload on the 1.0 and 1.1 RTL |
+| `make g1200-gds` | the 1.2 GHz grade's layout to its GDS (also `g1200-synth`, `-place`, `-cts`, `-grt`) |
+| `make g1200-path-summary` | the grade's worst setup paths after the tree, by stage of the update path and by cause (`SUMMARY_DEF=` and `SUMMARY_CLOCKS=ideal` for the placed layout) |
+| `make test-g1200` | sign-off's design and bench checks with the grade's configuration, every run at 0.8333 ns |
+| `make signoff-g1200` | the grade's layout and the 1.0 layout, one whole sign-off run with `signoff/iqc_g1200.toml`, then `make own-checks-g1200` |
+| `make views-g1200` | the grade's views and trial top, and its abstract compared with 1.1's |
+| `make release-2.0` | `make signoff-g1200` at sign-off's release bars, then `make views-g1200` |
+| `make pin-places` | `flow/pin_places.tcl` written again from the routed 1.0 layout |
 
 `build/` holds every generated file and is never committed. Each stage reruns
 only when the content of its inputs changes.
@@ -187,8 +247,11 @@ only when the content of its inputs changes.
   that sign-off counts among those stock blocks break.
 - Register-to-register hold keeps +13.4 ps at FF. The 15 ps asked of port paths
   for the top level's flat timing was not asked of internal paths.
-- The signal pins follow placement within their edge spans, so their exact
-  places can move from one layout to the next.
+- The signal pins of the base flow follow placement within their edge spans,
+  so their exact places can move from one layout to the next. The grade places
+  them from `flow/pin_places.tcl`, the 1.0 layout's.
+- The grade's register-to-register hold keeps +14.3 ps at FF, and its port
+  hold +22.1 ps. Like 1.0, internal paths were not held to 15 ps.
 
 ## Documents
 
