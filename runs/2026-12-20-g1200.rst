@@ -37,8 +37,10 @@ estimate at SS with scan flops, clock gates, derates and uncertainty in. The
 global route then overflowed on 1 gcell edge over the reserve and on none
 short of tracks. ``make g1200-path-summary`` sorted the 3,342 worst endpoints
 of the tree stage by stage of the update path and by cause
-(``scripts/path_summary.py``). The main groups, with the mean delay of each
-part of their paths:
+(``scripts/path_summary.py``; both summaries in full in
+``runs/path_summary_g1200_placed.rst`` and ``runs/path_summary_g1200_tree.rst``).
+The main groups after the tree, with the mean delay of each part of their
+paths:
 
 =====================================  =====  =======  ==========  =========  ========  =========  =====
 group                                  paths  < 30 ps  worst (ps)  LVT (ps)   RVT (ps)  SLVT (ps)  wire
