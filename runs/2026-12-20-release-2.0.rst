@@ -194,7 +194,11 @@ and 1.1 layouts came out as before::
 The own checks on the 1.1 layout and both trial tops passed as in release 1.1.
 The views' ``iqc_func.sdc`` now states ``set core_period 888.9`` where the
 1.1 views carried the literal period, which is the same constraint.
-``make release`` (1.0) was not run again on this commit.
+``make release`` (1.0) ran on a fresh clone of ``1139a82``, which adds only
+records to ``56df2b0``, and passed in 18 minutes::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS iqc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 What stays open
 ---------------

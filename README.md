@@ -32,7 +32,8 @@ laid out the grade and the 1.0 layout that `[frozen]` reads, passed one whole
 sign-off run at the release bars (SIGNOFF PASS, 30 checks, every
 recorded figure equal), passed every own check, and wrote the views with their
 trial top (run 2026-12-20-release-2.0). `make release-1.1` on the same commit
-still passed with all recorded figures equal.
+still passed with all recorded figures equal, and so did `make release` (1.0)
+on commit `1139a82`, which adds only records.
 
 The 1.1 column comes from the run 2026-12-20-eco-1.1 (commit `37ebfb4`), the
 grade's from the run 2026-12-20-g1200 (commit `86a4b7f`), which the release
