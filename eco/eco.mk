@@ -4,7 +4,11 @@ ECO_NAME := 1.1
 ECO_PATCH := eco/rtl-1.1.patch
 ECO_WORK := $(CURDIR)/build/eco/$(ECO_NAME)
 ECO_RTL_LIST := $(ECO_WORK)/files.f
-ECO_RTL_STAMP := $(STAMPS)/eco_rtl.sum
+# The stamp and its inputs name the 1.0 sources themselves, because a variant's make runs
+# with its own STAMPS and with RTL_LIST set to the patched copy.
+ECO_RTL_STAMP := $(ECO_WORK)/rtl.sum
+ECO_BASE_LIST := rtl/files.f
+ECO_BASE_FILES = $(shell grep -v '^\s*\(#\|//\|$$\)' $(ECO_BASE_LIST))
 
 .PHONY: eco-rtl test-1.1 bench-1.1 power-gates-1.1
 
@@ -12,14 +16,15 @@ ECO_RTL_STAMP := $(STAMPS)/eco_rtl.sum
 eco-rtl: $(ECO_RTL_LIST)
 
 $(ECO_RTL_STAMP): FORCE
-	$(call update_stamp,$(RTL_LIST) $(RTL_FILES) $(ECO_PATCH))
+	@mkdir -p $(ECO_WORK)
+	$(call update_stamp,$(ECO_BASE_LIST) $(ECO_BASE_FILES) $(ECO_PATCH))
 
 $(ECO_RTL_LIST): $(ECO_RTL_STAMP)
 	rm -rf $(ECO_WORK)/rtl
 	mkdir -p $(ECO_WORK)
 	cp -r rtl $(ECO_WORK)/rtl
 	patch -p1 -s -d $(ECO_WORK) < $(ECO_PATCH)
-	sed 's#^rtl/#build/eco/$(ECO_NAME)/rtl/#' $(RTL_LIST) > $@
+	sed 's#^rtl/#build/eco/$(ECO_NAME)/rtl/#' $(ECO_BASE_LIST) > $@
 
 # the 1.1 bench, mutants and coverage on the patched RTL
 test-1.1: $(ECO_RTL_LIST)
