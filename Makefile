@@ -8,6 +8,7 @@ include flow.mk
 -include tools/verif.mk
 include eco/eco.mk
 include grade/g1200.mk
+include grade/compact.mk
 
 SIGNOFF_THREADS ?= 8
 SIGNOFF_OUT ?= build/signoff/test
@@ -117,9 +118,10 @@ trial-top:
 # the abstracts of two releases, which must be equal apart from comment lines
 LEF_BASE ?= $(CURDIR)/build/views/iqc.lef
 LEF_NEW ?= $(CURDIR)/build/views-1.1/iqc.lef
+COMPARE_LEF_ARGS ?=
 
 compare-lef:
-	$(PYTHON) scripts/compare_lef.py $(LEF_BASE) $(LEF_NEW)
+	$(PYTHON) scripts/compare_lef.py $(COMPARE_LEF_ARGS) $(LEF_BASE) $(LEF_NEW)
 
 # the release: the whole sign-off run at the release bars, which also holds every
 # figure to runs/signoff.csv, the project's own checks, then the hand-off views

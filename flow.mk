@@ -37,8 +37,10 @@ define update_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
-# a speed grade's settings file and pin places join every stage's inputs
-VARIANT_SETTINGS = $(if $(filter base,$(FLOW_VARIANT)),,flow/$(FLOW_VARIANT).mk flow/pin_places.tcl)
+# a variant's settings file and the files it names join every stage's inputs
+VARIANT_FILES_g1200 = flow/pin_places.tcl
+VARIANT_FILES_compact = flow/pin_plan.tcl flow/macro_place_compact.tcl
+VARIANT_SETTINGS = $(if $(filter base,$(FLOW_VARIANT)),,flow/$(FLOW_VARIANT).mk $(VARIANT_FILES_$(FLOW_VARIANT)))
 
 RTL_FILES = $(if $(wildcard $(RTL_LIST)),$(shell grep -v '^\s*\(#\|//\|$$\)' $(RTL_LIST)))
 SYNTH_INPUTS = $(RTL_LIST) $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/iqc_func.sdc $(VARIANT_SETTINGS)
@@ -143,9 +145,15 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
 	$(ORFS) do-gds
 
 # checks and reports on the placed design, as it stands
+# a variant in another outline gives its targets in FLOORPLAN_ARGS and ROUTED_ARGS
+FLOORPLAN_ARGS ?=
+ROUTED_ARGS ?=
+FLOORPLAN_CONFIG = flow/config.mk $(if $(filter base,$(FLOW_VARIANT)),,flow/$(FLOW_VARIANT).mk)
+SPARE_SETTINGS = flow/spare.mk $(if $(filter base,$(FLOW_VARIANT)),,flow/$(FLOW_VARIANT).mk)
+
 flow-check:
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_RESULTS)/placed.def --netlist $(SYNTH_DIR)/iqc.v \
-	  --config flow/config.mk --lef-dir $(PLATFORM_DIR)/lef --spares flow/spare.mk
+	  --config $(FLOORPLAN_CONFIG) --lef-dir $(PLATFORM_DIR)/lef --spares $(SPARE_SETTINGS) $(FLOORPLAN_ARGS)
 
 flow-timing:
 	LAYOUT_DEF=$(FLOW_RESULTS)/placed.def FLOW_HOME=$(FLOW_HOME) REPORT_DIR=$(FLOW_REPORTS) \
@@ -184,10 +192,10 @@ clock-report:
 
 routed-check:
 	$(PYTHON) scripts/check_floorplan.py --def $(ROUTED_RESULTS)/6_final.def --netlist $(LAYOUT_SYNTH_DIR)/iqc.v \
-	  --config flow/config.mk --lef-dir $(PLATFORM_DIR)/lef --spares flow/spare.mk $(SPARE_CHANGE_ARGS)
+	  --config $(FLOORPLAN_CONFIG) --lef-dir $(PLATFORM_DIR)/lef --spares $(SPARE_SETTINGS) $(SPARE_CHANGE_ARGS) $(FLOORPLAN_ARGS)
 	$(PYTHON) scripts/check_routed.py --def $(ROUTED_RESULTS)/6_final.def --lef-dir $(PLATFORM_DIR)/lef \
-	  --chains $(FLOW_REPORTS)/scan_chains.txt --config flow/config.mk --spares flow/spare.mk \
-	  --floorplan-def $(FLOW_RESULTS)/floorplan.def $(SPARE_CHANGE_ARGS)
+	  --chains $(FLOW_REPORTS)/scan_chains.txt --config $(FLOORPLAN_CONFIG) --spares $(SPARE_SETTINGS) \
+	  --floorplan-def $(FLOW_RESULTS)/floorplan.def $(SPARE_CHANGE_ARGS) $(ROUTED_ARGS)
 
 stage-table:
 	LAYOUT_DEF=$(ROUTED_RESULTS)/6_final.def SPEF=$(ROUTED_RESULTS)/6_final.spef TABLE=$(STAGE_TABLE) \

@@ -64,7 +64,10 @@ export MAX_ROUTING_LAYER = M7
 include $(IQC_FLOW_DIR)/cts.mk
 include $(IQC_FLOW_DIR)/route.mk
 
-# a speed grade's own settings, read last so that they win over those above
+# a variant's own settings, read last so that they win over those above
 ifeq ($(FLOW_VARIANT),g1200)
 include $(IQC_FLOW_DIR)/g1200.mk
+endif
+ifeq ($(FLOW_VARIANT),compact)
+include $(IQC_FLOW_DIR)/compact.mk
 endif

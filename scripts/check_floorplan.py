@@ -57,9 +57,9 @@ def lef_sizes(lef_dir):
     return sizes
 
 
-def make_settings(path):
+def make_settings(paths):
     settings = {}
-    for line in open(path):
+    for line in (line for path in paths for line in open(path)):
         match = re.match(r"^\s*(?:export\s+)?([A-Z_0-9]+)\s*[:?]?=\s*(.*?)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2)
@@ -101,10 +101,16 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--netlist", required=True, help="the synthesized netlist")
-    parser.add_argument("--config", required=True, help="the layout settings (make syntax)")
+    parser.add_argument("--config", required=True, nargs="+",
+                        help="the layout settings (make syntax), a variant's file after the common one")
     parser.add_argument("--lef-dir", required=True)
-    parser.add_argument("--spares", required=True, help="the spare cells' settings (make syntax)")
+    parser.add_argument("--spares", required=True, nargs="+",
+                        help="the spare cells' settings (make syntax), a variant's file after the common one")
     parser.add_argument("--change", help="the list of spares and pins that a metal-only change uses")
+    parser.add_argument("--die-area", default=DIE_AREA, help="the outline's DIE_AREA")
+    parser.add_argument("--core-area", default=CORE_AREA, help="the outline's CORE_AREA")
+    parser.add_argument("--utilization", type=float, default=UTILIZATION, help="the outline's starting utilization")
+    parser.add_argument("--max-die-area", type=float, help="the largest die area, um2")
     args = parser.parse_args()
     report = Report()
 
@@ -115,8 +121,10 @@ def main():
     die_height = (die[3] - die[1]) / units
 
     # settings
-    report.check(settings.get("DIE_AREA") == DIE_AREA, f"setting DIE_AREA = {settings.get('DIE_AREA')} ({DIE_AREA})")
-    report.check(settings.get("CORE_AREA") == CORE_AREA, f"setting CORE_AREA = {settings.get('CORE_AREA')} ({CORE_AREA})")
+    report.check(settings.get("DIE_AREA") == args.die_area,
+                 f"setting DIE_AREA = {settings.get('DIE_AREA')} ({args.die_area})")
+    report.check(settings.get("CORE_AREA") == args.core_area,
+                 f"setting CORE_AREA = {settings.get('CORE_AREA')} ({args.core_area})")
     report.check(settings.get("MAX_ROUTING_LAYER") == "M7", f"setting MAX_ROUTING_LAYER = {settings.get('MAX_ROUTING_LAYER')} (M7)")
     report.check(settings.get("MIN_ROUTING_LAYER") in SIGNAL_LAYERS, f"setting MIN_ROUTING_LAYER = {settings.get('MIN_ROUTING_LAYER')} (M1 to M7)")
 
@@ -125,9 +133,12 @@ def main():
     report.check(abs(aspect - ASPECT) <= ASPECT * ASPECT_TOLERANCE,
                  f"die {die_width:.3f} x {die_height:.3f} um, ratio {aspect:.4f} ({ASPECT} within {100 * ASPECT_TOLERANCE:.1f}%)")
 
-    frozen = [float(value) for value in DIE_AREA.split()]
+    frozen = [float(value) for value in args.die_area.split()]
     report.check(abs(die_width - frozen[2]) < 1.0 / units and abs(die_height - frozen[3]) < 1.0 / units,
                  f"die of the layout {die_width:.3f} x {die_height:.3f} um ({frozen[2]:.3f} x {frozen[3]:.3f})")
+    if args.max_die_area is not None:
+        report.check(die_width * die_height <= args.max_die_area,
+                     f"die area {die_width * die_height:.1f} um2 (at most {args.max_die_area:.0f})")
 
     report.check(len(rows) > 0, f"{len(rows)} rows")
     if not rows:
@@ -158,9 +169,9 @@ def main():
     report.check(not unknown and synth_area > 0, f"synthesized netlist read, {synth_area:.1f} um2 of cells and memories"
                  + (f", unknown cells {sorted(unknown)}" if unknown else ""))
     utilization = synth_area / core_area
-    report.check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+    report.check(abs(utilization - args.utilization) <= UTILIZATION_TOLERANCE,
                  f"starting utilization {100 * utilization:.2f}% of a {core_area:.1f} um2 core "
-                 f"({100 * UTILIZATION:.0f}% within {100 * UTILIZATION_TOLERANCE:.2f} points)")
+                 f"({100 * args.utilization:.0f}% within {100 * UTILIZATION_TOLERANCE:.2f} points)")
 
     # components
     macros = []

@@ -82,8 +82,10 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef-dir", required=True)
     parser.add_argument("--chains", required=True, help="scan_chains.txt of the stitch step")
-    parser.add_argument("--config", required=True, help="the layout settings (make syntax)")
-    parser.add_argument("--spares", required=True, help="the spare cells' settings (make syntax)")
+    parser.add_argument("--config", required=True, nargs="+",
+                        help="the layout settings (make syntax), a variant's file after the common one")
+    parser.add_argument("--spares", required=True, nargs="+",
+                        help="the spare cells' settings (make syntax), a variant's file after the common one")
     parser.add_argument("--change", help="the list of spares and pins that a metal-only change uses")
     parser.add_argument("--floorplan-def", required=True, help="the floorplan, where the spare cells were placed")
     parser.add_argument("--max-fanout", type=int, default=MAX_REGISTER_FANOUT)
@@ -228,7 +230,7 @@ def main():
 
     # spare cells, against the settings and the floorplan
     settings = {}
-    for line in open(args.config):
+    for line in (line for path in args.config for line in open(path)):
         match = re.match(r"^\s*(?:export\s+)?([A-Z_0-9]+)\s*[:?]?=\s*(.*?)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2)

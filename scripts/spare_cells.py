@@ -15,9 +15,11 @@ def is_spare(name):
     return SPARE.match(name.replace("\\", "")) is not None
 
 
-def read_settings(path):
-    """Grid and cluster contents from the spare cells' make settings."""
-    text = re.sub(r"\\\n", " ", pathlib.Path(path).read_text())
+def read_settings(paths):
+    """Grid and cluster contents from the spare cells' make settings, later files winning."""
+    if isinstance(paths, (str, pathlib.Path)):
+        paths = [paths]
+    text = re.sub(r"\\\n", " ", "\n".join(pathlib.Path(path).read_text() for path in paths))
     values = {}
     for line in text.splitlines():
         match = re.match(r"^\s*(?:export\s+)?([A-Z_0-9]+)\s*[:?]?=\s*(.*?)\s*$", line)
