@@ -50,9 +50,9 @@ PLACE_INPUTS = flow/config.mk flow/pins.tcl flow/scan_stitch.tcl flow/place_repa
 CTS_INPUTS = flow/cts.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/shift_hold.tcl flow/flow_constraints.tcl \
   constraints/iqc_func.sdc constraints/iqc_shift.sdc $(VARIANT_SETTINGS)
 ROUTE_INPUTS = flow/route.mk flow/final_layers.tcl flow/global_route_final.tcl $(VARIANT_SETTINGS)
-ECO_INPUTS = flow/route.mk flow/routed_eco.tcl constraints/iqc_func.sdc constraints/iqc_shift.sdc $(VARIANT_SETTINGS)
+ROUTED_ECO_INPUTS = flow/route.mk flow/routed_eco.tcl constraints/iqc_func.sdc constraints/iqc_shift.sdc $(VARIANT_SETTINGS)
 
-.PHONY: synth floorplan place cts grt route final gds flow-check flow-timing flow-image signoff-early FORCE
+.PHONY: synth floorplan place cts grt route final gds flow-check flow-timing flow-image congestion-image signoff-early FORCE
 
 # synthesis
 synth: $(SYNTH_DIR)/iqc.v
@@ -119,7 +119,7 @@ $(FLOW_RESULTS)/5_2_detail.odb: $(FLOW_RESULTS)/grt.def
 
 # ECO on the routed database, shift mode then functional mode: port hold, then setup
 $(STAMPS)/eco.sum: FORCE
-	$(call update_stamp,$(ECO_INPUTS))
+	$(call update_stamp,$(ROUTED_ECO_INPUTS))
 
 routed_eco = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/routed_eco.tcl IQC_ECO_MODE=$(1) \
   IQC_ECO_INPUT=$(FLOW_RESULTS)/$(2) IQC_ECO_OUTPUT=$(FLOW_RESULTS)/$(3) RUN_LOG_NAME_STEM=$(4) > /dev/null; \
@@ -164,6 +164,15 @@ PLACEMENT_IMAGE ?= $(CURDIR)/runs/placement.png
 flow-image:
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_RESULTS)/placed.def IMAGE=$(PLACEMENT_IMAGE) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  openroad -no_init -threads $(FLOW_THREADS) -exit scripts/layout_image.tcl
+
+# OpenROAD's own global route of the flow's globally routed DEF, as a heat map of usage
+CONGESTION_IMAGE ?= $(CURDIR)/runs/congestion.png
+
+congestion-image:
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_RESULTS)/grt.def IMAGE=$(CONGESTION_IMAGE) RESOLUTION=0.2 \
+	  PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -threads $(FLOW_THREADS) -exit scripts/congestion_image.tcl \
+	  > $(FLOW_REPORTS)/congestion_image.log 2>&1 || (tail -20 $(FLOW_REPORTS)/congestion_image.log; exit 1)
+	@grep -A12 "Final congestion report" $(FLOW_REPORTS)/congestion_image.log
 
 signoff-early:
 	signoff run -j $(FLOW_THREADS) signoff/iqc.toml --early $(FLOW_RESULTS)/placed.def

@@ -50,7 +50,7 @@ eco-synth: $(ECO_RTL_LIST)
 ECO_VARIANT := eco_1_1
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/iqc/$(ECO_VARIANT)
 ECO_LOGS := $(FLOW_WORK)/logs/asap7/iqc/$(ECO_VARIANT)
-ECO_INPUTS = eco/metal_eco.tcl eco/eco.mk constraints/iqc_func.sdc
+METAL_ECO_INPUTS = eco/metal_eco.tcl eco/eco.mk constraints/iqc_func.sdc
 # Untouched nets within this distance (um) of a changed net's pins are held while the
 # router runs, because its repair passes otherwise move their wires.
 ECO_HOLD_MARGIN ?= 10
@@ -62,7 +62,7 @@ eco-gds: $(ECO_RESULTS)/6_final.gds
 
 $(ECO_STAMPS)/metal_eco.sum: FORCE
 	@mkdir -p $(ECO_STAMPS)
-	$(call update_stamp,$(ECO_INPUTS))
+	$(call update_stamp,$(METAL_ECO_INPUTS))
 
 $(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.gds $(ECO_STAMPS)/metal_eco.sum
 	@mkdir -p $(ECO_RESULTS)

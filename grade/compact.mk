@@ -20,7 +20,8 @@ COMPACT_ROUTED_ARGS = --max-utilization-pct 75
 compact-synth compact-place compact-cts compact-grt compact-gds compact-timing compact-path-summary compact-images \
 compact-check compact-floorplan: $(ECO_RTL_LIST)
 	$(MAKE) --no-print-directory $(COMPACT_TARGET_$@) $(COMPACT_VARS) PLACEMENT_IMAGE=$(CURDIR)/runs/placement_compact.png \
-	  LAYOUT_IMAGE=layout_compact FLOORPLAN_ARGS='$(COMPACT_FLOORPLAN_ARGS)'
+	  LAYOUT_IMAGE=layout_compact CONGESTION_IMAGE=$(CURDIR)/runs/congestion_compact.png \
+	  FLOORPLAN_ARGS='$(COMPACT_FLOORPLAN_ARGS)'
 
 COMPACT_TARGET_compact-synth = synth
 COMPACT_TARGET_compact-place = place
@@ -29,7 +30,7 @@ COMPACT_TARGET_compact-grt = grt
 COMPACT_TARGET_compact-gds = gds
 COMPACT_TARGET_compact-timing = flow-timing
 COMPACT_TARGET_compact-path-summary = path-summary
-COMPACT_TARGET_compact-images = flow-image layout-image
+COMPACT_TARGET_compact-images = flow-image congestion-image layout-image
 COMPACT_TARGET_compact-check = flow-check
 COMPACT_TARGET_compact-floorplan = floorplan
 
