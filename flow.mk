@@ -39,7 +39,7 @@ endef
 
 # a variant's settings file and the files it names join every stage's inputs
 VARIANT_FILES_g1200 = flow/pin_places.tcl
-VARIANT_FILES_compact = flow/pin_plan.tcl flow/macro_place_compact.tcl
+VARIANT_FILES_compact = flow/pin_plan.tcl flow/macro_place_compact.tcl flow/place_repair_compact.tcl
 VARIANT_SETTINGS = $(if $(filter base,$(FLOW_VARIANT)),,flow/$(FLOW_VARIANT).mk $(VARIANT_FILES_$(FLOW_VARIANT)))
 
 RTL_FILES = $(if $(wildcard $(RTL_LIST)),$(shell grep -v '^\s*\(#\|//\|$$\)' $(RTL_LIST)))

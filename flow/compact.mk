@@ -21,3 +21,6 @@ export IQC_SPARE_ROWS = 8
 # Taps stand every other row at one place and can fall on a tile's centre, where a
 # cluster then needs more than 2 um either side to find two free rows.
 export IQC_SPARE_CLEARANCE = 3.0
+
+# placement repair, with the port buffers put back where the repair took them
+export POST_DETAIL_PLACE_TCL = $(IQC_FLOW_DIR)/place_repair_compact.tcl

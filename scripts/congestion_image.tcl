@@ -14,7 +14,7 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 set_global_routing_layer_adjustment M2-M7 0.25
 set_routing_layers -signal M2-M7 -clock M2-M7
-global_route -allow_congestion -congestion_report_file $::env(IMAGE).rpt
+global_route -allow_congestion -verbose
 
 # usage of every layer, cells dimmed, no nets
 set die [[ord::get_db_block] getDieArea]
