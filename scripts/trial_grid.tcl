@@ -72,7 +72,15 @@ define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 16.48 -starts_with GROUND
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 16.48 -starts_with GROUND
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
-foreach {copy offset first} {r0 6.48 GROUND my 16.294 POWER} {
+# In MY the first strap is the mirror of the last VDD strap of R0, whose left edge is the
+# last of 8.88 um plus whole 21.6 um pitches with its centre in the core.
+set width_um [ord::dbu_to_microns $width]
+set last_vdd 8.88
+while {$last_vdd + 21.6 + 0.8 <= $width_um - 2.16} {
+  set last_vdd [expr {$last_vdd + 21.6}]
+}
+set my_offset [expr {$width_um - $last_vdd - 1.6 + 0.8}]
+foreach {copy offset first} [list r0 6.48 GROUND my $my_offset POWER] {
   define_pdn_grid -name over_$copy -macro -instances u_$copy -grid_over_boundary -halo 0 -voltage_domains CORE
   add_pdn_stripe -grid over_$copy -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset $offset -starts_with $first
   add_pdn_connect -grid over_$copy -layers {M8 M9} -cut_pitch 0.114

@@ -110,10 +110,22 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
 
 # supply straps as the integration notes give them
 # Left edges (M9) and lower edges (M8) in R0, from the block's origin, in database units.
+# A strap stands wherever its centre falls inside the core, 2.16 um in from the outline,
+# so the counts follow the outline (8 and 7 on 177.174 by 141.75 um).
 set strap_width 1600
 set strap_pitch 21600
-set strap_counts {M9 8 M8 7}
 set strap_offsets {VDD 8880 VSS 5680}
+set core_margin 2160
+proc strap_count {offset extent} {
+  set count 0
+  while {$offset + $count * $::strap_pitch + $::strap_width / 2 <= $extent - $::core_margin} {
+    incr count
+  }
+  return $count
+}
+set strap_counts [dict create \
+  M9 [dict create VDD [strap_count 8880 $width] VSS [strap_count 5680 $width]] \
+  M8 [dict create VDD [strap_count 8880 $height] VSS [strap_count 5680 $height]]]
 set strap_summary {}
 foreach net {VDD VSS} {
   set edges_by_layer {M8 {} M9 {}}
@@ -133,7 +145,7 @@ foreach net {VDD VSS} {
   foreach layer {M9 M8} {
     set found [lsort -integer [dict get $edges_by_layer $layer]]
     set expected {}
-    for {set index 0} {$index < [dict get $strap_counts $layer]} {incr index} {
+    for {set index 0} {$index < [dict get $strap_counts $layer $net]} {incr index} {
       lappend expected [expr {[dict get $strap_offsets $net] + $index * $strap_pitch}]
     }
     if {$found ne $expected} {
@@ -217,10 +229,13 @@ foreach copy {r0 my} {
 }
 
 # M9 straps of the MY copy
-# Mirroring puts VDD west of VSS. The notes give the left edges from the copy's west edge.
+# Mirroring puts VDD west of VSS. The notes give the left edges from the copy's west edge,
+# which are the R0 right edges taken from the width.
 set inst [[ord::get_db_block] findInst u_my]
 set west [[$inst getBBox] xMin]
-foreach {net offset} {VDD 15494 VSS 18694} {
+foreach net {VDD VSS} {
+  set last [expr {[dict get $strap_offsets $net] + ([dict get $strap_counts M9 $net] - 1) * $strap_pitch}]
+  set offset [expr {$width - $last - $strap_width}]
   set found {}
   foreach mpin [[$master findMTerm $net] getMPins] {
     foreach box [$mpin getGeometry] {
@@ -231,7 +246,7 @@ foreach {net offset} {VDD 15494 VSS 18694} {
     }
   }
   set expected {}
-  for {set index 0} {$index < [dict get $strap_counts M9]} {incr index} {
+  for {set index 0} {$index < [dict get $strap_counts M9 $net]} {incr index} {
     lappend expected [expr {$offset + $index * $strap_pitch}]
   }
   if {[lsort -integer $found] ne $expected} {
