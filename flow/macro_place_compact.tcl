@@ -50,8 +50,16 @@ set least_strip 16.0
 set band_width [expr {$halo + $least_strip}]
 set column_x [expr {$core_left + $band_width}]
 place_memory $reference MY $column_x [expr {$core_top - $wide_height}]
-place_memory $tap_store MY $column_x [expr {$core_top - $wide_height - 2 * $halo - 2.0 - $tap_height}]
-place_memory $loopback R0 $column_x $core_bottom
+
+# The tap store stands over the pair of M8 straps at 27.3 (VSS) and 30.5 um (VDD), where
+# its supply has the shortest way up to the M9 straps above it.
+place_memory $tap_store MY $column_x [expr {$core_bottom + 25.3}]
+
+# The loopback memory is narrow and draws its supply through one or two M5 straps, so it
+# stands under the pair of M9 straps at 28.1 (VSS) and 31.3 um (VDD), as in 1.0. Between
+# two pairs its drop was the block's worst (2.98% of VDD at x = 20.16 um).
+set loopback_x [expr {$core_left + 24.2}]
+place_memory $loopback R0 $loopback_x $core_bottom
 
 # DAC memory flush south, pins east towards the identification loop, and bank 0 flush
 # north, pins west towards the filter engine. Where their keep-outs meet the reference
