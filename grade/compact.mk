@@ -97,3 +97,12 @@ views-compact: compact-gds
 release-3.0:
 	$(MAKE) --no-print-directory signoff-compact SIGNOFF_RUN_ARGS=--release
 	$(MAKE) --no-print-directory views-compact
+
+# CI: the derivative through placement, held to its floorplan targets and its pin plan,
+# with the plan check seen to fail on a swapped copy, and the early sign-off run
+.PHONY: ci-flow-compact
+
+ci-flow-compact: compact-place
+	$(MAKE) --no-print-directory compact-check
+	$(MAKE) --no-print-directory pin-plan-check pin-plan-selftest PIN_PLAN_DEF=$(COMPACT_RESULTS)/placed.def
+	signoff run -j $(FLOW_THREADS) signoff/iqc_compact.toml --early $(COMPACT_RESULTS)/placed.def
