@@ -32,6 +32,11 @@ run                            commit   stage reached           WNS (ps)  TNS (p
 2026-12-20-g1200, tree         34710d9  clock tree, estimate    +6.4      0         n/a        1         n/a    n/a
 2026-12-20-g1200               86a4b7f  GDS, whole sign-off     +34.5     0         +14.3      1         0      9,172
 2026-12-20-release-2.0         56df2b0  GDS, release sign-off   +34.5     0         +14.3      1         0      9,172
+2026-12-21-compact, first      42f2b03  GDS, whole sign-off     +36.4     0         +14.1      0         0      9,242
+2026-12-21-compact, second     c7dd1b1  GDS, whole sign-off     +36.8     0         +12.1      0         0      9,223
+2026-12-21-compact, 80% probe  c7dd1b1  clock tree, estimate    +28.7     0         n/a        0         n/a    n/a
+2026-12-21-compact, 72% probe  c7dd1b1  clock tree, estimate    +20.2     0         n/a        2         n/a    n/a
+2026-12-21-compact             1a8ebbb  GDS, whole sign-off     +35.3     0         +14.3      5         0      9,166
 =============================  =======  ======================  ========  ========  =========  ========  =====  ==========
 
 The spare-cell layout passed 17 sign-off checks, all that the spares touch. Its
@@ -64,3 +69,10 @@ placement estimate with the clock tree built (``make g1200-path-summary``).
 The grade went from it to routing with no change, and its first routed layout
 passed one whole sign-off run (run 2026-12-20-g1200), then the release run on a
 clean checkout (run 2026-12-20-release-2.0).
+
+The compact rows are the compact derivative, a new layout of the 1.1 RTL at
+888.9 ps in a die of 21,346.6 um². The first failed sign-off's port buffer
+check on ``cap_valid``, the second passed with 2.98% of static IR drop, and the
+last, with the two small memories under supply straps, passed at 2.57% (run
+2026-12-21-compact). The probe rows are the second layout's floorplan in dies
+of 80% and 72% of 1.0's, taken to global route only.

@@ -31,6 +31,22 @@ iqc_1_1,synth_cells,58517
 iqc_1_1,timed_endpoints,30580
 iqc_1_1,update_margin_cycles,12
 iqc_1_1,wire_length_um,391927
+iqc_compact,bench_interval,5
+iqc_compact,bench_update_cycles,708
+iqc_compact,cell_area_um2,9166.29
+iqc_compact,core_area_um2,20095
+iqc_compact,die_area_um2,21346.6
+iqc_compact,excepted_endpoints,308
+iqc_compact,exceptions,16
+iqc_compact,hold_slack_ns,0.014261
+iqc_compact,max_delays_ns,14.8889
+iqc_compact,period_ns,0.8889
+iqc_compact,power_mw,33.2649
+iqc_compact,setup_slack_ns,0.035251
+iqc_compact,synth_cells,58517
+iqc_compact,timed_endpoints,30580
+iqc_compact,update_margin_cycles,12
+iqc_compact,wire_length_um,373964
 iqc_g1200,bench_interval,5
 iqc_g1200,bench_update_cycles,708
 iqc_g1200,cell_area_um2,9171.62
