@@ -103,9 +103,15 @@ to its wires below.
      - M5, 0.024 by 0.084 um
      - north edge, 152.5 to 152.7 um across
 
-Pins stand on a 0.096 um pitch at the closest. Their exact places follow the
-placement within these spans, so they can move by some microns between two
-layouts; the LEF of the release is the one to floorplan against.
+Pins stand on a 0.096 um pitch at the closest. In releases 1.0 to 2.0 the pin
+placer chose their places within these spans, and the top must take each pin
+from the LEF of the release. The west buses interleave and are not in bit
+order. All 240 tap data pins lie inside the span of the capture data pins
+(19.8 to 120.8 um up), and walking up each bus by bit index the place turns
+back 31 times on ``cap_data`` and 124 times on ``tap_data`` (routed 1.0
+layout). The transmit slice must therefore cross its own wires to meet these
+pins. The compact derivative has a pin plan with one band per bus in bit order
+(see Compact derivative).
 
 The supply straps on M9 run north to south, 1.6 um wide, eight of each net on
 a 21.6 um pitch. ``VDD`` straps start at x = 8.88 um and ``VSS`` straps at
@@ -289,6 +295,105 @@ One copy takes 35.1 mW on the workload instead of 33.4 mW, and the static IR
 drop of its own grid is 2.68% on the worse rail instead of 2.53%, which leaves
 the top 0.32% of the 3%. SLVT cells are 8.9% of the logic cells and LVT cells
 27.0% (1.1: 9.6% and 24.8%), and sign-off reads the same leakage, 0.86 mW.
+
+Compact derivative
+------------------
+
+Release 3.0 is the compact derivative, a new layout of the 1.1 RTL at
+1.125 GHz in 85% of the area, with its pins from a plan. Its views come from
+``make views-compact`` into ``build/views-compact/``, with the same files as
+above, and its trial top passed on them (run 2026-12-21-compact).
+
+These do not change from 1.1. The ports and their directions, the pin layers
+and shapes, the routing layers, the supply pins on M8 and M9 with their strap
+width, pitch and first offsets, the port budgets and the behaviour, cycle for
+cycle. ``compare-lef --same-pins`` holds the derivative's abstract to 1.1's in
+all of these.
+
+These change. The outline is 163.350 by 130.680 um (21,346.6 um²), so the
+straps are shorter and there are six of each net on M8 instead of seven. In an
+MY copy the first M9 straps from the copy's west edge are now ``VDD`` at
+1.670 um and ``VSS`` at 4.870 um. Every signal pin moved, 510 of the 512, and
+each bus now stands in one band in bit order. The Liberty models, netlist,
+SPEF and GDS are the derivative's own.
+
+The neighbours' table gives each band in R0. Centres lie on a 0.24 um pitch
+(0.48 um for the clock pins), on M4 on the west edge and on M5 on the south
+and north edges, with the shapes of 1.1. In an MY copy the west bands face
+east with the same heights, and the south and north places are taken from the
+copy's east edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bus
+     - edge
+     - span of centres (um)
+     - order
+     - first pin
+   * - ``tap_data``, ``tap_strobe``
+     - west
+     - 14.028 to 71.628 up
+     - ``tap_data[0]`` to ``[239]``, then ``tap_strobe``
+     - ``tap_data[0]`` at y = 14.028
+   * - ``cap_data``, ``cap_valid``
+     - west
+     - 76.044 to 114.444 up
+     - ``cap_data[0]`` to ``[159]``, then ``cap_valid``
+     - ``cap_data[0]`` at y = 76.044
+   * - ``lb_data``, ``lb_valid``
+     - south
+     - 8.028 to 12.828 across
+     - ``lb_data[0]`` to ``[19]``, then ``lb_valid``
+     - ``lb_data[0]`` at x = 8.028
+   * - ``cfg_in_data``, ``cfg_in_valid``, ``cfg_in_ready``
+     - south
+     - 32.508 to 40.428 across
+     - ``cfg_in_data[0]`` to ``[31]``, then valid and ready
+     - ``cfg_in_data[0]`` at x = 32.508
+   * - ``cfg_out_data``, ``cfg_out_valid``, ``cfg_out_ready``
+     - south
+     - 40.908 to 48.828 across
+     - ``cfg_out_data[0]`` to ``[31]``, then valid and ready
+     - ``cfg_out_data[0]`` at x = 40.908
+   * - ``scan_in``, ``scan_out``, ``scan_en``
+     - south
+     - 80.028 to 83.868 across
+     - ``scan_in[0]`` to ``[7]``, ``scan_out[0]`` to ``[7]``, then ``scan_en``
+     - ``scan_in[0]`` at x = 80.028
+   * - ``clk_core``, ``clk_mgmt``, ``rst_core_n``, ``rst_mgmt_n``
+     - north
+     - 150.012 to 151.452 across
+     - in that order
+     - ``clk_core`` at x = 150.012
+
+The clock latency and the port timing against the same budgets stay close to
+1.1's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port timing of the views (trial top)
+     - 1.1
+     - compact derivative
+   * - ``clk_core`` mean register latency, SS / FF
+     - 218.0 / 137.5 ps
+     - 216.6 / 136.1 ps
+   * - setup slack, capture / loopback input, SS
+     - 68.9 / 98.4 ps
+     - 72.3 / 145.3 ps
+   * - setup slack, tap output, SS
+     - 225.1 ps
+     - 232.0 ps
+   * - hold slack, worst port, FF
+     - 27.8 ps
+     - 20.1 ps
+
+One copy takes 33.3 mW on the workload (1.1: 33.4 mW), and the static IR drop
+of its own grid is 2.57% on ``VDD`` and 2.39% on ``VSS`` (1.1: 2.53% and
+2.36%), which leaves the top 0.43% of the 3%. The same power on 85% of the
+area is 1.56 mW/mm² instead of 1.33, which the top's grid must carry over the
+block. SLVT cells are 10.6% of the logic cells and LVT cells 24.8%.
 
 Power
 -----

@@ -951,6 +951,225 @@ and the next stages within a few ps are the accumulators and the products.
 The power on the workload is 35.1 mW, of which the memories take 24.9 mW,
 because their views charge every clock edge and so grow with the clock.
 
+Compact derivative
+------------------
+
+The compact derivative is the 1.1 function, bit-exact and with the same update
+delay of 17 cycles, in an outline of 85% of the area. It is the 1.1 RTL laid
+out anew on every layer at 1.125 GHz, with a pin plan of its own in place of
+the pin placer's choice. All six memories keep their full size, and the eight
+scan chains and a spare-cell set like that of 1.0 stay. Its flow variant is
+``compact``, and its sign-off configuration is ``signoff/iqc_compact.toml``,
+which reads the derivative's own limits. Releases 1.0, 1.1 and 2.0 build as
+before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - compact derivative
+   * - outline
+     - 1.25 wide to 1 high, die area at most 21,350 um²
+   * - ``clk_core``, setup at SS 0.63 V 100 C
+     - 888.9 ps, uncertainty 25 ps
+   * - hold at FF, every clock
+     - uncertainty 8 ps
+   * - ``clk_mgmt``, scan shift
+     - 250 MHz, and 100 MHz on both clocks
+   * - port budgets
+     - capture 360 ps, loopback and tap 445 ps, configuration 1.8 ns
+   * - hold of every port path at FF, both modes
+     - at least +15 ps
+   * - clock insertion delay, clock skew
+     - at most 350 ps, at most 80 ps
+   * - SLVT cells, register fanout
+     - at most 28% of the cells, at most 24 sinks
+   * - static IR drop
+     - at most 3% per rail
+   * - layers
+     - signals on M1 to M7, M8 and M9 for power
+   * - pin edges
+     - capture and tap west, loopback, configuration and scan south, clocks
+       and resets at the northeast corner
+
+The ports keep the names and directions of 1.1, and sign-off's frozen check
+holds them to the routed 1.0 layout. Pins, outline, cells and wires are new.
+
+Outline
+~~~~~~~
+
+The outline is derived like the 1.0 outline, but from the area limit rather
+than from a utilization. With a margin ``m`` of 2.16 um and a die height
+``H``, a die of ``1.25 H`` by ``H`` stays within 21,350 um² for
+``H <= 130.69 um``. The core height ``H - 2m`` is then rounded down to whole
+rows (468 rows of 0.27 um), which gives ``H = 130.680 um``. The width
+``1.25 H = 163.350 um`` leaves a core exactly 2,945 sites (0.054 um) wide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - lower left (um)
+     - upper right (um)
+     - size (um)
+   * - die
+     - 0, 0
+     - 163.350, 130.680
+     - 163.350 by 130.680 (21,346.6 um²)
+   * - core
+     - 2.160, 2.160
+     - 161.190, 128.520
+     - 159.030 by 126.360 (20,095.0 um²)
+
+The synthesized 1.1 netlist has 58,517 cells of 7,797 um², and the memories
+take 5,065 um², so the starting utilization is 64.0% (54% in 1.0). The
+floorplan check holds it to 64% within one point, and the routed check holds
+the final utilization to 75%, the same 11 points above the start as the 65%
+of 1.0.
+
+Floorplan
+~~~~~~~~~
+
+At 5 um the six keep-outs would take up to 4,600 um² of the 20,095 um² core,
+and the 1.1 cells would stand at over 80% of what is left. The keep-outs are
+therefore 2 um wide on every side, as wide as the memory power grid's halo,
+and every memory except the tap store stands flush with a core edge, where it
+needs none. Keep-outs and the row pieces dropped between them then take
+1,352 um², and 13,678 um² of rows remain for the cells (15,210 um² in 1.0).
+Every row piece left between two keep-outs is still at least 16 um wide, so
+that the well taps reach it.
+
+The memories follow the data flow from west to east, as in 1.0, with two
+changes. The west I/O band is as narrow as the strip rule allows (18 um), and
+the tap store leaves the band for the column of the reference memory, so that
+no memory stands in front of the west pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - place (lower left, um)
+     - pins face
+   * - reference memory
+     - flush north, east of the I/O band (20.16, 44.54)
+     - east, towards the filter engine
+   * - tap store
+     - below the reference memory, over the M8 straps at 27.3 and 30.5 um
+       (20.16, 27.50)
+     - east, towards the tap unit
+   * - loopback memory
+     - flush south below both, under the M9 straps at 28.1 and 31.3 um
+       (26.36, 2.16)
+     - west, towards the loopback registers
+   * - DAC memory
+     - flush south, one strip east of that column (56.88, 2.16)
+     - east, towards the identification loop
+   * - filtered-reference bank 0
+     - flush north, one strip east of the DAC memory (93.60, 44.54)
+     - west, towards the filter engine
+   * - filtered-reference bank 1
+     - flush south-east in the corner (144.47, 2.16)
+     - west, towards the precompensator loop
+
+The two small memories stand under pairs of supply straps. They draw their
+supply through only one or two M5 straps each, and between two strap pairs the
+loopback memory read the block's worst static IR drop (2.98%).
+
+The channels between the memory columns are one strip wide (16 um plus the
+two keep-outs) where two keep-outs face each other in height. Between bank 0
+and bank 1 a channel of 30 um stays open, so that the logic north of bank 1
+reaches the rest through it and no island forms east of the banks. The
+placement density, the taps and the spare-cell grid are set as in 1.0, except
+that the spares stand on 9 by 8 tiles with a clearance of 3 um (see Spare
+cells).
+
+Pin plan
+~~~~~~~~
+
+Every signal pin is placed from ``flow/pin_plan.toml``, which
+``scripts/pin_plan.py`` turns into ``place_pin`` commands
+(``flow/pin_plan.tcl``). Each bus stands in one band of its edge, in bit order
+and on one layer, with its valid, ready or strobe after the highest bit. The
+layers and pin shapes are those of 1.1, so the abstracts agree pin by pin: M4
+pins of 0.084 by 0.024 um on the west edge, whose tracks run east to west, and
+M5 pins of 0.024 by 0.084 um on the south and north edges. The pitch is
+0.24 um, five tracks of either layer, which leaves four tracks between two
+pins for the block's own wires at the edge. Every centre lies on a track.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bus
+     - edge, layer
+     - span (um)
+     - order
+     - first pin (centre, um)
+   * - ``tap_data[0:239]``, ``tap_strobe``
+     - west, M4
+     - 14.028 to 71.628 up
+     - bit 0 at the south end, strobe at the north end
+     - y = 14.028
+   * - ``cap_data[0:159]``, ``cap_valid``
+     - west, M4
+     - 76.044 to 114.444 up
+     - bit 0 at the south end, valid at the north end
+     - y = 76.044
+   * - ``lb_data[0:19]``, ``lb_valid``
+     - south, M5
+     - 8.028 to 12.828 across
+     - bit 0 at the west end, valid at the east end
+     - x = 8.028
+   * - ``cfg_in_data[0:31]``, ``cfg_in_valid``, ``cfg_in_ready``
+     - south, M5
+     - 32.508 to 40.428 across
+     - bit 0 at the west end, then valid and ready
+     - x = 32.508
+   * - ``cfg_out_data[0:31]``, ``cfg_out_valid``, ``cfg_out_ready``
+     - south, M5
+     - 40.908 to 48.828 across
+     - bit 0 at the west end, then valid and ready
+     - x = 40.908
+   * - ``scan_in[0:7]``, ``scan_out[0:7]``, ``scan_en``
+     - south, M5
+     - 80.028 to 83.868 across
+     - ``scan_in[0]`` at the west end, ``scan_en`` at the east end
+     - x = 80.028
+   * - ``clk_core``, ``clk_mgmt``, ``rst_core_n``, ``rst_mgmt_n``
+     - north, M5
+     - 150.012 to 151.452 across, at 0.48 um
+     - in that order from the west
+     - x = 150.012
+
+The bands follow the data flow. On the west edge the tap band lies south, by
+the tap store and the tap unit's output registers, and the capture band north,
+by the capture registers and the reference memory that takes three fifths of
+each capture word. Capture and tap do not interleave, and 4.4 um of edge lie
+between them. Both run from bit 0 at the south, so the transmit slice meets
+them in the order of its own buses. On the south edge the loopback band lies
+below the I/O band by the loopback memory, and the two configuration bands
+lie between the loopback memory and the DAC memory, where the placer puts the
+configuration unit. The scan band goes east of the DAC memory, since the
+chains are stitched by place after it is known. No pin stands in front of a
+memory.
+
+An own check (``make pin-plan-check``) holds the routed DEF's pins to the
+plan: edge, band, order, layer, shape and place, and that the DEF and the plan
+list the same 512 signal pins. ``make pin-plan-selftest`` swaps two capture
+pins in a copy of the DEF and requires the check to fail on it.
+
+Closure
+~~~~~~~
+
+The derivative closed at the full outline (run 2026-12-21-compact). On the
+way the configuration bands moved to where the placer puts the configuration
+unit, an input buffer that the placement repair had folded into logic was put
+back, and the loopback memory and the tap store moved under pairs of supply
+straps, which brought the worst static IR drop from 2.98% to 2.57%. Sign-off read +35.3 ps
+of setup slack at SS and +14.3 ps of hold at FF, with the cells and memories
+at 71.3% of the core. Every limit of 1.1 is met with about the same margin,
+and 4% less wire. What limits a smaller outline is the width of the memory
+columns, about 17,800 um² of die with this floorplan.
+
 Verification
 ------------
 

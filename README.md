@@ -7,9 +7,61 @@ widely linear 5-tap model of the loopback path, adapts the widely linear 5-tap
 precompensator through that model, and commits 20 new taps to the transmit
 slices at the end of every window. It is hardened as one flat ASAP7 macro,
 level `iqc`, at 1.125 GHz, and the DSP places one copy per polarization.
-Release 2.0 is a 1.2 GHz speed grade of it that drops into the same place.
+Release 2.0 is a 1.2 GHz speed grade of it that drops into the same place,
+and release 3.0 a compact derivative in 85% of the area with a designed pin
+plan.
 
-<img src="runs/layout_g1200_small.png" width="360" alt="routed iqc, 1.2 GHz grade">
+<img src="runs/layout_compact_small.png" width="330" alt="routed iqc, compact derivative">
+
+## Release 3.0, the compact derivative
+
+Release 3.0 is the 1.1 function, bit-exact and with
+the same update delay of 17 cycles, at the specification's 1.125 GHz, laid out
+anew from the 1.1 RTL in a die of 163.350 by 130.680 um (21,346.6 um², at
+most 21,350 by its limits, 85% of 1.0's). Its flow variant is `compact`, and
+its sign-off configuration `signoff/iqc_compact.toml` reads the derivative's
+own limits, which differ from the block's only in the outline. The ports keep
+their names and directions, held to the routed 1.0 layout by `[frozen]`.
+
+Its pins follow a designed plan instead of the pin placer. Each bus stands in
+one band of its edge, in bit order, at a 0.24 um pitch on the layers and
+shapes of 1.1, with its valid, ready or strobe after the highest bit, and
+capture and tap no longer interleave. `flow/pin_plan.toml` states the plan,
+`scripts/pin_plan.py` writes `flow/pin_plan.tcl` from it, and `make
+pin-plan-check` holds the routed DEF to it (and fails on a copy with two pins
+swapped). The neighbours' table is in the integration notes, section Compact
+derivative. The floorplan keeps the 1.0 data flow from west to east with 2 um
+keep-outs, five memories flush with a core edge and the two small memories
+under pairs of supply straps (specification, section Compact derivative).
+
+The derivative closed at the full outline (run 2026-12-21-compact, commit
+`1a8ebbb`): one whole sign-off run passed (SIGNOFF PASS, 29 checks), so did
+every own check, and the views' trial top and `compare-lef --same-pins`
+against 1.1.
+
+| figure | 1.1 | compact |
+|---|---|---|
+| die, core area | 25,114.4, 23,755.3 um² | 21,346.6, 20,095.0 um² |
+| final utilization, cells and memories | 60.3% | 71.3% |
+| wire length | 391,927 um | 373,964 um |
+| setup slack, SS | +35.6 ps | +35.3 ps |
+| hold slack, FF | +13.4 ps | +14.3 ps |
+| port hold, FF, both modes (own check) | +26.6 ps | +18.8 ps |
+| clock insertion and skew, SS (own check) | 297.7 and 36.9 ps | 279.9 and 22.5 ps |
+| SLVT, LVT share of logic cells | 9.6%, 24.8% | 10.6%, 24.8% |
+| power on the workload (estimate) | 33.38 mW | 33.26 mW |
+| static IR drop, worst rail (estimate) | 2.53% | 2.57% |
+| gcell edges over the reserve at global route | 0 | 5, none short of tracks |
+| DRC, sampled windows | 0 | 0 |
+
+The 1.1 column comes from the run 2026-12-20-eco-1.1 (commit `37ebfb4`), with
+the tree and global-route figures of the 1.0 layout it keeps
+(2026-12-20-closure). Every target of the derivative is met. Still open are the
+top level's use of its views, the estimates that rest on the memories'
+typical-only views (power, IR drop and memory paths), and the items under Open
+items, which hold for it as for 1.1. Global route of the final layout ended
+with 5 gcell edges over the 25% reserve by one track each, over bank 0 on M6,
+none of them short of tracks, and detailed routing ended clean.
 
 ## Release 2.0, the 1.2 GHz speed grade
 
@@ -212,6 +264,15 @@ they run are listed in `tools/README.rst`.
 | `make views-g1200` | the grade's views and trial top, and its abstract compared with 1.1's |
 | `make release-2.0` | `make signoff-g1200` at sign-off's release bars, then `make views-g1200` |
 | `make pin-places` | `flow/pin_places.tcl` written again from the routed 1.0 layout |
+| `make compact-gds` | the compact derivative's layout to its GDS (also `compact-synth`, `-floorplan`, `-place`, `-cts`, `-grt`) |
+| `make compact-path-summary` | the derivative's worst setup paths after the tree, by stage and by cause |
+| `make compact-images` | the derivative's placed picture, congestion map and layout pictures in `runs/` |
+| `make pin-plan` | `flow/pin_plan.tcl` written again from `flow/pin_plan.toml` |
+| `make pin-plan-check`, `make pin-plan-selftest` | the routed pins against the plan, and the same check on a copy with two pins swapped, which must fail |
+| `make ci-flow-compact` | the derivative through placement, its floorplan and pin-plan checks and the early sign-off run (in CI) |
+| `make signoff-compact` | the derivative's layout and the 1.0 layout, one whole sign-off run with `signoff/iqc_compact.toml`, then `make own-checks-compact` |
+| `make views-compact` | the derivative's views and trial top, and its abstract compared with 1.1's pin by pin |
+| `make release-3.0` | `make signoff-compact` at sign-off's release bars, then `make views-compact` |
 
 `build/` holds every generated file and is never committed. Each stage reruns
 only when the content of its inputs changes.
@@ -253,6 +314,12 @@ only when the content of its inputs changes.
   them from `flow/pin_places.tcl`, the 1.0 layout's.
 - The grade's register-to-register hold keeps +14.3 ps at FF, and its port
   hold +22.1 ps. Like 1.0, internal paths were not held to 15 ps.
+- Releases 1.0 to 2.0 keep the pin placer's places, in which the capture and
+  tap buses interleave and neither is in bit order. Only the compact derivative
+  has a pin plan.
+- The compact derivative's register-to-register hold keeps +14.3 ps at FF and
+  its port hold +18.8 ps. Its global route ended with 5 gcell edges over the
+  reserve (none short of tracks), where an earlier layout of it had none.
 
 ## Documents
 
