@@ -353,3 +353,40 @@ pass ``+power_rules=1.1``, and the gate parts run in ``make power-gates-1.1``.
      - bench ``restore`` (``RESTORE`` while armed, flag 4): no window memory
        access and no filter, identification or staging gate edge after the
        drop
+
+Release 2.0 review
+------------------
+
+The review of release 2.0 found the pins of the 1.0 family hard to meet from
+the transmit slice, and a misleading comment in the block's locked limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - In releases 1.0 to 2.0 the pin placer chose the places. The 240 tap
+       data pins lie inside the span of the 160 capture data pins, and walking
+       up each bus by bit index the place turns back 31 and 124 times, so the
+       slice must cross its own wires.
+     - medium
+     - The compact derivative places every pin from a plan, one band a bus in
+       bit order. The 1.0 family keeps its pins, because its abstract is
+       frozen, and the integration notes now say that its buses interleave and
+       that the LEF gives each pin.
+     - ``make pin-plan-check`` on the derivative's routed DEF, which also
+       fails on a copy with two capture pins swapped (run 2026-12-21-compact);
+       ``compare-lef --same-pins`` against 1.1
+   * - R2
+     - The block's limits call the per-memory power "macro power for IR
+       analysis", while sign-off also adds it to the block's power.
+     - low
+     - The derivative's limits say so. The block's file keeps its comment, so
+       that released commits still pass the lock.
+     - the derivative's sign-off run reads ``macro_power_mw`` of 23.65 mW, of
+       which the six memories' fixed figures are 4.6 mW

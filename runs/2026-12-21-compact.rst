@@ -64,8 +64,12 @@ prediction products                       86       0        16.7       228      
 delta                                    238       0        24.8        41       462         34     16
 =====================================  =====  ======  ==========  ========  ========  =========  =====
 
-Cell delay limits every stage, and wire stays under 20 ps a path, as in 1.0 and
-the 1.2 GHz grade. The loopback port paths carry the tree's hold buffers:
+The placer aimed at a local density of 72.5% (the lower bound of 62% plus a
+quarter of the rest, against 68% for the 1.2 GHz grade), and the placed picture
+shows the logic spread
+evenly between the memory columns with a few small gaps. Cell delay limits
+every stage, and wire stays under 20 ps a path, as in 1.0 and the 1.2 GHz
+grade. The loopback port paths carry the tree's hold buffers:
 the input arrives 445 ps after the edge, and 365 ps of cells stand between the
 port and its register. The global-route repair found these 20 endpoints at
 -53.4 ps and resized them to +19.4 ps, and the views' trial top reads

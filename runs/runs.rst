@@ -37,6 +37,7 @@ run                            commit   stage reached           WNS (ps)  TNS (p
 2026-12-21-compact, 80% probe  c7dd1b1  clock tree, estimate    +28.7     0         n/a        0         n/a    n/a
 2026-12-21-compact, 72% probe  c7dd1b1  clock tree, estimate    +20.2     0         n/a        2         n/a    n/a
 2026-12-21-compact             1a8ebbb  GDS, whole sign-off     +35.3     0         +14.3      5         0      9,166
+2026-12-21-release-3.0         3d8b7e5  GDS, release sign-off   +35.3     0         +14.3      5         0      9,166
 =============================  =======  ======================  ========  ========  =========  ========  =====  ==========
 
 The spare-cell layout passed 17 sign-off checks, all that the spares touch. Its
@@ -75,4 +76,6 @@ The compact rows are the compact derivative, a new layout of the 1.1 RTL at
 check on ``cap_valid``, the second passed with 2.98% of static IR drop, and the
 last, with the two small memories under supply straps, passed at 2.57% (run
 2026-12-21-compact). The probe rows are the second layout's floorplan in dies
-of 80% and 72% of 1.0's, taken to global route only.
+of 80% and 72% of 1.0's, taken to global route only. The release row is
+``make release-3.0`` on a clean checkout, with releases 2.0 and 1.1 run again
+on the same commit (run 2026-12-21-release-3.0).

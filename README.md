@@ -15,7 +15,7 @@ plan.
 
 ## Release 3.0, the compact derivative
 
-Release 3.0 is the 1.1 function, bit-exact and with
+Release 3.0 is commit `3d8b7e5`. It is the 1.1 function, bit-exact and with
 the same update delay of 17 cycles, at the specification's 1.125 GHz, laid out
 anew from the 1.1 RTL in a die of 163.350 by 130.680 um (21,346.6 um², at
 most 21,350 by its limits, 85% of 1.0's). Its flow variant is `compact`, and
@@ -37,7 +37,13 @@ under pairs of supply straps (specification, section Compact derivative).
 The derivative closed at the full outline (run 2026-12-21-compact, commit
 `1a8ebbb`): one whole sign-off run passed (SIGNOFF PASS, 29 checks), so did
 every own check, and the views' trial top and `compare-lef --same-pins`
-against 1.1.
+against 1.1. `make release-3.0` on a clean checkout of `3d8b7e5`, with an
+empty build folder and HOME, laid the derivative out again, passed one whole
+sign-off run at the release bars (SIGNOFF PASS, 30 checks, all 18 recorded
+figures equal), every own check and the trial top (run
+2026-12-21-release-3.0). On the same commit `make release-2.0` and
+`make release-1.1` passed from clean checkouts with all recorded figures
+equal.
 
 | figure | 1.1 | compact |
 |---|---|---|
