@@ -9,6 +9,7 @@ include flow.mk
 include eco/eco.mk
 include grade/g1200.mk
 include grade/compact.mk
+include grade/compact_lp.mk
 
 SIGNOFF_THREADS ?= 8
 SIGNOFF_OUT ?= build/signoff/test
