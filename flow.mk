@@ -40,6 +40,9 @@ endef
 # a variant's settings file and the files it names join every stage's inputs
 VARIANT_FILES_g1200 = flow/pin_places.tcl
 VARIANT_FILES_compact = flow/pin_plan.tcl flow/macro_place_compact.tcl flow/place_repair_compact.tcl
+# a variant built on another reads that one's settings file first
+VARIANT_BASE_compact_lp = flow/compact.mk
+VARIANT_FILES_compact_lp = $(VARIANT_BASE_compact_lp) $(VARIANT_FILES_compact)
 VARIANT_SETTINGS = $(if $(filter base,$(FLOW_VARIANT)),,flow/$(FLOW_VARIANT).mk $(VARIANT_FILES_$(FLOW_VARIANT)))
 
 RTL_FILES = $(if $(wildcard $(RTL_LIST)),$(shell grep -v '^\s*\(#\|//\|$$\)' $(RTL_LIST)))
@@ -148,8 +151,8 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
 # a variant in another outline gives its targets in FLOORPLAN_ARGS and ROUTED_ARGS
 FLOORPLAN_ARGS ?=
 ROUTED_ARGS ?=
-FLOORPLAN_CONFIG = flow/config.mk $(if $(filter base,$(FLOW_VARIANT)),,flow/$(FLOW_VARIANT).mk)
-SPARE_SETTINGS = flow/spare.mk $(if $(filter base,$(FLOW_VARIANT)),,flow/$(FLOW_VARIANT).mk)
+FLOORPLAN_CONFIG = flow/config.mk $(VARIANT_BASE_$(FLOW_VARIANT)) $(if $(filter base,$(FLOW_VARIANT)),,flow/$(FLOW_VARIANT).mk)
+SPARE_SETTINGS = flow/spare.mk $(VARIANT_BASE_$(FLOW_VARIANT)) $(if $(filter base,$(FLOW_VARIANT)),,flow/$(FLOW_VARIANT).mk)
 
 flow-check:
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_RESULTS)/placed.def --netlist $(SYNTH_DIR)/iqc.v \

@@ -71,3 +71,6 @@ endif
 ifeq ($(FLOW_VARIANT),compact)
 include $(IQC_FLOW_DIR)/compact.mk
 endif
+ifeq ($(FLOW_VARIANT),compact_lp)
+include $(IQC_FLOW_DIR)/compact_lp.mk
+endif

@@ -91,11 +91,11 @@ foreach item [branch_nets $free_net] {
       set upper [net_driver $above]
       incr depth
     }
-    if {$depth >= 2} {
-      lappend feeds_all [list $depth $net]
-    }
+    lappend feeds_all [list $depth $net]
   }
 }
+set feeds_gated $feeds_all
+set feeds_all [lsearch -all -inline -regexp $feeds_all {^([2-9]|[1-9][0-9]+) }]
 if {[llength $feeds_all] == 0} {
   error "clock tree finish: the free branch has no buffered net below its top two levels"
 }
@@ -108,14 +108,31 @@ estimate_parasitics -placement
 set free_sinks [branch_sinks $free_net]
 set free_mean [mean_arrival $free_sinks]
 
-foreach inst_name $::memory_clock_pins {
-  set pin [[$block findInst $inst_name] findITerm clk]
+# A memory clock gate adds its own delay ahead of the pin, so its feed may also come
+# from the top two levels or the trunk's end, and its buffer may be left out.
+foreach entry $::memory_clock_pins {
+  lassign $entry inst_name pin_name sink_name
+  set pin [[$block findInst $inst_name] findITerm $pin_name]
   lassign [lrange [$pin getAvgXY] 1 2] pin_x pin_y
-  set feeds {}
-  foreach depth [lsort -unique -integer [lmap item $feeds_all {lindex $item 0}]] {
-    set level [lmap item [lsearch -all -inline -index 0 -integer $feeds_all $depth] {
+  set gated [expr {$pin_name ne "clk"}]
+  set feed_list [expr {$gated ? $feeds_gated : $feeds_all}]
+  set feeds [expr {$gated ? [list [$block findNet clk_core_trunk]] : {}}]
+  foreach depth [lsort -unique -integer [lmap item $feed_list {lindex $item 0}]] {
+    set level [lmap item [lsearch -all -inline -index 0 -integer $feed_list $depth] {
       list [net_distance [lindex $item 1] $pin_x $pin_y] [lindex $item 1]}]
     lappend feeds {*}[lmap item [lrange [lsort -real -index 0 $level] 0 1] {lindex $item 1}]
+  }
+  if {$gated} {
+    set choice ""
+    foreach feed $feeds {
+      $pin disconnect
+      $pin connect $feed
+      estimate_parasitics -placement
+      set error [expr {abs([get_property [get_pins $sink_name] arrival_max_rise] - $free_mean)}]
+      if {$choice eq "" || $error < [lindex $choice 2]} {
+        set choice [list $feed none $error]
+      }
+    }
   }
 
   set name [string map {. _ / _} $inst_name]
@@ -125,16 +142,21 @@ foreach inst_name $::memory_clock_pins {
   set memory_net [odb::dbNet_create $block "clknet_memory_$name"]
   $memory_net setSigType CLOCK
   [$buffer findITerm Y] connect $memory_net
+  if {$gated} {
+    $pin disconnect
+  }
   $pin connect $memory_net
 
-  set choice ""
+  if {!$gated} {
+    set choice ""
+  }
   foreach feed $feeds {
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $feed
     foreach size {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} {
       $buffer swapMaster [$db findMaster $size]
       estimate_parasitics -placement
-      set error [expr {abs([get_property [get_pins "$inst_name/clk"] arrival_max_rise] - $free_mean)}]
+      set error [expr {abs([get_property [get_pins $sink_name] arrival_max_rise] - $free_mean)}]
       if {$choice eq "" || $error < [lindex $choice 2]} {
         set choice [list $feed $size $error]
       }
@@ -142,10 +164,17 @@ foreach inst_name $::memory_clock_pins {
   }
   lassign $choice feed size error
   [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect $feed
-  $buffer swapMaster [$db findMaster $size]
+  if {$size eq "none"} {
+    $pin disconnect
+    $pin connect $feed
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $memory_net
+  } else {
+    [$buffer findITerm A] connect $feed
+    $buffer swapMaster [$db findMaster $size]
+  }
   puts [format "clock tree finish: %s clocked by a %s from %s, %.1f ps from the free branch mean" \
-    $inst_name $size [$feed getName] $error]
+    $sink_name $size [$feed getName] $error]
 }
 detailed_placement
 

@@ -12,17 +12,36 @@ set clock_port [$block findBTerm clk_core]
 set clock_net [$clock_port getNet]
 set trunk_master [$db findMaster BUFx16f_ASAP7_75t_L]
 
+# a gate whose gated clock drives a memory's clock pin, or NULL
+proc memory_of_gate {gate} {
+  set net [[$gate findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    return "NULL"
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
 # loads of the clock port
 set gates {}
 set free_loads {}
 set memories {}
+set memory_gates {}
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
   set master [$inst getMaster]
   if {[$master isBlock]} {
     lappend memories $iterm
   } elseif {[string match "ICG*" [$master getName]]} {
-    lappend gates $inst
+    if {[memory_of_gate $inst] ne "NULL"} {
+      lappend memory_gates $inst
+    } else {
+      lappend gates $inst
+    }
   } elseif {[$iterm isInputSignal]} {
     lappend free_loads $iterm
   }
@@ -35,10 +54,29 @@ if {[llength $gates] == 0 || [llength $free_loads] == 0} {
 # The tree builder would put the memories on a tree of their own, clocked well
 # before the registers. They come off the clock now and join the free branch of
 # the register tree once it stands (cts_finish.tcl).
+# Each entry names the instance and pin that join the free branch, and the memory clock
+# pin whose arrival is matched to the branch.
 set ::memory_clock_pins {}
 foreach iterm $memories {
-  lappend ::memory_clock_pins [[$iterm getInst] getName]
+  set name [[$iterm getInst] getName]
+  lappend ::memory_clock_pins [list $name clk $name/clk]
   $iterm disconnect
+}
+
+# Memory clock gates
+# A memory whose clock has a gate of its own keeps it: the gate stands beside the
+# memory's clock pin, in LVT, and its clock pin comes off the clock and joins the free
+# branch in the memory's place once the tree stands.
+set gate_master [$db findMaster ICGx2_ASAP7_75t_L]
+foreach gate $memory_gates {
+  set memory_pin [memory_of_gate $gate]
+  set memory_name [[$memory_pin getInst] getName]
+  $gate swapMaster $gate_master
+  lassign [lrange [$memory_pin getAvgXY] 1 2] pin_x pin_y
+  $gate setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+  $gate setPlacementStatus PLACED
+  lappend ::memory_clock_pins [list [$gate getName] CLK $memory_name/[[$memory_pin getMTerm] getName]]
+  [$gate findITerm CLK] disconnect
 }
 
 # centre of the clk_core registers, free and gated
@@ -159,4 +197,7 @@ foreach net $trunk_nets {
 puts [format "clock tree preparation: trunk of %d buffers over %.1f um to (%.1f, %.1f) um, the centre of %d registers" \
   $stages [expr {double($length) / $dbu}] [expr {double($centre_x) / $dbu}] [expr {double($centre_y) / $dbu}] $count]
 puts "clock tree preparation: [llength $gates] clock gates and the free root at the trunk's end, [llength $free_loads] free loads"
-puts "clock tree preparation: [llength $::memory_clock_pins] memory clock pins taken off"
+puts "clock tree preparation: [llength $memories] memory clock pins taken off"
+if {[llength $memory_gates] > 0} {
+  puts "clock tree preparation: [llength $memory_gates] memory clock gates taken off, each beside its memory's clock pin"
+}
