@@ -118,9 +118,18 @@ reset-sim: $(VERIF_CELL_MODELS)
 # that the power monitor also holds the four gates to their rules. Sign-off's bench
 # may not bind into the design, so only this check covers the gates. POWER_DESIGN
 # gives the runs and RTL_LIST the RTL; NETLIST= runs a netlist with the cell models.
+# A release may swap the memory models, add files after the bench and ask for a
+# further line in every passing log (POWER_MORE_PASS); with POWER_GATE_PROBES and
+# POWER_PASS emptied it is the bench alone.
 POWER_DESIGN ?= design.json
 POWER_DIR ?= $(VERIF_DIR)/power_gates
 POWER_RUNS ?= .
+POWER_MACRO_MODELS ?= $(VERIF_MACRO_MODELS)
+POWER_GATE_PROBES ?= $(CURDIR)/tb/iqc_tb_gate_probes.sv
+POWER_EXTRA_FILES ?=
+POWER_PASS ?= ^power rules: clock gates checked
+POWER_MORE_PASS ?=
+POWER_REPORT ?= ^power totals
 POWER_BENCH = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(POWER_DESIGN)'))['bench']['files']))")
 # the bench imports the RTL's package, which a netlist does not carry
 POWER_DUT = $(if $(NETLIST),$(abspath $(filter %_pkg.sv,$(RTL_FILES)) $(NETLIST)),$(abspath $(RTL_FILES)))
@@ -131,8 +140,8 @@ power-gates: $(VERIF_CELL_MODELS)
 	@test -n "$(NETLIST)" || test -n "$(RTL_FILES)" || (echo "power-gates: no RTL in $(RTL_LIST)"; exit 1)
 	rm -rf $(POWER_DIR)
 	mkdir -p $(POWER_DIR)
-	printf '%s\n' $(VERIF_CELL_MODELS) $(VERIF_MACRO_MODELS) $(POWER_DUT) $(abspath $(POWER_BENCH)) \
-	  $(CURDIR)/tb/iqc_tb_gate_probes.sv > $(POWER_DIR)/files.f
+	printf '%s\n' $(VERIF_CELL_MODELS) $(abspath $(POWER_MACRO_MODELS)) $(POWER_DUT) $(abspath $(POWER_BENCH)) \
+	  $(abspath $(POWER_GATE_PROBES) $(POWER_EXTRA_FILES)) > $(POWER_DIR)/files.f
 	$(PYTHON) -c "import json; print('\n'.join(json.load(open('$(POWER_DESIGN)'))['bench']['plusargs']))" \
 	  | grep -E -- '$(POWER_RUNS)' > $(POWER_DIR)/runs.txt || (echo "power-gates: no run matches $(POWER_RUNS)"; exit 1)
 	@echo "power-gates: $(POWER_DESIGN) on $(if $(NETLIST),the netlist $(NETLIST),the RTL of $(RTL_LIST))"
@@ -143,9 +152,9 @@ power-gates: $(VERIF_CELL_MODELS)
 	  $(POPPY_EXE) sim -f $(POWER_DIR)/files.f --top iqc_tb -nospecify --threads $(VERIF_THREADS) --seed $(VERIF_SEED) \
 	    --two-state=random:$(VERIF_SEED) --two-state-module iqc $$args +period_ns=$$period > $$log 2>&1; \
 	  if [ $$? -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log && \
-	     grep -q '^power rules: clock gates checked' $$log; then \
+	     grep -q '$(or $(POWER_PASS),^BENCH PASS)' $$log && grep -q '$(or $(POWER_MORE_PASS),^BENCH PASS)' $$log; then \
 	    echo "power-gates: $$args: $$(grep '^power rules: clock gates' $$log)"; \
-	    grep -h '^power totals' $$log; \
+	    grep -h -E '$(POWER_REPORT)' $$log; \
 	  else \
 	    echo "power-gates: $$args: failed, see $$log"; grep -h 'BENCH FAIL' $$log; status=1; \
 	  fi; \
