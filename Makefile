@@ -10,6 +10,7 @@ include eco/eco.mk
 include grade/g1200.mk
 include grade/compact.mk
 include grade/compact_lp.mk
+include grade/memory_gates.mk
 
 SIGNOFF_THREADS ?= 8
 SIGNOFF_OUT ?= build/signoff/test
