@@ -19,6 +19,14 @@ report_worst_slack -min
 # Register-to-register paths were padded by the tree step's pass, so the larger
 # margin is kept to the port paths by leaving the others out of this repair.
 set_false_path -hold -from [all_registers]
+
+# With scan_en at 1 a scan flop takes SI, and its D pin keeps only the cell's default
+# hold arc. The functional pass already holds the functional inputs' paths to its own
+# margin, so a variant can leave them out here rather than pad paths that do not exist
+# in shift, at a cost in functional setup that this pass cannot see.
+if {[info exists ::env(IQC_SHIFT_HOLD_SKIP)] && $::env(IQC_SHIFT_HOLD_SKIP) ne ""} {
+  set_false_path -hold -from [get_ports $::env(IQC_SHIFT_HOLD_SKIP)]
+}
 repair_timing -hold -hold_margin $::env(IQC_SHIFT_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
