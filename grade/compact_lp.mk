@@ -61,3 +61,27 @@ LP_TARGET_compact-lp-timing = flow-timing
 LP_TARGET_compact-lp-path-summary = path-summary
 LP_TARGET_compact-lp-images = flow-image congestion-image layout-image
 LP_TARGET_compact-lp-check = flow-check
+
+# clock-gating checks at the six memory gates, setup at SS and hold at FF, both modes
+GATE_CHECK_RESULTS ?= $(LP_RESULTS)
+GATE_CHECK_REPORTS ?= $(LP_REPORTS)/gate_checks
+
+.PHONY: gate-checks gate-checks-selftest
+
+gate-checks:
+	@mkdir -p $(GATE_CHECK_REPORTS)
+	@status=0; for mode in func shift; do for corner in SS FF; do \
+	  LAYOUT_DB=$(GATE_CHECK_RESULTS)/6_final.odb SPEF=$(GATE_CHECK_RESULTS)/6_final.spef SDC=constraints/iqc_$$mode.sdc \
+	    CORNER=$$corner FLOW_HOME=$(FLOW_HOME) REPORT=$(GATE_CHECK_REPORTS)/$${mode}_$$corner.rpt \
+	    $(call run_layout_script,scripts/gate_checks.tcl) > $(GATE_CHECK_REPORTS)/$${mode}_$$corner.log 2>&1 || status=1; \
+	  echo "gate checks, $$mode mode:"; cat $(GATE_CHECK_REPORTS)/$${mode}_$$corner.rpt || status=1; \
+	done; done; exit $$status
+
+# the same check on the 3.0 layout, which has no memory gates, must fail
+gate-checks-selftest: compact-gds
+	@if $(MAKE) --no-print-directory gate-checks GATE_CHECK_RESULTS=$(COMPACT_RESULTS) \
+	    GATE_CHECK_REPORTS=$(LP_REPORTS)/gate_checks_selftest > /dev/null 2>&1; then \
+	  echo "gate checks self-test: FAIL, the 3.0 layout passed"; exit 1; \
+	elif grep -h "MISS expected six memory gates, found 0" $(LP_REPORTS)/gate_checks_selftest/func_SS.rpt; then \
+	  echo "gate checks self-test: the 3.0 layout without memory gates fails, as it must"; \
+	else echo "gate checks self-test: FAIL, the check failed for another reason"; exit 1; fi
