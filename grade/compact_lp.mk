@@ -85,3 +85,55 @@ gate-checks-selftest: compact-gds
 	elif grep -h "MISS expected six memory gates, found 0" $(LP_REPORTS)/gate_checks_selftest/func_SS.rpt; then \
 	  echo "gate checks self-test: the 3.0 layout without memory gates fails, as it must"; \
 	else echo "gate checks self-test: FAIL, the check failed for another reason"; exit 1; fi
+
+# the project's own checks on the 3.1 layout. The memory gate check joins the power-gates
+# runs, which take the stand-in memory models, on the RTL here and on the routed netlist
+# below; the clock-gating checks and the pin plan follow.
+LP_STAGE_TABLE := $(CURDIR)/runs/update_path_compact_lp.rst
+LP_OWN_VARS = $(LP_VARS) STAGE_TABLE=$(LP_STAGE_TABLE) FLOORPLAN_ARGS='$(COMPACT_FLOORPLAN_ARGS)' \
+  ROUTED_ARGS='$(COMPACT_ROUTED_ARGS)' POWER_DIR=$(VERIF_DIR)/power_gates_1.2 $(MEMORY_GATE_CHECK)
+
+.PHONY: own-checks-compact-lp signoff-compact-lp stand-in-compact-lp views-compact-lp release-3.1
+
+own-checks-compact-lp: compact-lp-gds compact-gds
+	@status=0; \
+	$(MAKE) --no-print-directory own-checks $(LP_OWN_VARS) || status=1; \
+	$(MAKE) --no-print-directory power-gates-1.2 NETLIST=$(LP_RESULTS)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory memory-gate-selftest || status=1; \
+	$(MAKE) --no-print-directory memory-gate-closed-mutant || status=1; \
+	$(MAKE) --no-print-directory gate-checks || status=1; \
+	$(MAKE) --no-print-directory gate-checks-selftest || status=1; \
+	$(MAKE) --no-print-directory pin-plan-check PIN_PLAN_DEF=$(LP_RESULTS)/6_final.def || status=1; \
+	$(MAKE) --no-print-directory pin-plan-selftest PIN_PLAN_DEF=$(LP_RESULTS)/6_final.def || status=1; \
+	exit $$status
+
+# Sign-off's checks that run the testbench, with the stand-in memory models: the bench,
+# gate-level runs, mutants, coverage, the power of the workload and its drop, with the goals.
+stand-in-compact-lp: compact-lp-gds
+	signoff run -j $(SIGNOFF_THREADS) signoff/iqc_compact_lp_probe.toml \
+	  --only bench,gatesim,mutants,coverage,power,ir,goals --out build/signoff/iqc_compact_lp_probe
+
+# The whole sign-off run on the derivative, then the stand-in run and the own checks.
+# The frozen check reads the routed 3.0 layout, so that is built too.
+signoff-compact-lp: compact-lp-gds compact-gds
+	@status=0; \
+	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_RUN_ARGS) signoff/iqc_compact_lp.toml || status=1; \
+	$(MAKE) --no-print-directory stand-in-compact-lp || status=1; \
+	$(MAKE) --no-print-directory own-checks-compact-lp || status=1; \
+	exit $$status
+
+# views and trial top of 3.1, and its abstract against the one of 3.0, which must be equal
+views-compact-lp: compact-lp-gds
+	test -s $(CURDIR)/build/views-compact/iqc.lef || $(MAKE) --no-print-directory views-compact
+	$(MAKE) --no-print-directory views $(LP_VARS) VIEW_DIR=$(CURDIR)/build/views-compact-lp \
+	  TRIAL_DIR=$(CURDIR)/build/trial_top-compact-lp
+	$(MAKE) --no-print-directory compare-lef LEF_BASE=$(CURDIR)/build/views-compact/iqc.lef \
+	  LEF_NEW=$(CURDIR)/build/views-compact-lp/iqc.lef
+
+# Release 3.1: the derivative laid out, sign-off at the release bars with every recorded
+# figure, the stand-in run, the own checks, then the views
+release-3.1:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-compact-lp SIGNOFF_RUN_ARGS=--release || status=1; \
+	$(MAKE) --no-print-directory views-compact-lp || status=1; \
+	exit $$status

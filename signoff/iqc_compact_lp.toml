@@ -9,13 +9,13 @@ synth = "build/compact_lp/synth/iqc.v"
 def = "build/flow/results/asap7/iqc/compact_lp/6_final.def"
 gds = "build/flow/results/asap7/iqc/compact_lp/6_final.gds"
 
-# The derivative keeps the block's ports. Outline, pins, cells and wires are new, so
-# only the ports are held to the routed 1.0 layout, which make rebuilds from the 1.0
-# sources.
+# The derivative swaps in for 3.0: ports, pins, their order and the outline are held to
+# the routed 3.0 layout, which make rebuilds from the 1.1 sources. Cells and wires are new.
 [frozen]
-start = "build/flow/results/asap7/iqc/base/6_final.def"
-keep = ["ports"]
-reason = "the compact derivative is a new layout of the 1.1 RTL in a smaller outline with a planned pin order; it keeps the names and directions of the block's ports"
+start = "build/flow/results/asap7/iqc/compact/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 3.1 is a new layout of the 1.2 RTL in 3.0's outline with 3.0's pin plan, so that the top level can take either; cells, wires and the clock tree are new"
+
 # modes
 [[mode]]
 name = "func"
