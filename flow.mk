@@ -239,15 +239,19 @@ SUMMARY_CLOCKS ?= propagated
 SUMMARY_PATHS ?= 3000
 SUMMARY_MARGIN ?= 0
 SUMMARY_OUT ?= $(FLOW_REPORTS)/path_summary.rst
+# SUMMARY_GATES=1 adds every clock gate's enable path, as a group of its own
+SUMMARY_GATES ?=
 
 .PHONY: path-summary
 
 path-summary:
 	LAYOUT_DEF=$(SUMMARY_DEF) SPEF=$(SUMMARY_SPEF) CLOCKS=$(SUMMARY_CLOCKS) PATHS=$(SUMMARY_PATHS) \
-	  REPORT=$(FLOW_REPORTS)/path_summary.json FLOW_HOME=$(FLOW_HOME) \
+	  REPORT=$(FLOW_REPORTS)/path_summary.json GATE_REPORT=$(if $(SUMMARY_GATES),$(FLOW_REPORTS)/path_summary_gates.json) \
+	  FLOW_HOME=$(FLOW_HOME) \
 	  $(call run_layout_script,scripts/path_summary.tcl) > $(FLOW_REPORTS)/path_summary.log 2>&1 \
 	  || (tail -20 $(FLOW_REPORTS)/path_summary.log; exit 1)
 	@grep -A1 "^worst slack\|^tns" $(FLOW_REPORTS)/path_summary.log
-	$(PYTHON) scripts/path_summary.py --json $(FLOW_REPORTS)/path_summary.json --stages scripts/update_path_stage_list.tcl \
+	$(PYTHON) scripts/path_summary.py --json $(FLOW_REPORTS)/path_summary.json \
+	  $(if $(SUMMARY_GATES),$(FLOW_REPORTS)/path_summary_gates.json) --stages scripts/update_path_stage_list.tcl \
 	  --margin $(SUMMARY_MARGIN) --title "$(SUMMARY_TITLE)" > $(SUMMARY_OUT)
 	@cat $(SUMMARY_OUT)

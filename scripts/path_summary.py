@@ -38,6 +38,8 @@ def register(pin):
 
 
 def group_of(start, end, stages):
+    if re.search(r"_gate\.u_icg$", end):
+        return "clock-gate enables"
     for label, end_re, start_re in stages:
         if end_re.search(end) and (start_re is None or start_re.search(start)):
             return label
@@ -86,7 +88,7 @@ def split_path(check, fanout_limit):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--json", required=True)
+    parser.add_argument("--json", required=True, nargs="+", help="reports of report_checks, the first the worst paths")
     parser.add_argument("--stages", required=True)
     parser.add_argument("--margin", type=float, default=0.0, help="ps: paths under it are counted")
     parser.add_argument("--fanout", type=int, default=8)
@@ -95,9 +97,12 @@ def main():
     args = parser.parse_args()
 
     stages = read_stages(args.stages)
-    checks = [c for c in json.load(open(args.json)).get("checks", []) if c.get("path_type") == "max"]
-    if not checks:
-        raise SystemExit(f"path summary: {args.json} holds no setup paths")
+    checks = []
+    for path in args.json:
+        found = [c for c in json.load(open(path)).get("checks", []) if c.get("path_type") == "max"]
+        if not found:
+            raise SystemExit(f"path summary: {path} holds no setup paths")
+        checks += found
 
     groups = collections.OrderedDict()
     listed = []
@@ -132,7 +137,8 @@ def main():
 
     out = sys.stdout
     out.write(args.title + "\n" + "=" * len(args.title) + "\n\n")
-    out.write(f"{len(checks)} worst setup endpoints, one path each, from ``{args.json.split('/')[-1]}``. "
+    names = ", ".join(f"``{path.split('/')[-1]}``" for path in args.json)
+    out.write(f"{len(checks)} worst setup endpoints, one path each, from {names}. "
               f"Counts under {args.margin:g} ps are of these paths only. Written by ``scripts/path_summary.py``.\n\n")
     names = ["input delay", "clock-to-output", "memory clock-to-output", "cell LVT", "cell RVT", "cell SLVT", "fanout", "wire", "input"]
     header = ["group", "paths", f"< {args.margin:g} ps", "worst (ps)", "main cause"] + [n + " (ps)" for n in names]

@@ -49,3 +49,14 @@ report_tns
 report_checks -path_delay max -sort_by_slack -group_path_count $paths -endpoint_path_count 1 \
   -format json -fields {fanout capacitance slew} > $::env(REPORT)
 puts "path summary: $paths paths written to $::env(REPORT)"
+
+# clock-gate enables, whatever their slack, as a group of their own
+if {[info exists ::env(GATE_REPORT)] && $::env(GATE_REPORT) ne ""} {
+  set enables [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*" *] -filter "lib_pin_name == ENA"]
+  if {[llength $enables] == 0} {
+    error "path summary: no clock-gate enable pin"
+  }
+  report_checks -path_delay max -to $enables -group_path_count [llength $enables] -endpoint_path_count 1 \
+    -format json -fields {fanout capacitance slew} > $::env(GATE_REPORT)
+  puts "path summary: [llength $enables] clock-gate enables written to $::env(GATE_REPORT)"
+}
