@@ -25,10 +25,12 @@ $(LP_RTL_LIST): $(LP_RTL_STAMP)
 	patch -p1 -s -d $(LP_WORK) < $(LP_PATCH)
 	sed 's#^rtl/#build/eco/$(LP_NAME)/rtl/#' $(ECO_BASE_LIST) > $@
 
-# the 1.2 bench, mutants and coverage on the patched RTL
+# the 1.2 bench, mutants and coverage on the patched RTL, whose open rows stand in
+# signoff/pending, then the bench with the stand-in memory models
 test-1.2: $(LP_RTL_LIST)
 	signoff run signoff/iqc_compact_lp.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_THREADS) \
 	  --out build/signoff/test-1.2
+	signoff run signoff/iqc_compact_lp_probe.toml --only bench -j $(SIGNOFF_THREADS) --out build/signoff/test-1.2-stand-in
 
 bench-1.2: $(LP_RTL_LIST)
 	signoff run signoff/iqc_compact_lp.toml --only design,bench -j $(SIGNOFF_THREADS) --out build/signoff/bench-1.2
@@ -108,10 +110,11 @@ own-checks-compact-lp: compact-lp-gds compact-gds
 	exit $$status
 
 # Sign-off's checks that run the testbench, with the stand-in memory models: the bench,
-# gate-level runs, mutants, coverage, the power of the workload and its drop, with the goals.
+# gate-level runs, mutants, coverage, the power of the workload and its drop, and the goals
+# with the size and outline that they read.
 stand-in-compact-lp: compact-lp-gds
 	signoff run -j $(SIGNOFF_THREADS) signoff/iqc_compact_lp_probe.toml \
-	  --only bench,gatesim,mutants,coverage,power,ir,goals --out build/signoff/iqc_compact_lp_probe
+	  --only bench,gatesim,mutants,coverage,power,ir,size,placement,goals --out build/signoff/iqc_compact_lp_probe
 
 # The whole sign-off run on the derivative, then the stand-in run and the own checks.
 # The frozen check reads the routed 3.0 layout, so that is built too.
@@ -137,3 +140,26 @@ release-3.1:
 	$(MAKE) --no-print-directory signoff-compact-lp SIGNOFF_RUN_ARGS=--release || status=1; \
 	$(MAKE) --no-print-directory views-compact-lp || status=1; \
 	exit $$status
+
+# CI: the derivative through placement, held to its floorplan targets and the pin plan,
+# the early sign-off run, and the memory gate check on the RTL with both mutants
+.PHONY: ci-flow-compact-lp
+
+ci-flow-compact-lp: compact-lp-place
+	$(MAKE) --no-print-directory compact-lp-check
+	$(MAKE) --no-print-directory pin-plan-check pin-plan-selftest PIN_PLAN_DEF=$(LP_RESULTS)/placed.def
+	signoff run -j $(FLOW_THREADS) signoff/iqc_compact_lp.toml --early $(LP_RESULTS)/placed.def
+	$(MAKE) --no-print-directory power-gates-1.2
+	$(MAKE) --no-print-directory memory-gate-selftest
+	$(MAKE) --no-print-directory memory-gate-closed-mutant
+
+# the trial's path summaries, placed and after the tree, with the clock-gate enables
+.PHONY: compact-lp-path-summaries
+
+compact-lp-path-summaries:
+	$(MAKE) --no-print-directory compact-lp-path-summary SUMMARY_GATES=1 SUMMARY_CLOCKS=ideal \
+	  SUMMARY_DEF=$(LP_RESULTS)/placed.def SUMMARY_OUT=$(CURDIR)/runs/path_summary_compact_lp_placed.rst \
+	  SUMMARY_TITLE="Release 3.1 placed (3_place), SS, ideal clocks"
+	$(MAKE) --no-print-directory compact-lp-path-summary SUMMARY_GATES=1 \
+	  SUMMARY_DEF=$(LP_RESULTS)/cts.def SUMMARY_OUT=$(CURDIR)/runs/path_summary_compact_lp_tree.rst \
+	  SUMMARY_TITLE="Release 3.1 after the clock tree (4_cts), SS, propagated clocks"
