@@ -390,3 +390,71 @@ the transmit slice, and a misleading comment in the block's locked limits.
        that released commits still pass the lock.
      - the derivative's sign-off run reads ``macro_power_mw`` of 23.65 mW, of
        which the six memories' fixed figures are 4.6 mW
+
+Release 3.0 review
+------------------
+
+The review of release 3.0 found a global-route overflow over bank 0 and hold
+repair on the loopback inputs far beyond what their budget needs. The memory
+clock gates of release 3.1 added three cases of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Global route of the final 3.0 layout ended with 5 gcell edges over
+       the 25% reserve on M6 at bank 0, one track each.
+     - low
+     - None landed. The edges lie at the first gcells over a memory's edge,
+       where M6 is the one horizontal layer. About 460 nets have pins on both
+       sides of bank 0, among them the filter engine's, which the placer puts
+       on both sides (944 and 1,364 registers), and the DAC memory faces east
+       while 137 of its 138 pin nets end west of it. Flipping the DAC memory,
+       bank 0 or both gave 10, 5 and 1 edges, the last with the clock skew at
+       83 ps, so 3.1 keeps 3.0's floorplan.
+     - run 2026-12-21-gated-memories: 8 edges on the 3.1 layout, all with
+       free tracks, and detailed routing clean
+   * - R2
+     - The tree stage put 365 ps of cells on the 20 loopback input paths and
+       left them at -45.7 ps of setup at SS.
+     - medium
+     - Fixed in the flow's shift-mode hold pass, for 3.1. With ``scan_en`` at
+       1 a scan flop takes SI, and the D pin keeps only the cell's default
+       hold arc, so the pass padded the functional inputs to its 30 ps margin
+       on paths that do not exist in shift, and it cannot see functional
+       setup. It now leaves out the capture, loopback and configuration
+       inputs, which the functional pass holds to 15 ps.
+     - run 2026-12-21-gated-memories: the shift pass pads 9 endpoints with 29
+       cells (282 before), the loopback paths keep +5.3 ps after the tree,
+       and the capture and loopback inputs end with 489 hold cells of
+       38.8 um² (3.0: 706 of 60.8 um²)
+   * - M1
+     - A memory gate held open passes the sign-off testbench, which sees only
+       the chip enables.
+     - medium
+     - The own memory gate check holds each memory's clock-pin edges to its
+       accesses, window by window.
+     - ``make memory-gate-selftest``: with ``u_ref_gate`` tied open the check
+       fails at the first judged edge
+   * - M2
+     - A memory gate closed for an access must not go unseen.
+     - high
+     - None needed.
+     - ``make memory-gate-closed-mutant``: with ``u_dac_gate`` closed for
+       writes the testbench fails on the tap bus (``ffc`` for ``fff``)
+   * - M3
+     - The testbench's power monitor wants a report from every memory probe
+       at each falling core edge, and a memory model reports at its own
+       clock pin, so every run of a design with gated memory clocks stops at
+       the second edge.
+     - high
+     - Open in ``signoff/pending``. Stand-in memory models
+       (``macros/core_probe``) report at the testbench's core clock, and with
+       them the unchanged testbench passes every run.
+     - ``make stand-in-compact-lp`` and ``make power-gates-1.2``

@@ -395,6 +395,53 @@ of its own grid is 2.57% on ``VDD`` and 2.39% on ``VSS`` (1.1: 2.53% and
 area is 1.56 mW/mm² instead of 1.33, which the top's grid must carry over the
 block. SLVT cells are 10.6% of the logic cells and LVT cells 24.8%.
 
+Gated memory clocks
+-------------------
+
+Release 3.1 is a drop-in for 3.0. It is the compact derivative with a clock
+gate on each of the six memories, in the same outline with the same pins, and
+its abstract is equal to 3.0's (``compare-lef`` on the two LEFs). Its views
+come from ``make views-compact-lp`` into ``build/views-compact-lp/``, and its
+trial top passed on them with an R0 and an MY copy, 0 misses at SS, TT and
+FF (run 2026-12-21-gated-memories). A top that floorplans against 3.0 takes
+3.1 with no change to pins, straps or routing.
+
+These change for the top. The power of the workload falls from 33.26 to
+18.73 mW, and the static IR drop of the block's own grid from 2.57% to 0.78%
+on ``VDD`` and from 2.39% to 0.71% on ``VSS``, because the memories drew most
+of their current at every clock edge. The Liberty models are the new layout's,
+with the port timing below. In scan shift every memory gate is open, so the
+memories are clocked at every shift edge with whatever the chains hold, as in
+3.0, and their contents are not kept across a scan test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port timing of the views (trial top)
+     - 3.0
+     - 3.1
+   * - ``clk_core`` mean register latency, SS / FF
+     - 216.6 / 136.1 ps
+     - 223.9 / 141.6 ps
+   * - setup slack, capture / loopback input, SS
+     - 72.3 / 145.3 ps
+     - 103.9 / 42.0 ps
+   * - setup slack, tap output, SS
+     - 232.0 ps
+     - 194.3 ps
+   * - hold slack, worst port, FF
+     - 20.1 ps
+     - 19.9 ps
+
+The saving comes from the memories' clock pins. The kit's memory views charge
+1.345 pJ at every rising and falling clock edge, enabled or not, so in 3.0 the
+six memories drew 18.18 mW whatever they did. Gated to their accesses, 20.8%
+of the cycles, they draw 4.68 mW, and the fixed 4.6 mW that the limits add
+for them stays. The tree draws 0.04 mW more, for the gates, and the rest of
+the logic 0.20 mW less. A memory whose view charges a disabled edge far less
+than an access would show far less saving, and the top should take the
+figure as the kit's view, not as silicon.
+
 Power
 -----
 
@@ -419,6 +466,9 @@ Open items
   mean; the block's own timing includes this, but a top that times the block
   flat sees it as skew.
 * The DSP top level has not yet read these views.
+* Sign-off's testbench stops every run of 3.1 at its second edge, so the
+  power and IR figures of 3.1 come from the stand-in run (see the
+  specification, *Verification*).
 * The grid trial used the router's grid generator and DRC check, which take
   OpenROAD's commands. A top built with other tools must check that they
   honour ``EXCEPTPGNET`` on M8 and M9.

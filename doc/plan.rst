@@ -1170,6 +1170,179 @@ at 71.3% of the core. Every limit of 1.1 is met with about the same margin,
 and 4% less wire. What limits a smaller outline is the width of the memory
 columns, about 17,800 um² of die with this floorplan.
 
+Gated memory clocks
+-------------------
+
+Release 3.1 is the compact derivative with a clock gate on each of the six
+memories. It is RTL revision 1.2, which is the 1.1 RTL plus the six gates
+(``eco/rtl-1.2.patch`` on the 1.1 copy), laid out as the flow variant
+``compact_lp`` in the outline, pin plan and memory places of 3.0. The function
+is that of 1.1, bit-exact, with the update delay of 17 cycles, and the
+abstract equals that of 3.0, so that the top level can take either.
+
+Each memory's clock runs only in the cycles that access it. The kit's memory
+views charge every edge at the clock pin the same, with ``ce`` high or low,
+and in 3.0 the memories hung on the free branch of the tree, so all six paid
+for every cycle.
+
+Power rule
+~~~~~~~~~~
+
+A memory's gate passes an edge of ``clk_core`` to the memory exactly when the
+memory samples ``ce`` high at that edge, that is, at the accesses of the table
+in *Power rules*. At every other edge the memory's clock pin stays low. This
+adds to the rules above and changes none of them. There is no exception for a
+core reset, because no memory is enabled from ``r0 + 4`` to ``r1 + 3`` and so
+none is clocked there either. In scan shift (``scan_en`` high) every gate is
+open, as the loop gates are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - memory
+     - enable
+     - driven by
+   * - ``u_dac_gate``
+     - ``u_dac_mem``
+     - ``dac_ce``
+     - sequencer register
+   * - ``u_ref_gate``
+     - ``u_ref_mem``
+     - ``ref_ce``
+     - sequencer register
+   * - ``u_fr0_gate``
+     - ``u_fr_mem0``
+     - ``fr0_ce``
+     - sequencer register
+   * - ``u_fr1_gate``
+     - ``u_fr_mem1``
+     - ``fr1_ce``
+     - sequencer register
+   * - ``u_lb_gate``
+     - ``u_lb_mem``
+     - ``lb_ce``
+     - sequencer register
+   * - ``u_tap_gate``
+     - ``u_tap_mem``
+     - ``tap_ce``
+     - tap unit register ``tap_ce_q``
+
+Each gate is the kit's integrated clock-gating cell, as for the loop gates, and
+stands in ``iqc.sv`` beside the memory's wrapper. Its enable is the memory's own
+chip enable, which is a register output. The register is loaded at the edge
+before the access, so the enable is valid for the whole cycle ahead of the
+edge that it lets through, and the memory still sees ``ce`` high at that edge.
+The gate's latch is open while the clock is low and closes at the rising edge.
+Its test enable is ``scan_en``.
+
+The enable is timed as a clock-gating check at the gate's clock pin, setup at
+the rising edge and hold after it. That pin lies one gate delay earlier in the
+tree than the memory's clock pin, about 30 ps at SS, so the enable path loses
+that much of the period against a register path of the same length. The path
+is one register and a wire across the core, and ``make gate-checks`` reads at
+least +366.9 ps of setup at SS and +128.4 ps of hold at FF at the six gates,
+in both modes.
+
+In shift the memories are clocked at every shift edge with whatever ``ce``,
+``we``, address and data the chains hold, so their contents are not kept
+across a scan test, exactly as in 3.0.
+
+Power estimate
+~~~~~~~~~~~~~~
+
+The 3.0 workload (sign-off's power run of ``iqc_compact``, 33.26 mW over
+9,932.7 ns, 11,174 cycles) counts these accesses at the memory pins over its
+eight windows (``make power-totals``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - accesses
+     - share of cycles
+     - clock power, 3.0 (mW)
+     - clock power, gated (mW)
+   * - ``u_dac_mem``
+     - 3,060
+     - 27.4%
+     - 3.03
+     - 0.83
+   * - ``u_ref_mem``
+     - 4,072
+     - 36.4%
+     - 3.03
+     - 1.10
+   * - ``u_fr_mem0``
+     - 3,036
+     - 27.2%
+     - 3.03
+     - 0.82
+   * - ``u_fr_mem1``
+     - 2,024
+     - 18.1%
+     - 3.03
+     - 0.55
+   * - ``u_lb_mem``
+     - 1,536
+     - 13.7%
+     - 3.03
+     - 0.42
+   * - ``u_tap_mem``
+     - 239
+     - 2.1%
+     - 3.03
+     - 0.06
+   * - total
+     - 13,967
+     - 20.8%
+     - 18.16
+     - 3.78
+
+The memory views charge 1.345 pJ at each rising and falling clock edge, which is
+3.03 mW a memory at this clock. Gated to its accesses, the six memories draw
+3.78 mW, 14.38 mW less. The fixed 4.6 mW per-memory figure of the limits does
+not move. The six gates and their feeds toggle at every edge, at a few fJ each,
+about 0.02 mW. The estimate for 3.1 is therefore 18.9 mW, against the 22 mW
+ceiling, with no saving counted in the tree or the logic. The estimate was
+written after the first trial layout and before sign-off had read its power.
+
+Layout
+~~~~~~
+
+The flow variant ``compact_lp`` takes the settings of ``compact`` unchanged:
+outline, pin plan, memory places and keep-outs, spare cells and grid. The
+clock tree hooks find each memory gate by the memory clock pin that it drives.
+Before the tree is built the gate stands beside that pin and its clock pin
+comes off the clock, and once the tree stands it joins the free branch in the
+memory's place. Its feed is the net of the free branch, at any level, or the
+trunk's end, that brings the memory's clock pin nearest the branch's mean
+arrival, with or without a buffer. The own clock check counts the six memory
+clock pins among the sinks.
+
+The flow's shift-mode hold pass leaves out the capture, loopback and
+configuration inputs in this variant. With ``scan_en`` at 1 a scan flop takes
+SI, and its D pin keeps only the cell's default hold arc, so in shift these
+paths do not exist. The functional pass already holds them to 15 ps, and the
+shift pass cannot see the functional setup that its padding costs. In 3.0 the
+pass padded them to 30 ps and left the loopback inputs at -45.7 ps of setup
+after the tree.
+
+Closure
+~~~~~~~
+
+The derivative closed in 3.0's floorplan at the first attempt (run
+2026-12-21-gated-memories). Sign-off read +34.4 ps of setup at SS and
++11.7 ps of hold at FF, the own clock check 290.3 ps of insertion and 45.4 ps
+of skew over 7,132 sinks, and the abstract is equal to 3.0's. The sign-off
+testbench stops every run of the 1.2 design at its second edge (see
+*Verification*), so sign-off's power comes from the stand-in run: 18.73 mW on
+the workload, against the estimate of 18.9 mW. Of the 14.53 mW saved, 14.37 mW
+come from the memories' clock pins, which the kit's views charge per edge,
+enabled or not. The tree draws 0.04 mW more, for the six gates, and the logic
+0.20 mW less. A memory whose view charges a disabled edge far less than an
+access would show far less saving.
+
 Verification
 ------------
 
@@ -1182,3 +1355,26 @@ model writes into ``tests/cases/``, and checks the strobe edge against the
 window timing. One run is a sustained workload of back-to-back windows; it
 prints ``FIGURE update_cycles N`` (the worst window) and ``FIGURE interval I``,
 and gives the activity for power.
+
+The memory models of ``macros/`` hand each memory's ``ce`` and ``we`` to the
+testbench's power monitor at every falling edge of the memory's clock pin, and
+the monitor wants a report from every memory at each falling edge of the core
+clock. With the memory clocks of 1.2 gated, a memory that is not accessed sees
+no falling edge, and every run of the testbench stops at its second edge.
+Sign-off's checks that run the testbench therefore fail on 3.1 and stand in
+``signoff/pending``. The stand-in models of ``macros/core_probe`` are the same
+memories with the probe read at the testbench's core clock, which a module
+bound into the testbench's top passes to them. With them the unchanged
+testbench passes every run on the 1.2 RTL and its netlists, and sign-off's
+bench, gate-level, coverage, mutant, power and drop checks run on 3.1
+(``make stand-in-compact-lp``).
+
+The stand-in probes see ``ce`` and not the clock, so they cannot tell a gate
+that stays open. The own memory gate check (``make power-gates-1.2``) is bound
+into the memory models and holds each memory's clock pin to its accesses at
+every core edge: the pin rises exactly at the edges that sample ``ce`` high,
+outside scan shift. It prints each memory's open edges and accesses in each
+window and fails on either mismatch. ``make memory-gate-selftest`` ties
+``u_ref_gate`` open and sees the check fail, and ``make
+memory-gate-closed-mutant`` closes ``u_dac_gate`` for writes and sees the
+testbench fail.

@@ -38,6 +38,8 @@ run                            commit   stage reached           WNS (ps)  TNS (p
 2026-12-21-compact, 72% probe  c7dd1b1  clock tree, estimate    +20.2     0         n/a        2         n/a    n/a
 2026-12-21-compact             1a8ebbb  GDS, whole sign-off     +35.3     0         +14.3      5         0      9,166
 2026-12-21-release-3.0         3d8b7e5  GDS, release sign-off   +35.3     0         +14.3      5         0      9,166
+2026-12-21-gated-mem., first   e4a90af  GDS, stand-in sign-off  +37.3     0         +11.1      10        0      9,043
+2026-12-21-gated-memories      9b2e406  GDS, whole sign-off     +34.4     0         +11.7      8         0      9,054
 =============================  =======  ======================  ========  ========  =========  ========  =====  ==========
 
 The spare-cell layout passed 17 sign-off checks, all that the spares touch. Its
@@ -79,3 +81,13 @@ last, with the two small memories under supply straps, passed at 2.57% (run
 of 80% and 72% of 1.0's, taken to global route only. The release row is
 ``make release-3.0`` on a clean checkout, with releases 2.0 and 1.1 run again
 on the same commit (run 2026-12-21-release-3.0).
+
+The gated-memory rows are release 3.1, the 1.2 RTL with a clock gate on each
+memory laid out in 3.0's outline. The first row is the first layout whose
+gates take their feeds from any level of the tree, read by a whole stand-in
+sign-off run (``signoff/iqc_compact_lp_probe.toml``), whose design check
+failed only for the module that it binds into the testbench. The last row
+is the layout of the fixed shift-mode hold pass, whose whole sign-off run
+ended in SIGNOFF OPEN, with the seven checks that run the testbench open (run
+2026-12-21-gated-memories).
+

@@ -8,10 +8,64 @@ precompensator through that model, and commits 20 new taps to the transmit
 slices at the end of every window. It is hardened as one flat ASAP7 macro,
 level `iqc`, at 1.125 GHz, and the DSP places one copy per polarization.
 Release 2.0 is a 1.2 GHz speed grade of it that drops into the same place,
-and release 3.0 a compact derivative in 85% of the area with a designed pin
-plan.
+release 3.0 a compact derivative in 85% of the area with a designed pin plan,
+and release 3.1 that derivative with gated memory clocks.
 
-<img src="runs/layout_compact_small.png" width="330" alt="routed iqc, compact derivative">
+<img src="runs/layout_compact_lp_small.png" width="330" alt="routed iqc, release 3.1">
+
+## Release 3.1, gated memory clocks
+
+Release 3.1 is the compact derivative with a clock gate on each of the six
+memories, which opens only in the cycles that read or write that memory. The RTL is revision 1.2, the 1.1 RTL plus the six
+gates (`eco/rtl-1.2.patch`), with the 1.1 function, bit-exact, and the update
+delay of 17 cycles at 1.125 GHz. It is laid out as the flow variant
+`compact_lp` in 3.0's outline, pin plan and memory places, and its abstract is
+equal to 3.0's, so the top level can take either. Its sign-off configuration
+is `signoff/iqc_compact_lp.toml`, which reads its own locked limits, with a
+ceiling of 22 mW on the workload.
+
+It is not signed off. The testbench's power monitor wants a report from every
+memory probe at each falling edge of the core clock, and the memory models
+report at their own clock pins, which the gates hold low in the cycles without
+an access. Every run of the testbench therefore stops at its second edge, and
+sign-off's bench, gate-level, coverage, mutant, power, IR and goal checks fail
+on 3.1. They stand open in `signoff/pending`, so one whole sign-off run ends in
+SIGNOFF OPEN with the other 22 checks passed, and `make release-3.1`, whose
+release bars allow nothing open, fails. The same testbench, unchanged, passes
+every run with stand-in memory models (`macros/core_probe`) whose probes
+report at the core clock (`make stand-in-compact-lp`). Those runs give the
+power and IR figures below. The own memory gate check (`make power-gates-1.2`)
+holds each memory's clock pin to its accesses, and fails on a gate held open.
+
+The saving comes from the memories' clock pins. The kit's memory views charge
+1.345 pJ at every rising and falling clock edge, enabled or not, so in 3.0 the
+six memories drew 18.18 mW whatever they did. Gated to their accesses, 20.8%
+of the cycles, they draw 4.68 mW. The clock network draws 0.04 mW more, for
+the six gates, and the rest of the logic 0.20 mW less. A memory whose view
+charges a disabled edge far less than an access would show far less saving.
+
+| figure | 3.0 | 3.1 |
+|---|---|---|
+| power on the workload (estimate) | 33.26 mW | 18.73 mW (stand-in run) |
+| memories' Liberty power, clock network | 18.18, 1.94 mW | 4.68, 1.98 mW |
+| workload energy | 330.4 nJ | 186.0 nJ (stand-in run) |
+| static IR drop, worst rail (estimate) | 2.57% | 0.78% (stand-in run) |
+| setup slack, SS | +35.3 ps | +34.4 ps |
+| hold slack, FF | +14.3 ps | +11.7 ps |
+| port hold, FF, both modes (own check) | +18.8 ps | +18.6 ps |
+| clock insertion and skew, SS, memory pins included (own check) | 279.9 and 22.5 ps | 290.3 and 45.4 ps |
+| SLVT share of logic cells | 10.6% | 6.6% |
+| wire length | 373,964 um | 369,354 um |
+| gcell edges over the reserve at global route | 5 | 8, none short of tracks |
+| DRC, sampled windows | 0 | 0 |
+
+The 3.0 column is run 2026-12-21-release-3.0 (commit `3d8b7e5`), and the 3.1
+column run 2026-12-21-gated-memories (layout commit `9b2e406`, sign-off on
+`2c7c151`). Every target of 3.0 holds on 3.1 except those that
+the testbench's stop leaves unjudged by sign-off. The finding of the 3.0
+review on hold repair is fixed for 3.1 in the flow's shift-mode hold pass; the
+global-route overflow over bank 0 is not, and rose from 5 to 8 edges, one
+track each, with detailed routing clean (design review, Release 3.0 review).
 
 ## Release 3.0, the compact derivative
 
@@ -250,7 +304,7 @@ they run are listed in `tools/README.rst`.
 
 | command | what it does |
 |---|---|
-| `make test` | model self-test, then sign-off's lock, design, bench, mutant and coverage checks on the 1.0 RTL and on the 1.1 RTL, and the 1.1 RTL's bench at the grade's period (the CI's test) |
+| `make test` | model self-test, then sign-off's lock, design, bench, mutant and coverage checks on the 1.0 RTL, the 1.1 RTL and the 1.2 RTL (whose open rows stand in `signoff/pending`), the 1.1 RTL's bench at the grade's period, and the 1.2 RTL's bench with the stand-in memory models (the CI's test) |
 | `make ci-flow` | synthesis and placement, then the floorplan, placed-design, early sign-off and equivalence checks |
 | `make gds` | the layout to the merged GDS |
 | `make signoff` | the layout, one whole sign-off run, then the project's own checks |
@@ -279,6 +333,17 @@ they run are listed in `tools/README.rst`.
 | `make signoff-compact` | the derivative's layout and the 1.0 layout, one whole sign-off run with `signoff/iqc_compact.toml`, then `make own-checks-compact` |
 | `make views-compact` | the derivative's views and trial top, and its abstract compared with 1.1's pin by pin |
 | `make release-3.0` | `make signoff-compact` at sign-off's release bars, then `make views-compact` |
+| `make lp-rtl` | the 1.2 RTL, the 1.1 copy with `eco/rtl-1.2.patch`, in `build/eco/1.2` |
+| `make compact-lp-gds` | the 3.1 layout to its GDS (also `compact-lp-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-images`) |
+| `make compact-lp-path-summaries` | 3.1's worst setup paths, placed and after the tree, by stage and by cause, with the clock-gate enables as a group |
+| `make power-gates-1.2` | the twelve 1.2 runs with the stand-in memory models, the loop gates probed and the memory gate check (`NETLIST=` for a netlist) |
+| `make memory-gate-selftest`, `make memory-gate-closed-mutant` | a memory gate held open, which the memory gate check must fail, and one closed for writes, which the testbench must fail |
+| `make gate-checks`, `make gate-checks-selftest` | the clock-gating checks at the six memory gates, setup at SS and hold at FF in both modes, and the same on 3.0, which must fail |
+| `make stand-in-compact-lp` | sign-off's bench, gate-level, coverage, mutant, power, IR and goal checks on 3.1 with the stand-in memory models |
+| `make ci-flow-compact-lp` | 3.1 through placement with its checks, the early sign-off run and the memory gate check (in CI) |
+| `make signoff-compact-lp` | 3.1's layout and 3.0's, one whole sign-off run with `signoff/iqc_compact_lp.toml`, the stand-in run, then `make own-checks-compact-lp` |
+| `make views-compact-lp` | 3.1's views and trial top, and its abstract held equal to 3.0's |
+| `make release-3.1` | `make signoff-compact-lp` at sign-off's release bars, then `make views-compact-lp` |
 
 `build/` holds every generated file and is never committed. Each stage reruns
 only when the content of its inputs changes.
@@ -326,6 +391,19 @@ only when the content of its inputs changes.
 - The compact derivative's register-to-register hold keeps +14.3 ps at FF and
   its port hold +18.8 ps. Its global route ended with 5 gcell edges over the
   reserve (none short of tracks), where an earlier layout of it had none.
+- Release 3.1 is not signed off: the testbench stops every run of a design
+  with gated memory clocks at its second edge, and the seven checks that run
+  it stand in `signoff/pending`. Its power and IR figures come from the
+  stand-in run, whose memory probes report at the core clock, and the
+  stand-in run's design check fails for the module that it binds into the
+  testbench's top.
+- 3.1's global route ends with 8 gcell edges over the reserve, one track each
+  and none short of tracks, at the edges of bank 0 and the DAC memory. About
+  450 nets cross bank 0, and flipping the memories moved the count (1 to 10)
+  without removing it or broke the clock tree (run 2026-12-21-gated-memories).
+- 3.1's register-to-register hold keeps +11.7 ps at FF, and its port hold
+  +18.6 ps. The clock tree's skew over every sink is 45.4 ps at SS, set by
+  bank 0's clock pin 28 ps before the mean.
 
 ## Documents
 
