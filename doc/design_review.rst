@@ -416,8 +416,10 @@ clock gates of release 3.1 added three cases of their own.
        sides of bank 0, among them the filter engine's, which the placer puts
        on both sides (944 and 1,364 registers), and the DAC memory faces east
        while 137 of its 138 pin nets end west of it. Flipping the DAC memory,
-       bank 0 or both gave 10, 5 and 1 edges, the last with the clock skew at
-       83 ps, so 3.1 keeps 3.0's floorplan.
+       bank 0 or both gave 10, 5 and 1 edges, the last two with the clock
+       skew at 82 and 83 ps, so 3.1 keeps 3.0's floorplan. Over bank 0's edge
+       the extra demand is its own read data, which jogs onto M5 over the
+       bank to reach the read muxes south-east of it.
      - run 2026-12-21-gated-memories: 8 edges on the 3.1 layout, all with
        free tracks, and detailed routing clean
    * - R2

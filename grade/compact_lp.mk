@@ -26,11 +26,10 @@ $(LP_RTL_LIST): $(LP_RTL_STAMP)
 	sed 's#^rtl/#build/eco/$(LP_NAME)/rtl/#' $(ECO_BASE_LIST) > $@
 
 # the 1.2 bench, mutants and coverage on the patched RTL, whose open rows stand in
-# signoff/pending, then the bench with the stand-in memory models
+# signoff/pending; power-gates-1.2 runs the same bench with the stand-in models
 test-1.2: $(LP_RTL_LIST)
 	signoff run signoff/iqc_compact_lp.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_THREADS) \
 	  --out build/signoff/test-1.2
-	signoff run signoff/iqc_compact_lp_probe.toml --only bench -j $(SIGNOFF_THREADS) --out build/signoff/test-1.2-stand-in
 
 bench-1.2: $(LP_RTL_LIST)
 	signoff run signoff/iqc_compact_lp.toml --only design,bench -j $(SIGNOFF_THREADS) --out build/signoff/bench-1.2

@@ -186,13 +186,29 @@ it. Flipping the memories changed the count but did not remove it:
 floorplan                          overflow  other
 =================================  ========  ========================================
 3.0's (this layout)                8         setup +30.1 ps after the routed ECO
-bank 0 pins east                   5         taken to global route only
+bank 0 pins east                   5         skew 82.1 ps, setup +30.0 ps
 DAC pins west                      10        setup +31.6 ps
 both                               1         skew 83.1 ps, insertion 350.5 ps, setup
                                              +13.0 ps after the routed ECO
 =================================  ========  ========================================
 
-No fix landed, and 3.1 keeps 3.0's floorplan. The finding stays open.
+The three flips ran on ``9b2e406`` with the memories' orientations set in a
+copy of the macro placement script, taken to GDS and the own clock check
+only, and none was committed.
+
+The global route's guides show what raises the demand at the bank's edge
+above that over its middle. At y = 66.7 um, three of the seven nets on the
+edge gcell are bank 0's read data (``rd_out`` bits), whose M6 guides run only
+from 93.48 to 95.19 um: each leaves its pin on M4, jogs onto an M5 track over
+the bank's edge and runs south to the read muxes at 101 to 113 um, 25 to 29
+um, south-east of the bank, where both banks' read data meet. At y = 49.0 um
+one of seven is such a jog, and the gcell at x = 100 um carries six nets, all
+crossing. The muxes sit between bank 0's west-facing pins and bank 1's, so
+either orientation of bank 0 leaves one bank's read data a long way round.
+
+No fix landed, and 3.1 keeps 3.0's floorplan. The bank 0 flip also pulled the
+sequencer's bank-address registers east of bank 0, at the far end of the free
+branch, which set the skew of 82 to 83 ps. The finding stays open.
 
 Not run or not met
 ------------------

@@ -304,7 +304,7 @@ they run are listed in `tools/README.rst`.
 
 | command | what it does |
 |---|---|
-| `make test` | model self-test, then sign-off's lock, design, bench, mutant and coverage checks on the 1.0 RTL, the 1.1 RTL and the 1.2 RTL (whose open rows stand in `signoff/pending`), the 1.1 RTL's bench at the grade's period, and the 1.2 RTL's bench with the stand-in memory models (the CI's test) |
+| `make test` | model self-test, then sign-off's lock, design, bench, mutant and coverage checks on the 1.0 RTL, the 1.1 RTL and the 1.2 RTL (whose open rows stand in `signoff/pending`), and the 1.1 RTL's bench at the grade's period (the CI's test) |
 | `make ci-flow` | synthesis and placement, then the floorplan, placed-design, early sign-off and equivalence checks |
 | `make gds` | the layout to the merged GDS |
 | `make signoff` | the layout, one whole sign-off run, then the project's own checks |
