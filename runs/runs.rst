@@ -40,6 +40,7 @@ run                            commit   stage reached           WNS (ps)  TNS (p
 2026-12-21-release-3.0         3d8b7e5  GDS, release sign-off   +35.3     0         +14.3      5         0      9,166
 2026-12-21-gated-mem., first   e4a90af  GDS, stand-in sign-off  +37.3     0         +11.1      10        0      9,043
 2026-12-21-gated-memories      9b2e406  GDS, whole sign-off     +34.4     0         +11.7      8         0      9,054
+2026-12-21-release-3.1         2d53b85  GDS, release sign-off   +34.4     0         +11.7      8         0      9,054
 =============================  =======  ======================  ========  ========  =========  ========  =====  ==========
 
 The spare-cell layout passed 17 sign-off checks, all that the spares touch. Its
@@ -89,5 +90,7 @@ sign-off run (``signoff/iqc_compact_lp_probe.toml``), whose design check
 failed only for the module that it binds into the testbench. The last row
 is the layout of the fixed shift-mode hold pass, whose whole sign-off run
 ended in SIGNOFF OPEN, with the seven checks that run the testbench open (run
-2026-12-21-gated-memories).
+2026-12-21-gated-memories). The release row is ``make release-3.1`` on a clean
+checkout, whose release bars failed those seven, with releases 3.0, 2.0 and
+1.1 run again on the same commit (run 2026-12-21-release-3.1).
 

@@ -15,8 +15,9 @@ and release 3.1 that derivative with gated memory clocks.
 
 ## Release 3.1, gated memory clocks
 
-Release 3.1 is the compact derivative with a clock gate on each of the six
-memories, which opens only in the cycles that read or write that memory. The RTL is revision 1.2, the 1.1 RTL plus the six
+Release 3.1 is commit `2d53b85`. It is the compact derivative with a clock
+gate on each of the six memories, which opens only in the cycles that read or
+write that memory. The RTL is revision 1.2, the 1.1 RTL plus the six
 gates (`eco/rtl-1.2.patch`), with the 1.1 function, bit-exact, and the update
 delay of 17 cycles at 1.125 GHz. It is laid out as the flow variant
 `compact_lp` in 3.0's outline, pin plan and memory places, and its abstract is
@@ -31,7 +32,10 @@ an access. Every run of the testbench therefore stops at its second edge, and
 sign-off's bench, gate-level, coverage, mutant, power, IR and goal checks fail
 on 3.1. They stand open in `signoff/pending`, so one whole sign-off run ends in
 SIGNOFF OPEN with the other 22 checks passed, and `make release-3.1`, whose
-release bars allow nothing open, fails. The same testbench, unchanged, passes
+release bars allow nothing open, fails there. On a clean checkout of
+`2d53b85` it ran every step and passed all the rest: the record (14 of 14
+figures equal), the stand-in run, every own check, the trial tops and the
+abstract's comparison with 3.0's (run 2026-12-21-release-3.1). The same testbench, unchanged, passes
 every run with stand-in memory models (`macros/core_probe`) whose probes
 report at the core clock (`make stand-in-compact-lp`). Those runs give the
 power and IR figures below. The own memory gate check (`make power-gates-1.2`)
