@@ -149,7 +149,8 @@ power-gates: $(VERIF_CELL_MODELS)
 	status=0; run=0; \
 	while read -r args; do \
 	  run=$$((run + 1)); log=$(POWER_DIR)/run$$run.log; \
-	  $(POPPY_EXE) sim -f $(POWER_DIR)/files.f --top iqc_tb -nospecify --threads $(VERIF_THREADS) --seed $(VERIF_SEED) \
+	  $(POPPY_EXE) sim -f $(POWER_DIR)/files.f --top iqc_tb -nospecify --timescale-override 1ns/1ps \
+	    --threads $(VERIF_THREADS) --seed $(VERIF_SEED) \
 	    --two-state=random:$(VERIF_SEED) --two-state-module iqc $$args +period_ns=$$period > $$log 2>&1; \
 	  if [ $$? -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log && \
 	     grep -q '$(or $(POWER_PASS),^BENCH PASS)' $$log && grep -q '$(or $(POWER_MORE_PASS),^BENCH PASS)' $$log; then \
