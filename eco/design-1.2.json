@@ -61,17 +61,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+case=workload +power_rules=1.1",
-      "+case=grid +seed=2 +power_rules=1.1",
-      "+case=absent +seed=3 +power_rules=1.1",
-      "+case=saturation +seed=4 +power_rules=1.1",
-      "+case=steps +seed=5 +power_rules=1.1",
-      "+case=enables +seed=6 +power_rules=1.1",
-      "+case=triggers +seed=7 +power_rules=1.1",
-      "+case=config +seed=8 +power_rules=1.1",
-      "+case=restore +seed=9 +tap_store_image=tests/cases/restore.store +tap_store_upset=8:25:3 +power_rules=1.1",
-      "+case=tap_store +seed=10 +tap_store_image=tests/cases/tap_store.store +power_rules=1.1",
-      "+case=core_reset +seed=11 +power_rules=1.1",
-      "+case=mgmt_reset +seed=12 +power_rules=1.1"
+      "+case=grid +seed=2 +power_rules=1.2",
+      "+case=absent +seed=3 +power_rules=1.2",
+      "+case=saturation +seed=4 +power_rules=1.2",
+      "+case=steps +seed=5 +power_rules=1.2",
+      "+case=enables +seed=6 +power_rules=1.2",
+      "+case=triggers +seed=7 +power_rules=1.2",
+      "+case=config +seed=8 +power_rules=1.2",
+      "+case=restore +seed=9 +tap_store_image=tests/cases/restore.store +tap_store_upset=8:25:3 +power_rules=1.2",
+      "+case=tap_store +seed=10 +tap_store_image=tests/cases/tap_store.store +power_rules=1.2",
+      "+case=core_reset +seed=11 +power_rules=1.2",
+      "+case=mgmt_reset +seed=12 +power_rules=1.2"
     ]
   },
   "spec": "doc/plan.rst",

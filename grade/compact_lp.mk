@@ -25,10 +25,10 @@ $(LP_RTL_LIST): $(LP_RTL_STAMP)
 	patch -p1 -s -d $(LP_WORK) < $(LP_PATCH)
 	sed 's#^rtl/#build/eco/$(LP_NAME)/rtl/#' $(ECO_BASE_LIST) > $@
 
-# the 1.2 bench, mutants and coverage on the patched RTL, whose open rows stand in
-# signoff/pending; power-gates-1.2 runs the same bench with the stand-in models
+# the 1.2 bench, mutants and coverage on the patched RTL; eleven runs take rule set 1.2
+# and the workload the locked 1.1, and power-gates-1.2 adds the memory gate monitor
 test-1.2: $(LP_RTL_LIST)
-	signoff run signoff/iqc_compact_lp.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_THREADS) \
+	signoff run signoff/iqc_compact_lp.toml --only design,bench,mutants,coverage -j $(SIGNOFF_THREADS) \
 	  --out build/signoff/test-1.2
 
 bench-1.2: $(LP_RTL_LIST)
@@ -88,39 +88,32 @@ gate-checks-selftest: compact-gds
 	else echo "gate checks self-test: FAIL, the check failed for another reason"; exit 1; fi
 
 # the project's own checks on the 3.1 layout. The memory gate check joins the power-gates
-# runs, which take the stand-in memory models, on the RTL here and on the routed netlist
-# below; the clock-gating checks and the pin plan follow.
+# runs, on the RTL here and on the routed netlist below; the bench faults, the
+# clock-gating checks and the pin plan follow.
 LP_STAGE_TABLE := $(CURDIR)/runs/update_path_compact_lp.rst
 LP_OWN_VARS = $(LP_VARS) STAGE_TABLE=$(LP_STAGE_TABLE) FLOORPLAN_ARGS='$(COMPACT_FLOORPLAN_ARGS)' \
   ROUTED_ARGS='$(COMPACT_ROUTED_ARGS)' POWER_DIR=$(VERIF_DIR)/power_gates_1.2 $(MEMORY_GATE_CHECK)
 
-.PHONY: own-checks-compact-lp signoff-compact-lp stand-in-compact-lp views-compact-lp release-3.1
+.PHONY: own-checks-compact-lp signoff-compact-lp views-compact-lp release-3.1
 
 own-checks-compact-lp: compact-lp-gds compact-gds
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks $(LP_OWN_VARS) || status=1; \
 	$(MAKE) --no-print-directory power-gates-1.2 NETLIST=$(LP_RESULTS)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory memory-gate-selftest || status=1; \
-	$(MAKE) --no-print-directory memory-gate-closed-mutant || status=1; \
+	$(MAKE) --no-print-directory bench-faults || status=1; \
+	$(MAKE) --no-print-directory bench-fault-rules-1.2-netlist-3.0 || status=1; \
 	$(MAKE) --no-print-directory gate-checks || status=1; \
 	$(MAKE) --no-print-directory gate-checks-selftest || status=1; \
 	$(MAKE) --no-print-directory pin-plan-check PIN_PLAN_DEF=$(LP_RESULTS)/6_final.def || status=1; \
 	$(MAKE) --no-print-directory pin-plan-selftest PIN_PLAN_DEF=$(LP_RESULTS)/6_final.def || status=1; \
 	exit $$status
 
-# Sign-off's checks that run the testbench, with the stand-in memory models: the bench,
-# gate-level runs, mutants, coverage, the power of the workload and its drop, and the goals
-# with the size and outline that they read.
-stand-in-compact-lp: compact-lp-gds
-	signoff run -j $(SIGNOFF_THREADS) signoff/iqc_compact_lp_probe.toml \
-	  --only bench,gatesim,mutants,coverage,power,ir,size,placement,goals --out build/signoff/iqc_compact_lp_probe
-
-# The whole sign-off run on the derivative, then the stand-in run and the own checks.
-# The frozen check reads the routed 3.0 layout, so that is built too.
+# The whole sign-off run on the derivative, then the own checks. The frozen check reads
+# the routed 3.0 layout, so that is built too.
 signoff-compact-lp: compact-lp-gds compact-gds
 	@status=0; \
 	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_RUN_ARGS) signoff/iqc_compact_lp.toml || status=1; \
-	$(MAKE) --no-print-directory stand-in-compact-lp || status=1; \
 	$(MAKE) --no-print-directory own-checks-compact-lp || status=1; \
 	exit $$status
 
@@ -133,7 +126,7 @@ views-compact-lp: compact-lp-gds
 	  LEF_NEW=$(CURDIR)/build/views-compact-lp/iqc.lef
 
 # Release 3.1: the derivative laid out, sign-off at the release bars with every recorded
-# figure, the stand-in run, the own checks, then the views
+# figure, the own checks, then the views
 release-3.1:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-compact-lp SIGNOFF_RUN_ARGS=--release || status=1; \
@@ -141,7 +134,8 @@ release-3.1:
 	exit $$status
 
 # CI: the derivative through placement, held to its floorplan targets and the pin plan,
-# the early sign-off run, and the memory gate check on the RTL with both mutants
+# the early sign-off run, the memory gate check on the RTL with its self-test, and the
+# faults that the bench must fail
 .PHONY: ci-flow-compact-lp
 
 ci-flow-compact-lp: compact-lp-place
@@ -150,7 +144,7 @@ ci-flow-compact-lp: compact-lp-place
 	signoff run -j $(FLOW_THREADS) signoff/iqc_compact_lp.toml --early $(LP_RESULTS)/placed.def
 	$(MAKE) --no-print-directory power-gates-1.2
 	$(MAKE) --no-print-directory memory-gate-selftest
-	$(MAKE) --no-print-directory memory-gate-closed-mutant
+	$(MAKE) --no-print-directory bench-faults
 
 # the trial's path summaries, placed and after the tree, with the clock-gate enables
 .PHONY: compact-lp-path-summaries

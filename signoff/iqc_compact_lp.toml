@@ -50,6 +50,18 @@ model = ["macros/iqc_power_probe_pkg.sv", "macros/fakeram7_64x21.sv"]
 name = "fakeram7_64x28"
 model = ["macros/iqc_power_probe_pkg.sv", "macros/fakeram7_64x28.sv"]
 
+# Faults of the memory clock gates that the bench must fail under rule set 1.2, planted
+# in the build's copy of the 1.2 RTL by tests/faults/bench_fault.sh
+[[fault]]
+name = "memory_gate_held_open"
+build = "sh tests/faults/bench_fault.sh open build/eco/1.2/rtl/iqc.sv"
+fails = "bench"
+
+[[fault]]
+name = "memory_gate_closed_on_writes"
+build = "sh tests/faults/bench_fault.sh closed build/eco/1.2/rtl/iqc.sv"
+fails = "bench"
+
 # scan is stitched after placement
 [[inserted]]
 hold = { scan_en = 0 }
