@@ -396,7 +396,8 @@ Release 3.0 review
 
 The review of release 3.0 found a global-route overflow over bank 0 and hold
 repair on the loopback inputs far beyond what their budget needs. The memory
-clock gates of release 3.1 added three cases of their own.
+clock gates of release 3.1 added five cases of their own, three of them in the
+testbench's power monitor.
 
 .. list-table::
    :header-rows: 1
@@ -437,26 +438,55 @@ clock gates of release 3.1 added three cases of their own.
        and the capture and loopback inputs end with 489 hold cells of
        38.8 um² (3.0: 706 of 60.8 um²)
    * - M1
-     - A memory gate held open passes the sign-off testbench, which sees only
+     - A memory gate held open passed the sign-off testbench, which saw only
        the chip enables.
      - medium
-     - The own memory gate check holds each memory's clock-pin edges to its
-       accesses, window by window.
-     - ``make memory-gate-selftest``: with ``u_ref_gate`` tied open the check
-       fails at the first judged edge
+     - Rule set 1.2 of the testbench: outside shift, every rising edge at a
+       memory's clock pin is an access. The own memory gate check also holds
+       each memory's clock-pin edges to its accesses, window by window.
+     - ``make bench-fault-open`` and sign-off's fault
+       ``memory_gate_held_open``: with ``u_ref_gate`` tied open the testbench
+       fails at the first judged edge; ``make memory-gate-selftest``: the own
+       check fails on the workload, whose rule set 1.1 allows the edge
    * - M2
      - A memory gate closed for an access must not go unseen.
      - high
-     - None needed.
-     - ``make memory-gate-closed-mutant``: with ``u_dac_gate`` closed for
-       writes the testbench fails on the tap bus (``ffc`` for ``fff``)
+     - None needed in the design. The testbench now names the lost access.
+     - ``make bench-fault-closed`` and sign-off's fault
+       ``memory_gate_closed_on_writes``: with ``u_dac_gate`` closed for writes
+       the testbench fails at the first write, whose ``ce`` was high with no
+       edge at the clock pin
    * - M3
-     - The testbench's power monitor wants a report from every memory probe
-       at each falling core edge, and a memory model reports at its own
-       clock pin, so every run of a design with gated memory clocks stops at
-       the second edge.
+     - The testbench's power monitor wanted a report from every memory probe
+       at each falling core edge, and a memory model reported at its own
+       clock pin, so every run of a design with gated memory clocks stopped at
+       the second edge (``BENCH FAIL: power rule: the probe
+       iqc_tb.dut.u_dac_mem.u_ram saw no falling clock edge before edge 2``).
      - high
-     - Open in ``signoff/pending``. Stand-in memory models
-       (``macros/core_probe``) report at the testbench's core clock, and with
-       them the unchanged testbench passes every run.
-     - ``make stand-in-compact-lp`` and ``make power-gates-1.2``
+     - Fixed in the testbench, not the design. The memory models report each
+       rising edge at their clock pin with the ``ce`` and ``we`` sampled there,
+       and each change of ``ce``; the monitor credits each edge to the core
+       edge in whose time step it comes and judges that edge 1 ps later. The
+       stand-in models of the first 3.1 runs are retired.
+     - every sign-off run of 3.1 (bench, gate-level, coverage, mutants,
+       power); the logs of the 1.0 and 1.1 RTL and of the 3.0 netlists under
+       the old and the new monitor (*Verification*, Power monitor at the
+       memory clock pins)
+   * - M4
+     - Reading a missing falling edge as "no access" would lose the first
+       access after every idle cycle, which has no falling edge before it.
+     - high
+     - Accesses are taken at the rising edges, never inferred from a missing
+       edge. A ``ce`` that is high with no rising edge fails the run.
+     - ``make bench-fault-drop``: a probe that leaves out one access of
+       ``u_dac_mem`` fails the run at that edge
+   * - M5
+     - A memory clock edge between core edges, or a glitch, would be taken as
+       an access of a core edge.
+     - medium
+     - An edge belongs to a core edge only in that edge's time step, and only
+       the first; any other fails with its time and pin.
+     - ``make bench-fault-stray``: ``u_lb_gate`` on the inverted core clock
+       fails at the first loopback access; ``make bench-fault-still``: the
+       loopback memory's clock held low on the ungated 1.1 RTL fails at its
+       first enabled edge

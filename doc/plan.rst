@@ -1334,14 +1334,14 @@ Closure
 The derivative closed in 3.0's floorplan at the first attempt (run
 2026-12-21-gated-memories). Sign-off read +34.4 ps of setup at SS and
 +11.7 ps of hold at FF, the own clock check 290.3 ps of insertion and 45.4 ps
-of skew over 7,132 sinks, and the abstract is equal to 3.0's. The sign-off
-testbench stops every run of the 1.2 design at its second edge (see
-*Verification*), so sign-off's power comes from the stand-in run: 18.73 mW on
-the workload, against the estimate of 18.9 mW. Of the 14.53 mW saved, 14.37 mW
-come from the memories' clock pins, which the kit's views charge per edge,
-enabled or not. The tree draws 0.04 mW more, for the six gates, and the logic
-0.20 mW less. A memory whose view charges a disabled edge far less than an
-access would show far less saving.
+of skew over 7,132 sinks, and the abstract is equal to 3.0's. Under the
+revised testbench (see *Verification*) one whole sign-off run of that layout
+passed every check but the lock, and read 18.73 mW on the workload, against
+the estimate of 18.9 mW (run 2026-12-21-revised-bench). Of the 14.53 mW saved,
+14.37 mW come from the memories' clock pins, which the kit's views charge per
+edge, enabled or not. The tree draws 0.04 mW more, for the six gates, and the
+logic 0.20 mW less. A memory whose view charges a disabled edge far less than
+an access would show far less saving.
 
 Verification
 ------------
@@ -1356,25 +1356,55 @@ window timing. One run is a sustained workload of back-to-back windows; it
 prints ``FIGURE update_cycles N`` (the worst window) and ``FIGURE interval I``,
 and gives the activity for power.
 
-The memory models of ``macros/`` hand each memory's ``ce`` and ``we`` to the
-testbench's power monitor at every falling edge of the memory's clock pin, and
-the monitor wants a report from every memory at each falling edge of the core
-clock. With the memory clocks of 1.2 gated, a memory that is not accessed sees
-no falling edge, and every run of the testbench stops at its second edge.
-Sign-off's checks that run the testbench therefore fail on 3.1 and stand in
-``signoff/pending``. The stand-in models of ``macros/core_probe`` are the same
-memories with the probe read at the testbench's core clock, which a module
-bound into the testbench's top passes to them. With them the unchanged
-testbench passes every run on the 1.2 RTL and its netlists, and sign-off's
-bench, gate-level, coverage, mutant, power and drop checks run on 3.1
-(``make stand-in-compact-lp``).
+Power monitor at the memory clock pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The stand-in probes see ``ce`` and not the clock, so they cannot tell a gate
-that stays open. The own memory gate check (``make power-gates-1.2``) is bound
-into the memory models and holds each memory's clock pin to its accesses at
-every core edge: the pin rises exactly at the edges that sample ``ce`` high,
-outside scan shift. It prints each memory's open edges and accesses in each
-window and fails on either mismatch. ``make memory-gate-selftest`` ties
-``u_ref_gate`` open and sees the check fail, and ``make
-memory-gate-closed-mutant`` closes ``u_dac_gate`` for writes and sees the
-testbench fail.
+The testbench's power monitor takes each memory's accesses as the memory takes
+them. The memory models of ``macros/`` report every rising edge at their clock
+pin, with the ``ce`` and ``we`` that the memory samples there, and every change
+of ``ce``. The RTL and the netlists are simulated without delays, so a memory's
+clock pin rises in the time step of the core edge that clocks it, gated or not.
+The monitor samples its ports at each rising edge of ``clk_core`` and judges
+that edge 1 ps later, once every memory edge of its time step has come:
+
+* A memory whose clock pin rose once in that time step, with ``ce`` high, made
+  an access at that edge, a write if ``we`` was high. The power rules count and
+  place these accesses as before.
+* A memory whose clock pin did not rise made no access. If its ``ce`` was high
+  before the edge, the run fails: the memory lost an access, or its probe left
+  it out.
+* A rising edge at any other time, or a second one in the same time step,
+  belongs to no core edge, and the run fails with its time and pin. A glitch on
+  a gated clock that the simulator shows as an edge is one of these.
+* The run also fails if the judgement falls in the time step of the edge
+  itself, which a time precision coarser than 1 ps would cause.
+
+Rule set 1.2 (``+power_rules=1.2``) adds the rule of *Gated memory clocks* to
+those of 1.1: outside scan shift, every rising edge at a memory's clock pin is
+an access of that memory, and the first edge that is not fails the run. The
+sign-off runs of the 1.2 design take 1.2, except the workload, which keeps 1.1,
+as the limits name its run. Rule sets 1.0 and 1.1 keep their rules, counts and
+messages. The checks of the list above hold under every rule set; on a design
+whose memory clocks are not gated, a correct run never trips them.
+
+The monitor used to read ``ce`` and ``we`` at each falling edge of the memory's
+clock pin, for the rising edge after it, and wanted a report from every memory
+before each core edge. A gated memory clock stays low in the cycles without an
+access, so every run of the 1.2 design stopped at its second edge. A missing
+falling edge can't be read as "no access" either: the first access after an
+idle cycle has no falling edge before it, so a capture would count 255 writes
+where the memory took 256.
+
+The testbench alone fails on each of these faults with the message that names
+it (``make bench-faults``): ``u_ref_gate`` held open and ``u_dac_gate`` closed
+on writes, under 1.2 (both also faults that sign-off plants in 3.1), the probe
+of ``u_dac_mem`` leaving out one access, ``u_lb_gate`` clocked by the inverted
+core clock, and the loopback memory's clock pin held low on the ungated 1.1
+RTL. Rule set 1.2 on the 1.1 RTL and on the routed 3.0 netlist fails at the
+first memory clock edge without an access (``make bench-fault-rules-1.2`` and
+``bench-fault-rules-1.2-netlist-3.0``).
+
+The own memory gate check (``make power-gates-1.2``) is bound into the memory
+models beside the testbench and counts each memory's clock-pin edges and
+accesses in each window. ``make memory-gate-selftest`` ties ``u_ref_gate``
+open on the workload, whose rule set 1.1 allows that, and sees the check fail.

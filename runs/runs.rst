@@ -41,6 +41,7 @@ run                            commit   stage reached           WNS (ps)  TNS (p
 2026-12-21-gated-mem., first   e4a90af  GDS, stand-in sign-off  +37.3     0         +11.1      10        0      9,043
 2026-12-21-gated-memories      9b2e406  GDS, whole sign-off     +34.4     0         +11.7      8         0      9,054
 2026-12-21-release-3.1         2d53b85  GDS, release sign-off   +34.4     0         +11.7      8         0      9,054
+2026-12-21-revised-bench       09c8ea0  GDS, whole sign-off     +34.4     0         +11.7      8         0      9,054
 =============================  =======  ======================  ========  ========  =========  ========  =====  ==========
 
 The spare-cell layout passed 17 sign-off checks, all that the spares touch. Its
@@ -93,4 +94,9 @@ ended in SIGNOFF OPEN, with the seven checks that run the testbench open (run
 2026-12-21-gated-memories). The release row is ``make release-3.1`` on a clean
 checkout, whose release bars failed those seven, with releases 3.0, 2.0 and
 1.1 run again on the same commit (run 2026-12-21-release-3.1).
+
+The revised-bench row is the same 3.1 layout under the testbench revised for
+gated memory clocks. Its whole sign-off run passed every check but the lock,
+which fails until the lock takes the revised testbench (run
+2026-12-21-revised-bench).
 

@@ -47,6 +47,8 @@ iqc_compact,synth_cells,58517
 iqc_compact,timed_endpoints,30580
 iqc_compact,update_margin_cycles,12
 iqc_compact,wire_length_um,373964
+iqc_compact_lp,bench_interval,5
+iqc_compact_lp,bench_update_cycles,708
 iqc_compact_lp,cell_area_um2,9054.15
 iqc_compact_lp,core_area_um2,20095
 iqc_compact_lp,die_area_um2,21346.6
@@ -55,9 +57,11 @@ iqc_compact_lp,exceptions,16
 iqc_compact_lp,hold_slack_ns,0.011699
 iqc_compact_lp,max_delays_ns,14.8889
 iqc_compact_lp,period_ns,0.8889
+iqc_compact_lp,power_mw,18.7305
 iqc_compact_lp,setup_slack_ns,0.034436
 iqc_compact_lp,synth_cells,57732
 iqc_compact_lp,timed_endpoints,30592
+iqc_compact_lp,update_margin_cycles,12
 iqc_compact_lp,wire_length_um,369354
 iqc_g1200,bench_interval,5
 iqc_g1200,bench_update_cycles,708
