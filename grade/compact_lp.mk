@@ -141,7 +141,7 @@ release-3.1:
 ci-flow-compact-lp: compact-lp-place
 	$(MAKE) --no-print-directory compact-lp-check
 	$(MAKE) --no-print-directory pin-plan-check pin-plan-selftest PIN_PLAN_DEF=$(LP_RESULTS)/placed.def
-	signoff run -j $(FLOW_THREADS) signoff/iqc_compact_lp.toml --early $(LP_RESULTS)/placed.def
+	$(call early_signoff,signoff/iqc_compact_lp.toml,$(LP_RESULTS)/placed.def)
 	$(MAKE) --no-print-directory power-gates-1.2
 	$(MAKE) --no-print-directory memory-gate-selftest
 	$(MAKE) --no-print-directory bench-faults

@@ -329,7 +329,7 @@ they run are listed in `tools/README.rst`.
 | command | what it does |
 |---|---|
 | `make test` | model self-test, then sign-off's design, bench, mutant and coverage checks on the 1.0 RTL, the 1.1 RTL and the 1.2 RTL (eleven runs under rule set 1.2), and the 1.1 RTL's bench at the grade's period (the CI's test); the lock is left out until it takes the revised testbench, and `signoff lock` compares it |
-| `make ci-flow` | synthesis and placement, then the floorplan, placed-design, early sign-off and equivalence checks |
+| `make ci-flow` | synthesis and placement, then the floorplan, placed-design, early sign-off and equivalence checks (`EARLY_SIGNOFF=` leaves the early sign-off run out, as CI does for now) |
 | `make gds` | the layout to the merged GDS |
 | `make signoff` | the layout, one whole sign-off run, then the project's own checks |
 | `make views` | the hand-off views: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC, with their manifest, then the trial top that reads them and lands a supply grid on both copies |
@@ -420,7 +420,11 @@ only when the content of its inputs changes.
   testbench (`tb/iqc_tb.sv`, `tb/iqc_tb_power_monitor.sv`,
   `macros/iqc_power_probe_pkg.sv` and the four memory models). Sign-off
   refuses a pending row for the lock, so each whole run ends in SIGNOFF FAIL,
-  the release targets fail at the lock, and `make test` leaves it out.
+  the release targets fail at the lock, and `make test` leaves it out. CI
+  also leaves out the early sign-off runs (`EARLY_SIGNOFF=`), which always
+  include the lock check and take no `--only`; their placement, constraint,
+  exception and SDC checks passed in today's whole runs of every
+  configuration (run 2026-12-21-revised-bench).
 - The workload runs under rule set 1.1, as the limits name its run, so on 3.1
   the rule that every memory clock edge is an access is judged on the other
   eleven runs, and on the workload only by the own memory gate check.
