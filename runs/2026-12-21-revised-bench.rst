@@ -202,3 +202,28 @@ Each lock check fails on the same two files, for the reason above. Mutants
 and coverage are as before the revision. The power classes of 3.0 in the table
 above are those of this ``iqc_compact`` run (33.26 mW), whose recorded figures
 equal those of run 2026-12-21-release-3.0.
+
+Release targets before the lock takes the revision
+--------------------------------------------------
+
+``make release-3.1`` ran on a fresh clone of ``871001c``, with an empty build
+folder and an empty HOME and the locked limits beside it, on 8 threads, beside
+the CI run. It laid out the 1.2 RTL and 3.0 again, ran every step and exited 2
+after 42 minutes, because sign-off at the release bars failed the lock, and
+only the lock::
+
+    FAIL  lock         2 of 3 items passed, 0 s
+            fail files: 2 of 27 locked files are missing or changed: tb/iqc_tb.sv, tb/iqc_tb_power_monitor.sv
+    PASS  bench        16 of 16 items passed, 591 s
+    PASS  gatesim      24 of 24 items passed, 722 s
+    PASS  faults       2 of 2 items passed, 224 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF FAIL iqc_compact_lp (not signed off): 30 passed; failed: lock; not applicable:
+      antenna, rebuilt, levels
+
+Every own check passed: the memory gate check in all twelve runs on the RTL and
+on the routed netlist, its self-test, the seven bench faults (among them rule
+set 1.2 on the routed 3.0 netlist), the gate checks and their self-test, the
+pin plan and its self-test, and the checks of ``make own-checks``. The views of
+3.0 and 3.1 were written, both trial tops read 0 misses, and 3.1's abstract is
+equal to 3.0's (4,185 lines besides comments).

@@ -425,6 +425,11 @@ only when the content of its inputs changes.
   include the lock check and take no `--only`; their placement, constraint,
   exception and SDC checks passed in today's whole runs of every
   configuration (run 2026-12-21-revised-bench).
+- The power monitor credits a memory clock edge to a core edge only in that
+  edge's time step, which holds because the RTL and the netlists are simulated
+  without delays. A simulation with delays in the clock tree would put every
+  memory edge later and fail each one; it would need a window of time per
+  core edge instead.
 - The workload runs under rule set 1.1, as the limits name its run, so on 3.1
   the rule that every memory clock edge is an access is judged on the other
   eleven runs, and on the workload only by the own memory gate check.
