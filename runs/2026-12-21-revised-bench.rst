@@ -227,3 +227,28 @@ set 1.2 on the routed 3.0 netlist), the gate checks and their self-test, the
 pin plan and its self-test, and the checks of ``make own-checks``. The views of
 3.0 and 3.1 were written, both trial tops read 0 misses, and 3.1's abstract is
 equal to 3.0's (4,185 lines besides comments).
+
+``make release-3.0`` and ``make release-2.0`` ran the same way on ``8fdc794``,
+side by side. Each laid out its layout and 1.0's again and exited 2 after 39
+and 40 minutes, with sign-off at the release bars failing the lock alone::
+
+    SIGNOFF FAIL iqc_compact (not signed off): 29 passed; failed: lock; not applicable:
+      antenna, rebuilt, levels, faults
+    SIGNOFF FAIL iqc_g1200 (not signed off): 29 passed; failed: lock; not applicable:
+      antenna, rebuilt, levels, faults
+
+Both records were 18 of 18 equal, and every own check passed. These release
+targets stop before the views when sign-off fails, so ``make views-compact``
+and ``make views-g1200`` then ran in the same checkouts: every trial top read 0
+misses at each corner, both grids landed, 3.0's abstract had the same 514 pins
+as 1.1's, and 2.0's was equal to 1.1's (4,187 lines besides comments).
+
+``make release-1.1`` on ``f481ce0`` laid out 1.0 and its metal-only change
+again and exited 2 after 38 minutes, with the same one failure
+(``SIGNOFF FAIL iqc_1_1 (not signed off): 29 passed; failed: lock``), the
+record 18 of 18 equal and every own check passed. ``make views-1.1`` then ran
+in that checkout: both trial tops read 0 misses, and 1.1's abstract was equal
+to 1.0's (4,187 lines besides comments).
+
+So each of the four release targets fails at the lock check alone, until the
+lock takes the revised testbench.

@@ -47,8 +47,10 @@ revised testbench failed only the lock, with every recorded figure equal.
 and the four memory models of `macros/`, and then `make release-3.1` passing on
 a clean checkout. Until the lock holds these files, `make release-3.1`,
 `release-3.0`, `release-2.0` and `release-1.1` fail at the lock check alone,
-because the project's testbench differs from the locked one, and `make test`
-leaves the lock out.
+because the project's testbench differs from the locked one; on clean
+checkouts each of them ran every step, with every other check, record, own
+check and view passing (run 2026-12-21-revised-bench). `make test` leaves the
+lock out until then.
 
 The revised monitor keeps rule sets 1.0 and 1.1 as they were: on the 1.0 and
 1.1 RTL and on both 3.0 netlists every log line under the old and the new
