@@ -16,13 +16,11 @@ SIGNOFF_THREADS ?= 8
 SIGNOFF_OUT ?= build/signoff/test
 SIGNOFF_RUN_ARGS ?=
 
-# the project's test: model self-test, then sign-off's design, bench, mutant and coverage
-# checks, on the 1.0 RTL and then on the 1.1 RTL with its power rules, the 1.1 RTL's bench
-# at the 1.2 GHz grade's period, and the 1.2 RTL's checks. The lock is left out while the
-# testbench's revision for gated memory clocks differs from the locked testbench, which
-# every whole sign-off run and `signoff lock` still compare.
+# the project's test: model self-test, then sign-off's lock, design, bench, mutant and
+# coverage checks, on the 1.0 RTL and then on the 1.1 RTL with its power rules, the 1.1
+# RTL's bench at the 1.2 GHz grade's period, and the 1.2 RTL's checks
 test: model-test
-	signoff run signoff/iqc.toml --only design,bench,mutants,coverage -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)
+	signoff run signoff/iqc.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)
 	$(MAKE) --no-print-directory test-1.1
 	$(MAKE) --no-print-directory test-g1200
 	$(MAKE) --no-print-directory test-1.2

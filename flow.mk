@@ -177,14 +177,8 @@ congestion-image:
 	  > $(FLOW_REPORTS)/congestion_image.log 2>&1 || (tail -20 $(FLOW_REPORTS)/congestion_image.log; exit 1)
 	@grep -A12 "Final congestion report" $(FLOW_REPORTS)/congestion_image.log
 
-# Sign-off's early run, which always includes the lock check. EARLY_SIGNOFF= leaves it
-# out, as CI does while the project's testbench differs from the locked one.
-EARLY_SIGNOFF ?= 1
-early_signoff = $(if $(EARLY_SIGNOFF),signoff run -j $(FLOW_THREADS) $(1) --early $(2),\
-  @echo "early sign-off run of $(1) left out: EARLY_SIGNOFF is empty")
-
 signoff-early:
-	$(call early_signoff,signoff/iqc.toml,$(FLOW_RESULTS)/placed.def)
+	signoff run -j $(FLOW_THREADS) signoff/iqc.toml --early $(FLOW_RESULTS)/placed.def
 
 # checks and reports on the clock tree and the routed design
 # A metal-only change names its own results folder, and the list of spares it uses.

@@ -28,7 +28,7 @@ $(ECO_RTL_LIST): $(ECO_RTL_STAMP)
 
 # the 1.1 bench, mutants and coverage on the patched RTL
 test-1.1: $(ECO_RTL_LIST)
-	signoff run signoff/iqc_1_1.toml --only design,bench,mutants,coverage -j $(SIGNOFF_THREADS) --out build/signoff/test-1.1
+	signoff run signoff/iqc_1_1.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_THREADS) --out build/signoff/test-1.1
 
 bench-1.1: $(ECO_RTL_LIST)
 	signoff run signoff/iqc_1_1.toml --only design,bench -j $(SIGNOFF_THREADS) --out build/signoff/bench-1.1

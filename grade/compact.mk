@@ -105,4 +105,4 @@ release-3.0:
 ci-flow-compact: compact-place
 	$(MAKE) --no-print-directory compact-check
 	$(MAKE) --no-print-directory pin-plan-check pin-plan-selftest PIN_PLAN_DEF=$(COMPACT_RESULTS)/placed.def
-	$(call early_signoff,signoff/iqc_compact.toml,$(COMPACT_RESULTS)/placed.def)
+	signoff run -j $(FLOW_THREADS) signoff/iqc_compact.toml --early $(COMPACT_RESULTS)/placed.def

@@ -28,7 +28,7 @@ $(LP_RTL_LIST): $(LP_RTL_STAMP)
 # the 1.2 bench, mutants and coverage on the patched RTL; eleven runs take rule set 1.2
 # and the workload the locked 1.1, and power-gates-1.2 adds the memory gate monitor
 test-1.2: $(LP_RTL_LIST)
-	signoff run signoff/iqc_compact_lp.toml --only design,bench,mutants,coverage -j $(SIGNOFF_THREADS) \
+	signoff run signoff/iqc_compact_lp.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_THREADS) \
 	  --out build/signoff/test-1.2
 
 bench-1.2: $(LP_RTL_LIST)
@@ -141,7 +141,7 @@ release-3.1:
 ci-flow-compact-lp: compact-lp-place
 	$(MAKE) --no-print-directory compact-lp-check
 	$(MAKE) --no-print-directory pin-plan-check pin-plan-selftest PIN_PLAN_DEF=$(LP_RESULTS)/placed.def
-	$(call early_signoff,signoff/iqc_compact_lp.toml,$(LP_RESULTS)/placed.def)
+	signoff run -j $(FLOW_THREADS) signoff/iqc_compact_lp.toml --early $(LP_RESULTS)/placed.def
 	$(MAKE) --no-print-directory power-gates-1.2
 	$(MAKE) --no-print-directory memory-gate-selftest
 	$(MAKE) --no-print-directory bench-faults

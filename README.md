@@ -330,8 +330,8 @@ they run are listed in `tools/README.rst`.
 
 | command | what it does |
 |---|---|
-| `make test` | model self-test, then sign-off's design, bench, mutant and coverage checks on the 1.0 RTL, the 1.1 RTL and the 1.2 RTL (eleven runs under rule set 1.2), and the 1.1 RTL's bench at the grade's period (the CI's test); the lock is left out until it takes the revised testbench, and `signoff lock` compares it |
-| `make ci-flow` | synthesis and placement, then the floorplan, placed-design, early sign-off and equivalence checks (`EARLY_SIGNOFF=` leaves the early sign-off run out, as CI does for now) |
+| `make test` | model self-test, then sign-off's lock, design, bench, mutant and coverage checks on the 1.0 RTL, the 1.1 RTL and the 1.2 RTL (eleven runs under rule set 1.2), and the 1.1 RTL's bench at the grade's period (the CI's test) |
+| `make ci-flow` | synthesis and placement, then the floorplan, placed-design, early sign-off and equivalence checks |
 | `make gds` | the layout to the merged GDS |
 | `make signoff` | the layout, one whole sign-off run, then the project's own checks |
 | `make views` | the hand-off views: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC, with their manifest, then the trial top that reads them and lands a supply grid on both copies |
