@@ -161,3 +161,43 @@ power-gates: $(VERIF_CELL_MODELS)
 	  fi; \
 	done < $(POWER_DIR)/runs.txt; \
 	exit $$status
+
+# The tap store's word check of the 1.3 RTL on its own, under every tag nibble, against
+# every flip and burst of up to four bits; the self-test leaves accumulator bit 23 out of
+# the parity in a copy, which must fail
+STORE_CHECK_RTL ?= $(CURDIR)/build/eco/1.3/rtl
+STORE_CHECK_DIR = $(VERIF_DIR)/store_check
+STORE_CHECK_TB = $(CURDIR)/tests/store_check/iqc_store_check_tb.sv
+store_check_run = cd $(STORE_CHECK_DIR)/$(1) && $(POPPY_EXE) sim -f files.f --top iqc_store_check_tb -nospecify \
+  --threads 1 --seed $(VERIF_SEED) > sim.log 2>&1
+
+.PHONY: store-check-unit store-check-unit-selftest
+
+store-check-unit:
+	@test -f $(STORE_CHECK_RTL)/iqc_store_check.sv || (echo "store-check-unit: no $(STORE_CHECK_RTL)/iqc_store_check.sv"; exit 1)
+	rm -rf $(STORE_CHECK_DIR)/unit
+	mkdir -p $(STORE_CHECK_DIR)/unit
+	printf '%s\n' $(STORE_CHECK_RTL)/iqc_pkg.sv $(STORE_CHECK_RTL)/iqc_store_check.sv $(STORE_CHECK_TB) \
+	  > $(STORE_CHECK_DIR)/unit/files.f
+	@$(call store_check_run,unit); status=$$?; grep -E '^(store check|STORE CHECK)' $(STORE_CHECK_DIR)/unit/sim.log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^STORE CHECK PASS' $(STORE_CHECK_DIR)/unit/sim.log || \
+	     grep -q 'STORE CHECK FAIL' $(STORE_CHECK_DIR)/unit/sim.log; then \
+	    echo "store-check-unit: failed, see $(STORE_CHECK_DIR)/unit/sim.log"; exit 1; fi
+
+store-check-unit-selftest:
+	@test -f $(STORE_CHECK_RTL)/iqc_store_check.sv || (echo "store-check-unit-selftest: no $(STORE_CHECK_RTL)/iqc_store_check.sv"; exit 1)
+	rm -rf $(STORE_CHECK_DIR)/mutant
+	mkdir -p $(STORE_CHECK_DIR)/mutant
+	sed 's/bit_index < ACC_WIDTH;/bit_index < ACC_WIDTH - 1;/' $(STORE_CHECK_RTL)/iqc_store_check.sv \
+	  > $(STORE_CHECK_DIR)/mutant/iqc_store_check.sv
+	@! cmp -s $(STORE_CHECK_RTL)/iqc_store_check.sv $(STORE_CHECK_DIR)/mutant/iqc_store_check.sv || \
+	  (echo "store-check-unit-selftest: the mutant changed nothing"; exit 1)
+	printf '%s\n' $(STORE_CHECK_RTL)/iqc_pkg.sv $(STORE_CHECK_DIR)/mutant/iqc_store_check.sv $(STORE_CHECK_TB) \
+	  > $(STORE_CHECK_DIR)/mutant/files.f
+	@$(call store_check_run,mutant); \
+	  if grep -q '^STORE CHECK PASS' $(STORE_CHECK_DIR)/mutant/sim.log || \
+	     ! grep -q '^STORE CHECK FAIL' $(STORE_CHECK_DIR)/mutant/sim.log; then \
+	    tail -5 $(STORE_CHECK_DIR)/mutant/sim.log; \
+	    echo "store-check-unit-selftest: FAIL, the testbench passed a check without accumulator bit 23"; exit 1; \
+	  else grep -m1 '^STORE CHECK FAIL' $(STORE_CHECK_DIR)/mutant/sim.log; \
+	    echo "store-check-unit-selftest: the check without accumulator bit 23 fails, as it must"; fi
