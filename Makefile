@@ -11,6 +11,8 @@ include grade/g1200.mk
 include grade/compact.mk
 include grade/compact_lp.mk
 include grade/memory_gates.mk
+include grade/compact_sc.mk
+include tests/cases/vectors.mk
 
 SIGNOFF_THREADS ?= 8
 SIGNOFF_OUT ?= build/signoff/test

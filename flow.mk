@@ -43,6 +43,8 @@ VARIANT_FILES_compact = flow/pin_plan.tcl flow/macro_place_compact.tcl flow/plac
 # a variant built on another reads that one's settings file first
 VARIANT_BASE_compact_lp = flow/compact.mk
 VARIANT_FILES_compact_lp = $(VARIANT_BASE_compact_lp) $(VARIANT_FILES_compact)
+VARIANT_BASE_compact_sc = flow/compact.mk flow/compact_lp.mk
+VARIANT_FILES_compact_sc = $(VARIANT_BASE_compact_sc) $(VARIANT_FILES_compact)
 VARIANT_SETTINGS = $(if $(filter base,$(FLOW_VARIANT)),,flow/$(FLOW_VARIANT).mk $(VARIANT_FILES_$(FLOW_VARIANT)))
 
 RTL_FILES = $(if $(wildcard $(RTL_LIST)),$(shell grep -v '^\s*\(#\|//\|$$\)' $(RTL_LIST)))

@@ -490,3 +490,34 @@ testbench's power monitor.
        fails at the first loopback access; ``make bench-fault-still``: the
        loopback memory's clock held low on the ungated 1.1 RTL fails at its
        first enabled edge
+
+Release 3.1 review
+------------------
+
+The review of release 3.1 took up the gap in the tap store's intact test that
+had stood among the open items since 1.0. It is closed in release 3.2 only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The intact test of a tap-store slot skips the 24 accumulator bits of
+       each data word. An upset in one of them passes, and a restore loads the
+       damaged accumulator and strobes its rounded tap, which the slice then
+       uses until the next commit. On the 1.2 RTL under ``restore_1_3`` the
+       restore after the upset strobes where no strobe is due.
+     - high
+     - RTL 1.3, release 3.2: each data word carries the tag nibble XOR the
+       parity of its accumulator bits by position mod 4, and the intact test
+       compares that check (specification, Word check of the tap store).
+       Releases 1.0 to 3.1 keep the gap.
+     - ``make bench-fault-store-1.2`` (the failing case); the 3.2 runs
+       ``restore_1_3`` and ``tap_store_1_3``; sign-off's faults
+       ``read_check_ignores_accumulator`` and ``write_without_parity``;
+       ``make store-check-unit`` and its self-test; the 1.3 model tests

@@ -466,9 +466,6 @@ Open items
   mean; the block's own timing includes this, but a top that times the block
   flat sees it as skew.
 * The DSP top level has not yet read these views.
-* 3.1 passes every sign-off check but the lock, which fails until the lock
-  takes the testbench's revision for gated memory clocks (see the
-  specification, *Verification*, Power monitor at the memory clock pins).
 * The grid trial used the router's grid generator and DRC check, which take
   OpenROAD's commands. A top built with other tools must check that they
   honour ``EXCEPTPGNET`` on M8 and M9.

@@ -1408,3 +1408,104 @@ The own memory gate check (``make power-gates-1.2``) is bound into the memory
 models beside the testbench and counts each memory's clock-pin edges and
 accesses in each window. ``make memory-gate-selftest`` ties ``u_ref_gate``
 open on the workload, whose rule set 1.1 allows that, and sees the check fail.
+
+Word check of the tap store
+---------------------------
+
+Release 3.2 is RTL revision 1.3, the 1.2 RTL with a check nibble in each data
+word of the tap store (``eco/rtl-1.3.patch`` on the 1.2 copy). In 1.2 the
+intact test reads the marker, the tag and its complement, and the tag nibble
+of each data word, but none of the 24 accumulator bits. An upset in one of
+those 480 bits of a slot passes, and a restore then loads the damaged
+accumulator, strobes its rounded tap, and the slice precompensates with it
+until the next commit. The store exists for that restore, so 1.3 closes the
+gap. Everything else is as in 1.2.
+
+Data words
+~~~~~~~~~~
+
+Data word ``t`` of a slot is ``{check[3:0], acc_w[t][23:0]}`` with::
+
+   check = tag[3:0] ^ p,   p[i] = XOR of acc_w[t][j] over j mod 4 = i
+
+so ``p[0]`` folds bits 0, 4, 8 up to 20, and ``p[3]`` bits 3, 7 up to 23. A
+data word passes the intact test when its check field equals the check that
+the slot's tag and the word's own accumulator field give. The header, the slot
+layout, the commit order (zeroed header, 20 data words, tagged header), the
+tag order, start-up, restore and the newest-slot rule are those of *Tap store
+and restore*. The tap unit computes the check once for the write data and once
+for the read return (``iqc_store_check``), each an XOR tree of six inputs per
+bit between two registers.
+
+Why the check meets its bounds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A single flip of accumulator bit ``j`` changes ``p[j mod 4]`` and nothing
+  else, and a flip of check bit ``i`` changes the stored check and nothing
+  else. Either way the two sides differ. The header catches its own flips as
+  before: the marker is compared whole, and a flip in the tag or in its
+  complement breaks the complement.
+* A burst of 2 to 4 adjacent accumulator bits covers distinct residues mod 4,
+  so it changes as many distinct bits of ``p``. A burst that runs from the top
+  accumulator bits into the check bits, ``k`` bits below bit 24 and ``m``
+  above with ``k + m`` at most 4, changes ``p`` in bits ``4 - k`` to 3 and the
+  stored check in bits 0 to ``m - 1``. These sets don't meet, so the
+  difference is never zero. A burst inside the check field changes only the
+  stored check.
+* For any accumulator field and tag, exactly one of the 16 check values
+  passes. A random word therefore passes with probability 2^-4, as the bare
+  tag nibble did, and a random slot with 2^-96 (4 marker bits, 12 complement
+  bits and 20 data words of 4 bits each), so start-up after power-up keeps the
+  identity.
+* A commit zeroes the header first and writes the tagged header last, so a
+  slot that a core reset cut short has no marker and is never intact.
+* A data word left from an older commit with tag ``g'`` passes under tag
+  ``g`` only when ``g'`` and ``g`` share the low nibble, exactly as in 1.2.
+  The tags of one slot's commits differ by multiples of 3, so the nearest such
+  word is 16 commits of that slot old.
+
+Compatibility
+~~~~~~~~~~~~~
+
+The store is not kept across a power-down, and only the block writes it. A 3.2
+part therefore never reads a slot written in the 1.2 format, and no conversion
+exists. The store's accesses, their cycles and the memory's enables are those
+of 1.2, so the power rules of 1.2 hold unchanged, and so do the update delay
+of 17 cycles, the start-up scan within 128 cycles and the restore strobe's
+timing. Every register, bus and status bit behaves as in 1.2.
+
+Verification
+~~~~~~~~~~~~
+
+The model's 1.3 revision (``model/iqc_model_1_3.py``) imports the locked model
+and replaces only the data words and the intact test. The generator
+``tests/cases/gen_cases_1_3.py`` runs the locked generator's cases with that
+revision and writes ``restore_1_3`` and ``tap_store_1_3`` beside the 1.2
+vectors, which stay as they are and regenerate byte-equal (``make
+vectors-check``). The 3.2 configuration runs these two in place of
+``restore`` and ``tap_store``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - upset and outcome
+   * - ``restore_1_3``
+     - the steps of ``restore``, with the upset moved from the check field to
+       an accumulator bit of the same word. The restore after it loads nothing,
+       sends no strobe and sets ``restore_failed``, and the core reset after
+       that loads the newest intact slot left and resumes the tag after it
+   * - ``tap_store_1_3``
+     - the steps of ``tap_store``, then a commit whose slot takes an upset in
+       a check bit, and a restore that fails in the same way, a core reset and
+       a restore from the slot that start-up found
+
+The 1.2 RTL fails ``restore_1_3`` at that restore, because it loads the damaged
+word and strobes (``make bench-fault-store-1.2``). Sign-off plants two faults
+of the word check in 3.2, a read check that folds in no accumulator bit and a
+write that leaves the parity out, and the bench must fail both. The unit
+testbench of ``iqc_store_check`` (``make store-check-unit``) writes 254
+accumulators under each of the 16 tag nibbles and fails unless the unflipped
+word passes and each of its 106 single flips and bursts of 2 to 4 adjacent
+bits fails. A copy that leaves accumulator bit 23 out of the parity fails it
+(``make store-check-unit-selftest``).

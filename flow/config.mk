@@ -74,3 +74,6 @@ endif
 ifeq ($(FLOW_VARIANT),compact_lp)
 include $(IQC_FLOW_DIR)/compact_lp.mk
 endif
+ifeq ($(FLOW_VARIANT),compact_sc)
+include $(IQC_FLOW_DIR)/compact_sc.mk
+endif

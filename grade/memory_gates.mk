@@ -42,7 +42,7 @@ memory-gate-selftest: $(LP_RTL_LIST) $(VERIF_CELL_MODELS)
 # tests/faults/bench_fault.sh in a copy of the RTL (BENCH_FAULT_RTL) or of a memory
 # model, and one run of BENCH_FAULT_DESIGN (BENCH_FAULT_RUN, a pattern of its
 # plusargs) must fail first with a line that matches BENCH_FAULT_SAYS.
-BENCH_FAULTS := open closed stray drop still rules-1.2
+BENCH_FAULTS := open closed stray drop still rules-1.2 store-1.2
 BENCH_FAULT_NETLIST_FAULTS := rules-1.2-netlist-3.0
 
 BENCH_FAULT_RTL_open = 1.2
@@ -85,6 +85,14 @@ BENCH_FAULT_RUN_rules-1.2-netlist-3.0 = case=grid
 BENCH_FAULT_DESIGN_rules-1.2-netlist-3.0 = eco/design-1.2.json
 BENCH_FAULT_SAYS_rules-1.2-netlist-3.0 = $(BENCH_FAULT_SAYS_rules-1.2)
 
+# no fault planted: the 1.2 RTL, whose intact test skips the accumulator bits, loads the
+# word that the upset of restore_1_3 damaged and strobes, where the 1.3 vectors expect a
+# failed restore (design review, Release 3.1 review)
+BENCH_FAULT_RTL_store-1.2 = 1.2
+BENCH_FAULT_RUN_store-1.2 = case=restore_1_3
+BENCH_FAULT_DESIGN_store-1.2 = eco/design-1.3.json
+BENCH_FAULT_SAYS_store-1.2 = ^BENCH FAIL: op [0-9]* RESTORE: 1 strobes; expected 0
+
 BENCH_FAULT_LIST_1.1 = $(ECO_RTL_LIST)
 BENCH_FAULT_LIST_1.2 = $(LP_RTL_LIST)
 
@@ -99,6 +107,7 @@ $(addprefix bench-fault-,$(BENCH_FAULTS) $(BENCH_FAULT_NETLIST_FAULTS)): bench-f
 	sed "s#^$$base/rtl/#$$dir/rtl/#" $(BENCH_FAULT_LIST_$(BENCH_FAULT_RTL_$*)) > $$dir/files.f && \
 	case "$*" in \
 	  rules-1.2*) echo "bench-fault-$*: no fault planted, the rule set of the runs is the fault" ;; \
+	  store-1.2) echo "bench-fault-$*: no fault planted, the 1.2 RTL under the 1.3 vectors" ;; \
 	  drop) sh $(BENCH_FAULT_SCRIPT) $* $$dir/macros/$(BENCH_FAULT_MODEL_drop).sv ;; \
 	  *) sh $(BENCH_FAULT_SCRIPT) $* $$dir/rtl/iqc.sv ;; \
 	esac || exit 1; \

@@ -493,10 +493,15 @@ def replay(words, store=None, upset=None):
     assert upset is None or upset.fired, "the store upset never struck"
 
 
+def vector_files(pattern):
+    """Vector files of gen_cases.py, leaving out those of the 1.3 tap store."""
+    return sorted(path for path in CASES.glob(pattern) if not path.stem.endswith("_1_3"))
+
+
 class CommittedVectors(unittest.TestCase):
 
     def test_every_file_replays(self):
-        paths = sorted(CASES.glob("*.hex"))
+        paths = vector_files("*.hex")
         self.assertGreaterEqual(len(paths), 9)
         for path in paths:
             with self.subTest(case=path.stem):
@@ -513,7 +518,7 @@ class CommittedVectors(unittest.TestCase):
                 replay(read_vectors(path), store, None if upset is None else iqc.StoreUpset.parse(upset))
 
     def test_store_images(self):
-        images = sorted(CASES.glob("*.store"))
+        images = vector_files("*.store")
         self.assertGreaterEqual(len(images), 2)
         for image in images:
             with self.subTest(image=image.name):
