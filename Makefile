@@ -18,14 +18,16 @@ SIGNOFF_THREADS ?= 8
 SIGNOFF_OUT ?= build/signoff/test
 SIGNOFF_RUN_ARGS ?=
 
-# the project's test: model self-test, then sign-off's lock, design, bench, mutant and
-# coverage checks, on the 1.0 RTL and then on the 1.1 RTL with its power rules, the 1.1
-# RTL's bench at the 1.2 GHz grade's period, and the 1.2 RTL's checks
-test: model-test
+# the project's test: model self-test and the vectors regenerated, then sign-off's lock,
+# design, bench, mutant and coverage checks, on the 1.0 RTL and then on the 1.1 RTL with
+# its power rules, the 1.1 RTL's bench at the 1.2 GHz grade's period, and the checks of
+# the 1.2 and 1.3 RTL
+test: model-test vectors-check
 	signoff run signoff/iqc.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)
 	$(MAKE) --no-print-directory test-1.1
 	$(MAKE) --no-print-directory test-g1200
 	$(MAKE) --no-print-directory test-1.2
+	$(MAKE) --no-print-directory test-1.3
 
 model-test:
 	python3 -m unittest discover -s tests/model

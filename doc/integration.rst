@@ -442,6 +442,31 @@ the logic 0.20 mW less. A memory whose view charges a disabled edge far less
 than an access would show far less saving, and the top should take the
 figure as the kit's view, not as silicon.
 
+Word check of the tap store
+---------------------------
+
+Release 3.2 is a drop-in for 3.1. It is 3.1 with RTL revision 1.3, whose tap
+store carries a check nibble over the tag and the accumulator bits in every
+data word, so that a single upset in a stored word, or a burst of up to 4
+adjacent bits, fails the intact test instead of being loaded (specification,
+Word check of the tap store). It keeps 3.1's outline
+and pins, held to the routed 3.1 layout by sign-off's frozen check, and its
+views come from ``make views-compact-sc`` into ``build/views-compact-sc/``,
+whose abstract is compared with 3.1's. Ports, registers, packets, timing of
+the strobes and the power rules are those of 3.1.
+
+The store is not kept across a power-down, and only the block writes it, so a
+3.2 part never reads a slot in the 1.2 format and the top has nothing to
+convert. A restore after an upset in the newest slot now fails, as it always
+did for an upset in a header or tag bit: no strobe, ``STATUS.restore_failed``
+set, and a core reset is the way back to the newest slot that is still
+intact. In 3.1 the same upset in an accumulator bit went unseen and the
+restore strobed the damaged tap.
+
+The workload draws 18.75 mW and the static IR drop of the block's own grid is
+0.72% on ``VDD`` and 0.65% on ``VSS`` (estimates, run
+2026-12-21-store-check), against 18.73 mW and 0.78% and 0.71% in 3.1.
+
 Power
 -----
 

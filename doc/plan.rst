@@ -1336,8 +1336,9 @@ The derivative closed in 3.0's floorplan at the first attempt (run
 +11.7 ps of hold at FF, the own clock check 290.3 ps of insertion and 45.4 ps
 of skew over 7,132 sinks, and the abstract is equal to 3.0's. Under the
 revised testbench (see *Verification*) one whole sign-off run of that layout
-passed every check but the lock, and read 18.73 mW on the workload, against
-the estimate of 18.9 mW (run 2026-12-21-revised-bench). Of the 14.53 mW saved,
+read 18.73 mW on the workload, against the estimate of 18.9 mW (run
+2026-12-21-revised-bench), and the release run from a clean checkout passed
+every check (run 2026-12-21-release-3.1-signed-off). Of the 14.53 mW saved,
 14.37 mW come from the memories' clock pins, which the kit's views charge per
 edge, enabled or not. The tree draws 0.04 mW more, for the six gates, and the
 logic 0.20 mW less. A memory whose view charges a disabled edge far less than
@@ -1461,8 +1462,11 @@ Why the check meets its bounds
   slot that a core reset cut short has no marker and is never intact.
 * A data word left from an older commit with tag ``g'`` passes under tag
   ``g`` only when ``g'`` and ``g`` share the low nibble, exactly as in 1.2.
-  The tags of one slot's commits differ by multiples of 3, so the nearest such
-  word is 16 commits of that slot old.
+  Successive commits to one slot carry tags 3 apart, so the nearest such word
+  is 16 commits of that slot old.
+
+The check bounds nothing beyond these. Two flips four bits apart in one data
+word fold into the same parity bit and cancel, and so can longer bursts.
 
 Compatibility
 ~~~~~~~~~~~~~

@@ -133,3 +133,14 @@ ci-flow-compact-sc: compact-sc-place
 
 # the unit testbench of the word check reads the patched copy
 store-check-unit store-check-unit-selftest: $(SC_RTL_LIST)
+
+# path summaries, placed and after the tree, with the clock-gate enables
+.PHONY: compact-sc-path-summaries
+
+compact-sc-path-summaries:
+	$(MAKE) --no-print-directory compact-sc-path-summary SUMMARY_GATES=1 SUMMARY_CLOCKS=ideal \
+	  SUMMARY_DEF=$(SC_RESULTS)/placed.def SUMMARY_OUT=$(CURDIR)/runs/path_summary_compact_sc_placed.rst \
+	  SUMMARY_TITLE="Release 3.2 placed (3_place), SS, ideal clocks"
+	$(MAKE) --no-print-directory compact-sc-path-summary SUMMARY_GATES=1 \
+	  SUMMARY_DEF=$(SC_RESULTS)/cts.def SUMMARY_OUT=$(CURDIR)/runs/path_summary_compact_sc_tree.rst \
+	  SUMMARY_TITLE="Release 3.2 after the clock tree (4_cts), SS, propagated clocks"

@@ -42,6 +42,7 @@ run                            commit   stage reached           WNS (ps)  TNS (p
 2026-12-21-gated-memories      9b2e406  GDS, whole sign-off     +34.4     0         +11.7      8         0      9,054
 2026-12-21-release-3.1         2d53b85  GDS, release sign-off   +34.4     0         +11.7      8         0      9,054
 2026-12-21-revised-bench       09c8ea0  GDS, whole sign-off     +34.4     0         +11.7      8         0      9,054
+2026-12-21-store-check         9360690  GDS, whole sign-off     +37.4     0         +12.7      9         0      9,089
 =============================  =======  ======================  ========  ========  =========  ========  =====  ==========
 
 The spare-cell layout passed 17 sign-off checks, all that the spares touch. Its
@@ -100,3 +101,7 @@ gated memory clocks. Its whole sign-off run passed every check but the lock,
 which fails until the lock takes the revised testbench (run
 2026-12-21-revised-bench).
 
+The store-check row is release 3.2, the 1.3 RTL with a check nibble in each
+tap-store data word, laid out with every setting of 3.1. Its first whole
+sign-off run passed every check but the record, and a second run with
+``--record`` wrote its figures (run 2026-12-21-store-check).

@@ -63,6 +63,22 @@ iqc_compact_lp,synth_cells,57732
 iqc_compact_lp,timed_endpoints,30592
 iqc_compact_lp,update_margin_cycles,12
 iqc_compact_lp,wire_length_um,369354
+iqc_compact_sc,bench_interval,5
+iqc_compact_sc,bench_update_cycles,708
+iqc_compact_sc,cell_area_um2,9088.97
+iqc_compact_sc,core_area_um2,20095
+iqc_compact_sc,die_area_um2,21346.6
+iqc_compact_sc,excepted_endpoints,308
+iqc_compact_sc,exceptions,16
+iqc_compact_sc,hold_slack_ns,0.012732
+iqc_compact_sc,max_delays_ns,14.8889
+iqc_compact_sc,period_ns,0.8889
+iqc_compact_sc,power_mw,18.7526
+iqc_compact_sc,setup_slack_ns,0.037438
+iqc_compact_sc,synth_cells,58312
+iqc_compact_sc,timed_endpoints,30592
+iqc_compact_sc,update_margin_cycles,12
+iqc_compact_sc,wire_length_um,371305
 iqc_g1200,bench_interval,5
 iqc_g1200,bench_update_cycles,708
 iqc_g1200,cell_area_um2,9171.62

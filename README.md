@@ -9,9 +9,60 @@ slices at the end of every window. It is hardened as one flat ASAP7 macro,
 level `iqc`, at 1.125 GHz, and the DSP places one copy per polarization.
 Release 2.0 is a 1.2 GHz speed grade of it that drops into the same place,
 release 3.0 a compact derivative in 85% of the area with a designed pin plan,
-and release 3.1 that derivative with gated memory clocks.
+release 3.1 that derivative with gated memory clocks, and release 3.2 release
+3.1 with a tap store that checks every stored bit.
 
-<img src="runs/layout_compact_lp_small.png" width="330" alt="routed iqc, release 3.1">
+<img src="runs/layout_compact_sc_small.png" width="330" alt="routed iqc, release 3.2">
+
+## Release 3.2, word check of the tap store
+
+Release 3.2 fixes the one failure that the tap store must not have. In 1.0 to
+3.1 the intact test of a slot reads the marker, the tag and its complement,
+and the tag nibble of each data word, but none of the 24 accumulator bits. An
+upset in one of those 480 bits of a slot passes, and a restore after a laser
+retune, or the start-up after a core reset, loads the damaged accumulator. The
+restore also strobes its rounded tap, and the slice precompensates with it
+until the next commit. In RTL revision 1.3 (`eco/rtl-1.3.patch` on the 1.2
+RTL) each data word carries the tag nibble XOR the parity of its accumulator
+bits by position mod 4. Every single flip in a slot and every burst of 2 to 4
+adjacent bits of a data word then fails the test, random words still pass at
+2^-96 a slot, and a slot cut short by a core reset is still never intact
+(specification, Word check of the tap store). The 1.2 RTL fails the 3.2 run
+`restore_1_3` at the restore after an accumulator upset, because it loads the
+damaged word and strobes (`make bench-fault-store-1.2`).
+
+3.2 is a drop-in for 3.1. Outside the store's data words the function is 1.2's,
+bit-exact, with the update delay of 17 cycles, the start-up scan within 128
+cycles and the restore strobe's timing unchanged. The tap memory sees the same
+accesses, so the power rules of 1.2 hold as they are. It is a new layout of
+the 1.3 RTL with every setting of 3.1 (flow variant `compact_sc`) in 3.1's
+outline, pin plan and memory places, held to the routed 3.1 layout by
+`[frozen]`. Its sign-off configuration is `signoff/iqc_compact_sc.toml`, which
+reads 3.1's locked limits with their 22 mW ceiling on the workload. The store
+does not outlive a power-down and only the block writes it, so a 3.2 part
+never reads a slot in the 1.2 format.
+
+One whole sign-off run of the layout passed every check but the record, which
+a new configuration lacks until a run writes its rows, and every own check of
+3.1 passed on it (run 2026-12-21-store-check, commit `9360690`).
+
+| figure | 3.1 | 3.2 |
+|---|---|---|
+| setup slack, SS | +34.4 ps | +37.4 ps |
+| hold slack, FF | +11.7 ps | +12.7 ps |
+| port hold, FF, both modes (own check) | +18.6 ps | +18.6 ps |
+| power on the workload (estimate) | 18.73 mW | 18.75 mW |
+| internal, switching, leakage | 9.91, 3.38, 0.84 mW | 9.88, 3.43, 0.84 mW |
+| clock network, memories | 1.98, 9.28 mW | 1.94, 9.28 mW |
+| static IR drop, worst rail (estimate) | 0.78% | 0.72% |
+| synthesized cells, SLVT share of logic cells | 57,732, 6.6% | 58,312, 8.0% |
+| clock insertion and skew, SS, memory pins included (own check) | 290.3 and 45.4 ps | 281.1 and 35.0 ps |
+| gcell edges over the reserve at global route | 8, none short of tracks | 9, none short of tracks |
+| DRC, sampled windows | 0 | 0 |
+
+The 3.1 power and IR figures are sign-off's on commit `09c8ea0` (run
+2026-12-21-revised-bench), the rest run 2026-12-21-gated-memories. The 3.2
+column is run 2026-12-21-store-check. Every target of 3.1 holds on 3.2.
 
 ## Release 3.1, gated memory clocks
 
@@ -25,32 +76,22 @@ level can take either. Its sign-off configuration is
 `signoff/iqc_compact_lp.toml`, which reads its own locked limits, with a
 ceiling of 22 mW on the workload.
 
-It is not signed off yet: every sign-off check passes but the lock. The
-testbench's power monitor is revised for gated memory clocks (commit
-`1ac2fa7`): the memory models report each rising edge at their clock pin with
-the `ce` and `we` that the memory samples there, and the monitor credits it to
-the core edge in whose time step it comes (specification, *Verification*,
-Power monitor at the memory clock pins). The old monitor stopped every run of
-3.1 at its second edge. Eleven runs of 3.1 take rule set 1.2, under which every
-memory clock edge outside shift must be an access; the workload keeps rule set
-1.1, which the limits name. One whole sign-off run on commit `09c8ea0` passed
-29 checks, among them bench, gate-level runs, coverage, mutants, power, IR drop,
-goals and both faults that it plants in the memory gates, and failed only the
-lock, on `tb/iqc_tb.sv` and `tb/iqc_tb_power_monitor.sv` (run
-2026-12-21-revised-bench). Sign-off refuses a pending row for the lock, so that
-run ends in SIGNOFF FAIL, not OPEN, and `signoff/pending` states the item in a
-comment. The same holds for every older configuration, whose runs under the
-revised testbench failed only the lock, with every recorded figure equal.
+Release 3.1 is signed off at commit `8b85690`. `make release-3.1` on a clean
+checkout of that commit, with an empty build folder and HOME, laid out 3.1
+and 3.0, passed one whole sign-off run at the release bars (SIGNOFF PASS, 31
+checks, among them the lock, both faults that it plants in the memory gates,
+the goals and the record with all 18 figures equal), passed every own check,
+and wrote the views, whose trial top passed and whose abstract equals 3.0's
+(run 2026-12-21-release-3.1-signed-off).
 
-**What closes 3.1:** the lock taking the revised testbench, that is
-`tb/iqc_tb.sv`, `tb/iqc_tb_power_monitor.sv`, `macros/iqc_power_probe_pkg.sv`
-and the four memory models of `macros/`, and then `make release-3.1` passing on
-a clean checkout. Until the lock holds these files, `make release-3.1`,
-`release-3.0`, `release-2.0` and `release-1.1` fail at the lock check alone,
-because the project's testbench differs from the locked one; on clean
-checkouts each of them ran every step, with every other check, record, own
-check and view passing (run 2026-12-21-revised-bench). `make test` leaves the
-lock out until then.
+The testbench's power monitor is revised for gated memory clocks (commit
+`1ac2fa7`), and the lock holds that revision: the memory models report each
+rising edge at their clock pin with the `ce` and `we` that the memory samples
+there, and the monitor credits it to the core edge in whose time step it
+comes (specification, *Verification*, Power monitor at the memory clock
+pins). Eleven runs of 3.1 take rule set 1.2, under which every memory clock
+edge outside shift must be an access; the workload keeps rule set 1.1, which
+the limits name.
 
 The revised monitor keeps rule sets 1.0 and 1.1 as they were: on the 1.0 and
 1.1 RTL and on both 3.0 netlists every log line under the old and the new
@@ -330,7 +371,7 @@ they run are listed in `tools/README.rst`.
 
 | command | what it does |
 |---|---|
-| `make test` | model self-test, then sign-off's lock, design, bench, mutant and coverage checks on the 1.0 RTL, the 1.1 RTL and the 1.2 RTL (eleven runs under rule set 1.2), and the 1.1 RTL's bench at the grade's period (the CI's test) |
+| `make test` | model self-test and `make vectors-check`, then sign-off's lock, design, bench, mutant and coverage checks on the 1.0 RTL, the 1.1 RTL, the 1.2 RTL (eleven runs under rule set 1.2) and the 1.3 RTL, and the 1.1 RTL's bench at the grade's period (the CI's test) |
 | `make ci-flow` | synthesis and placement, then the floorplan, placed-design, early sign-off and equivalence checks |
 | `make gds` | the layout to the merged GDS |
 | `make signoff` | the layout, one whole sign-off run, then the project's own checks |
@@ -364,12 +405,23 @@ they run are listed in `tools/README.rst`.
 | `make compact-lp-path-summaries` | 3.1's worst setup paths, placed and after the tree, by stage and by cause, with the clock-gate enables as a group |
 | `make power-gates-1.2` | the twelve 1.2 runs with the loop gates probed and the memory gate check (`NETLIST=` for a netlist) |
 | `make memory-gate-selftest` | a memory gate held open on the workload, whose rule set 1.1 allows it, which the memory gate check must fail |
-| `make bench-faults` | the testbench alone on five planted faults of memory clocks and probes and on rule set 1.2 on the ungated 1.1 RTL, each of which must fail with its own message (`bench-fault-rules-1.2-netlist-3.0` on the routed 3.0 netlist) |
+| `make bench-faults` | the testbench alone on five planted faults of memory clocks and probes, on rule set 1.2 on the ungated 1.1 RTL, and the 1.2 RTL under `restore_1_3` (`bench-fault-store-1.2`), each of which must fail with its own message (`bench-fault-rules-1.2-netlist-3.0` on the routed 3.0 netlist) |
 | `make gate-checks`, `make gate-checks-selftest` | the clock-gating checks at the six memory gates, setup at SS and hold at FF in both modes, and the same on 3.0, which must fail |
 | `make ci-flow-compact-lp` | 3.1 through placement with its checks, the early sign-off run, the memory gate check and the bench faults (in CI) |
 | `make signoff-compact-lp` | 3.1's layout and 3.0's, one whole sign-off run with `signoff/iqc_compact_lp.toml`, then `make own-checks-compact-lp` |
 | `make views-compact-lp` | 3.1's views and trial top, and its abstract held equal to 3.0's |
 | `make release-3.1` | `make signoff-compact-lp` at sign-off's release bars, then `make views-compact-lp` |
+| `make sc-rtl` | the 1.3 RTL, the 1.2 copy with `eco/rtl-1.3.patch`, in `build/eco/1.3` |
+| `make vectors-check`, `make vectors-check-selftest` | both vector generators run again into `build/vectors/` and compared with the committed files, and the compare seen failing on a changed word |
+| `make test-1.3` | sign-off's lock, design, bench, mutant and coverage checks on the 1.3 RTL |
+| `make store-check-unit`, `make store-check-unit-selftest` | the unit testbench of the 1.3 word check, every flip and burst of up to 4 bits under every tag nibble, and the same on a copy without accumulator bit 23, which must fail |
+| `make power-gates-1.3` | the twelve 1.3 runs with the loop gates probed and the memory gate check (`NETLIST=` for a netlist) |
+| `make compact-sc-gds` | the 3.2 layout to its GDS (also `compact-sc-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-images`) |
+| `make compact-sc-path-summaries` | 3.2's worst setup paths, placed and after the tree, by stage and by cause, with the clock-gate enables as a group |
+| `make ci-flow-compact-sc` | 3.2 through placement with its checks, the early sign-off run, the memory gate check and the store check's unit testbench (in CI) |
+| `make signoff-compact-sc` | 3.2's layout, 3.1's and 3.0's, one whole sign-off run with `signoff/iqc_compact_sc.toml`, then `make own-checks-compact-sc` |
+| `make views-compact-sc` | 3.2's views and trial top, and its abstract held equal to 3.1's |
+| `make release-3.2` | `make signoff-compact-sc` at sign-off's release bars, then `make views-compact-sc` |
 
 `build/` holds every generated file and is never committed. Each stage reruns
 only when the content of its inputs changes.
@@ -396,11 +448,16 @@ only when the content of its inputs changes.
   word one core cycle later and counts how often it does (0 in every run).
   The reset itself is still moved on those edges, and the stream check's one
   edge of slack there was not swept (run 2026-12-20-bench-1.1).
-- The intact test of a tap store slot reads the marker, the tag, its
-  complement and the tag bits of each data word, not the accumulator bits. An
-  upset in the 24 accumulator bits of a data word therefore passes, and a
-  restore or start-up loads the damaged value. The `restore` run's upset is
-  on a tag bit, which the test does catch.
+- In releases 1.0 to 3.1 the intact test of a tap store slot reads the
+  marker, the tag, its complement and the tag bits of each data word, not the
+  accumulator bits. An upset in the 24 accumulator bits of a data word
+  therefore passes, and a restore or start-up loads the damaged value. The
+  `restore` run's upset is on a tag bit, which the test does catch. Release
+  3.2 closes this (design review, S1).
+- In 3.2 two flips four bits apart in one data word, or a burst longer than
+  4 bits, can cancel in the check and pass, as can a data word left from a
+  commit whose tag shares the low nibble, 16 commits of that slot back. The
+  specification bounds single flips and bursts of up to 4 bits only.
 - DRC runs on a sample of 54 of the die's 270 windows, and the memories are
   black boxes in DRC and LVS. The spares' tie cells add markers of two rules
   that sign-off counts among those stock blocks break.
@@ -417,16 +474,6 @@ only when the content of its inputs changes.
 - The compact derivative's register-to-register hold keeps +14.3 ps at FF and
   its port hold +18.8 ps. Its global route ended with 5 gcell edges over the
   reserve (none short of tracks), where an earlier layout of it had none.
-- Release 3.1 is not signed off: every sign-off check passes but the lock,
-  which fails for every configuration until the lock takes the revised
-  testbench (`tb/iqc_tb.sv`, `tb/iqc_tb_power_monitor.sv`,
-  `macros/iqc_power_probe_pkg.sv` and the four memory models). Sign-off
-  refuses a pending row for the lock, so each whole run ends in SIGNOFF FAIL,
-  the release targets fail at the lock, and `make test` leaves it out. CI
-  also leaves out the early sign-off runs (`EARLY_SIGNOFF=`), which always
-  include the lock check and take no `--only`; their placement, constraint,
-  exception and SDC checks passed in today's whole runs of every
-  configuration (run 2026-12-21-revised-bench).
 - The power monitor credits a memory clock edge to a core edge only in that
   edge's time step, which holds because the RTL and the netlists are simulated
   without delays. A simulation with delays in the clock tree would put every
@@ -452,7 +499,8 @@ only when the content of its inputs changes.
   the block
 - `doc/design_review.rst`: the review findings and what covers each
 - `eco/`: release 1.1, the RTL patch, the metal-only change, its make include
-  and design description (`signoff/iqc_1_1.toml` is its sign-off configuration)
+  and design description (`signoff/iqc_1_1.toml` is its sign-off configuration),
+  and the patches and design descriptions of the 1.2 and 1.3 RTL
 - `runs/`: the run table (`runs.rst`), run records, the update-path stage
   table and the sign-off figures (`signoff.csv`)
 - `tests/cases/README.rst`: the test vectors and the bench runs
