@@ -1338,7 +1338,7 @@ of skew over 7,132 sinks, and the abstract is equal to 3.0's. Under the
 revised testbench (see *Verification*) one whole sign-off run of that layout
 read 18.73 mW on the workload, against the estimate of 18.9 mW (run
 2026-12-21-revised-bench), and the release run from a clean checkout passed
-every check (run 2026-12-21-release-3.1-signed-off). Of the 14.53 mW saved,
+every check (run 2026-12-21-signed-off-3.1). Of the 14.53 mW saved,
 14.37 mW come from the memories' clock pins, which the kit's views charge per
 edge, enabled or not. The tree draws 0.04 mW more, for the six gates, and the
 logic 0.20 mW less. A memory whose view charges a disabled edge far less than
@@ -1496,13 +1496,16 @@ vectors-check``). The 3.2 configuration runs these two in place of
      - upset and outcome
    * - ``restore_1_3``
      - the steps of ``restore``, with the upset moved from the check field to
-       an accumulator bit of the same word. The restore after it loads nothing,
-       sends no strobe and sets ``restore_failed``, and the core reset after
-       that loads the newest intact slot left and resumes the tag after it
+       accumulator bit 20 of the same word (word 8, data word 7 of slot 0,
+       after its third write), which moves that tap from 23 to 279. The
+       restore after it loads nothing, sends no strobe and sets
+       ``restore_failed``, and the core reset after that loads tag 6 from
+       slot 2 and resumes with tag 7
    * - ``tap_store_1_3``
-     - the steps of ``tap_store``, then a commit whose slot takes an upset in
-       a check bit, and a restore that fails in the same way, a core reset and
-       a restore from the slot that start-up found
+     - the steps of ``tap_store``, then the commit of tag 5 to slot 1, whose
+       data word 19 takes an upset in check bit 3 (bit 27 of word 41, after
+       its second write). A restore fails in the same way, and after a core
+       reset a restore strobes the taps of tag 4 from slot 0
 
 The 1.2 RTL fails ``restore_1_3`` at that restore, because it loads the damaged
 word and strobes (``make bench-fault-store-1.2``). Sign-off plants two faults

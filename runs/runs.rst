@@ -42,6 +42,7 @@ run                            commit   stage reached           WNS (ps)  TNS (p
 2026-12-21-gated-memories      9b2e406  GDS, whole sign-off     +34.4     0         +11.7      8         0      9,054
 2026-12-21-release-3.1         2d53b85  GDS, release sign-off   +34.4     0         +11.7      8         0      9,054
 2026-12-21-revised-bench       09c8ea0  GDS, whole sign-off     +34.4     0         +11.7      8         0      9,054
+2026-12-21-signed-off-3.1     8b85690  GDS, release sign-off   +34.4     0         +11.7      8         0      9,054
 2026-12-21-store-check         9360690  GDS, whole sign-off     +37.4     0         +12.7      9         0      9,089
 =============================  =======  ======================  ========  ========  =========  ========  =====  ==========
 
@@ -100,6 +101,11 @@ The revised-bench row is the same 3.1 layout under the testbench revised for
 gated memory clocks. Its whole sign-off run passed every check but the lock,
 which fails until the lock takes the revised testbench (run
 2026-12-21-revised-bench).
+
+The release row below the revised-bench row is ``make release-3.1`` on a clean
+checkout once the lock held the revised testbench: SIGNOFF PASS at the release
+bars with the lock, and releases 3.0, 2.0 and 1.1 passed on the same commit
+(run 2026-12-21-signed-off-3.1).
 
 The store-check row is release 3.2, the 1.3 RTL with a check nibble in each
 tap-store data word, laid out with every setting of 3.1. Its first whole

@@ -81,8 +81,11 @@ checkout of that commit, with an empty build folder and HOME, laid out 3.1
 and 3.0, passed one whole sign-off run at the release bars (SIGNOFF PASS, 31
 checks, among them the lock, both faults that it plants in the memory gates,
 the goals and the record with all 18 figures equal), passed every own check,
-and wrote the views, whose trial top passed and whose abstract equals 3.0's
-(run 2026-12-21-release-3.1-signed-off).
+and wrote the views, whose trial top passed and whose abstract equals 3.0's.
+On the same commit `make release-3.0`, `release-2.0` and `release-1.1` passed
+from clean checkouts in the same way, each with SIGNOFF PASS at the release
+bars, the lock and all 18 recorded figures equal (run
+2026-12-21-signed-off-3.1).
 
 The testbench's power monitor is revised for gated memory clocks (commit
 `1ac2fa7`), and the lock holds that revision: the memory models report each
