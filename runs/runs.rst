@@ -44,6 +44,7 @@ run                            commit   stage reached           WNS (ps)  TNS (p
 2026-12-21-revised-bench       09c8ea0  GDS, whole sign-off     +34.4     0         +11.7      8         0      9,054
 2026-12-21-signed-off-3.1     8b85690  GDS, release sign-off   +34.4     0         +11.7      8         0      9,054
 2026-12-21-store-check         9360690  GDS, whole sign-off     +37.4     0         +12.7      9         0      9,089
+2026-12-21-release-3.2         4cd59f1  GDS, release sign-off   +37.4     0         +12.7      9         0      9,089
 =============================  =======  ======================  ========  ========  =========  ========  =====  ==========
 
 The spare-cell layout passed 17 sign-off checks, all that the spares touch. Its
@@ -110,4 +111,5 @@ bars with the lock, and releases 3.0, 2.0 and 1.1 passed on the same commit
 The store-check row is release 3.2, the 1.3 RTL with a check nibble in each
 tap-store data word, laid out with every setting of 3.1. Its first whole
 sign-off run passed every check but the record, and a second run with
-``--record`` wrote its figures (run 2026-12-21-store-check).
+``--record`` wrote its figures (run 2026-12-21-store-check). The release row
+is ``make release-3.2`` on a clean checkout (run 2026-12-21-release-3.2).

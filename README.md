@@ -42,9 +42,15 @@ reads 3.1's locked limits with their 22 mW ceiling on the workload. The store
 does not outlive a power-down and only the block writes it, so a 3.2 part
 never reads a slot in the 1.2 format.
 
-One whole sign-off run of the layout passed every check but the record, which
-a new configuration lacks until a run writes its rows, and every own check of
-3.1 passed on it (run 2026-12-21-store-check, commit `9360690`).
+Release 3.2 is commit `4cd59f1`. `make release-3.2` on a clean checkout of it,
+with an empty build folder and HOME, laid out 3.2, 3.1 and 3.0, passed one
+whole sign-off run at the release bars (SIGNOFF PASS, 31 checks, among them
+the lock, the four faults that it plants, two in the memory gates and two in
+the word check, the goals and the record with all 18 figures equal), passed
+every own check of 3.1 and the store check's unit testbench, and wrote the
+views, whose trial top passed and whose abstract equals 3.1's (run
+2026-12-21-release-3.2). The layout is the one of run 2026-12-21-store-check
+(commit `9360690`), whose figures follow.
 
 | figure | 3.1 | 3.2 |
 |---|---|---|
