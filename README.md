@@ -498,6 +498,11 @@ only when the content of its inputs changes.
 - 3.1's register-to-register hold keeps +11.7 ps at FF, and its port hold
   +18.6 ps. The clock tree's skew over every sink is 45.4 ps at SS, set by
   bank 0's clock pin 28 ps before the mean.
+- 3.2 keeps the items of 3.1 that concern its layout and testbench: the
+  workload under rule set 1.1, the monitor's crediting in simulations without
+  delays, and global route, here with 9 gcell edges over the reserve, one
+  track each. Its register-to-register hold keeps +12.7 ps at FF and its port
+  hold +18.6 ps (run 2026-12-21-store-check).
 
 ## Documents
 
