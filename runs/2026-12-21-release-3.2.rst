@@ -57,3 +57,28 @@ faults passed as in run 2026-12-21-store-check. The trial tops of 1.0, 1.1,
 to 3.1's::
 
     compare lef: equal, 4185 lines besides comments (.../views-compact-lp/iqc.lef, .../views-compact-sc/iqc.lef)
+
+Releases 3.1, 3.0, 2.0 and 1.1 on the same commit
+-------------------------------------------------
+
+On ``4cd59f1`` the four older release targets ran again, each on its own
+fresh clone with an empty build folder and HOME, as memory allowed beside the
+3.2 run. Each ended SIGNOFF PASS at the release bars with the lock and the
+record 18 of 18 equal, passed every own check, and wrote its views, whose
+trial tops read 0 misses and whose abstracts compared as before (3.1's equal
+to 3.0's, 3.0's with the same pins as 1.1's, the grade's and 1.1's equal to
+the 1.0 layout's). 3.1's own checks now include ``bench-fault-store-1.2``,
+which passed.
+
+============================  ==========  =====  ==========  ===================================
+target                        start       exit   minutes     sign-off at the release bars
+============================  ==========  =====  ==========  ===================================
+``make release-3.2``          17:31       0      115         SIGNOFF PASS, 31 checks
+``make release-3.1``          17:59       0      116         SIGNOFF PASS, 31 checks
+``make release-3.0``          18:25       0      91          SIGNOFF PASS, 30 checks
+``make release-2.0``          19:04       0      81          SIGNOFF PASS, 30 checks
+``make release-1.1``          19:25       0      75          SIGNOFF PASS, 30 checks
+============================  ==========  =====  ==========  ===================================
+
+The runs overlapped, up to five at a time on 15 cores with a swap file beside
+the 47 GB of memory, so their times are longer than on a free machine.

@@ -112,4 +112,5 @@ The store-check row is release 3.2, the 1.3 RTL with a check nibble in each
 tap-store data word, laid out with every setting of 3.1. Its first whole
 sign-off run passed every check but the record, and a second run with
 ``--record`` wrote its figures (run 2026-12-21-store-check). The release row
-is ``make release-3.2`` on a clean checkout (run 2026-12-21-release-3.2).
+is ``make release-3.2`` on a clean checkout, with releases 3.1, 3.0, 2.0 and
+1.1 run again on the same commit (run 2026-12-21-release-3.2).

@@ -48,8 +48,10 @@ whole sign-off run at the release bars (SIGNOFF PASS, 31 checks, among them
 the lock, the four faults that it plants, two in the memory gates and two in
 the word check, the goals and the record with all 18 figures equal), passed
 every own check of 3.1 and the store check's unit testbench, and wrote the
-views, whose trial top passed and whose abstract equals 3.1's (run
-2026-12-21-release-3.2). The layout is the one of run 2026-12-21-store-check
+views, whose trial top passed and whose abstract equals 3.1's. On the same
+commit `make release-3.1`, `release-3.0`, `release-2.0` and `release-1.1`
+passed from clean checkouts, each with SIGNOFF PASS at the release bars and
+every recorded figure equal (run 2026-12-21-release-3.2). The layout is the one of run 2026-12-21-store-check
 (commit `9360690`), whose figures follow.
 
 | figure | 3.1 | 3.2 |
