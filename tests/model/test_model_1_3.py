@@ -90,9 +90,9 @@ class Revision(unittest.TestCase):
         self.assertTrue(issubclass(iqc.IqcModel, iqc_1_2.IqcModel))
 
     def test_every_caller_is_overridden(self):
-        # Every function of iqc_model.py that reaches a 1.2 word helper needs a 1.3 version
+        # Every function of iqc_model.py that reaches a 1.2 word function needs a 1.3 version
         tree = ast.parse((ROOT / "model" / "iqc_model.py").read_text())
-        helpers = {"data_word", "slot_tag", "newest_intact"}
+        word_functions = {"data_word", "slot_tag", "newest_intact"}
         callers = set()
 
         def visit(node, prefix):
@@ -101,9 +101,9 @@ class Revision(unittest.TestCase):
                     visit(child, f"{prefix}{child.name}.")
                 elif isinstance(child, ast.FunctionDef):
                     names = {sub.id for sub in ast.walk(child) if isinstance(sub, ast.Name)}
-                    if names & helpers:
+                    if names & word_functions:
                         callers.add(prefix + child.name)
-                elif isinstance(child, ast.Name) and child.id in helpers:
+                elif isinstance(child, ast.Name) and child.id in word_functions:
                     callers.add("module level")
 
         visit(tree, "")
