@@ -153,7 +153,7 @@ rest of the cycle.
      - input arrives at most 445 ps after the edge
    * - ``tap_*``
      - ``clk_core``
-     - output valid at most 445 ps before the next edge
+     - output valid at least 445 ps before the next edge
    * - ``cfg_*``
      - ``clk_mgmt``
      - 1.8 ns each way

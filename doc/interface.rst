@@ -150,7 +150,8 @@ word of its response has been accepted.
      - register address (write, read) or command code
 
 A write is the header followed by one data word. A read and a command are the
-header alone.
+header alone. So is a request with the reserved opcode 3, which is answered by a
+header alone with status ``ERROR``.
 
 .. list-table:: Response header
    :header-rows: 1
@@ -276,7 +277,11 @@ Tag 0 is a real tag once the tags have wrapped from 4095, so only ``tag_valid``
 tells it from an empty store. An upset in the store changes neither field until
 the next start-up, and a restore that finds the slot damaged sets
 ``restore_failed``. ``WINDOWS`` counts windows that reached the end of the
-update pass, with or without a commit.
+update pass, with or without a commit. ``tag_valid`` and ``last_tag`` take a
+commit's tag at the edge at which ``tap_strobe`` rises.
+``STATUS.restore_pending`` is set while a restore waits: through the passes,
+the commit, start-up or another restore, and for one cycle after a restore
+drops a window that was armed or in capture.
 
 Requests that meet
 ------------------
@@ -290,10 +295,12 @@ Requests that meet
      - held as pending if none is; otherwise dropped and ``STATUS.dropped`` counts it
    * - ``TRIGGER`` while ``freeze`` is set
      - held as pending (or dropped) until ``freeze`` is cleared
+   * - ``RESTORE`` while ``freeze`` is set
+     - served as usual, because ``freeze`` holds only triggers
    * - ``RESTORE`` while armed or in capture
      - the window is dropped without a pass or a count, and the restore is served at once
    * - ``RESTORE`` in the filter or update pass, its last cycle included
-     - the passes complete and count, the commit is dropped, and the restore is served after the update pass
+     - the passes complete and count, the commit is dropped, and the restore is served after the update pass; a second restore in the passes is ignored
    * - ``RESTORE`` in the commit, during start-up or during a restore
      - held as pending; a second pending restore is ignored; served before a pending trigger
    * - ``freeze`` set during a window
@@ -301,7 +308,7 @@ Requests that meet
    * - write to ``CONTROL``, ``STEP`` or ``CAPTURE`` during a window
      - the register changes at once and the window keeps its snapshot
    * - read of ``MODEL_TAP``, ``PRECOMP_TAP`` or the error powers during a window
-     - returns the value at the cycle the core executes the read; which update it includes is not specified, and during an update pass the error powers hold the running sum of that window
+     - returns the value at the cycle the core executes the read; which update it includes is not specified, and during an update pass the error powers hold the running sum of that window, to which a slot's ``e_I**2`` and ``e_Q**2`` are added in separate cycles
    * - any request while the core is in reset
      - not accepted from the fifth ``clk_mgmt`` edge after ``r0`` on, where ``cfg_in_ready`` is low (After a core reset). A request taken between ``r0`` and that edge is answered as one in flight (next row) when its request level is already up as the core side's reset begins, and otherwise it is sent into the reset and executes once the core side is ready again
    * - request in flight when a core reset starts
@@ -311,7 +318,7 @@ Requests that meet
    * - ``cfg_out_ready`` held low
      - the response waits and ``cfg_in_ready`` stays low; nothing is lost
    * - core reset while a response waits
-     - ``cfg_out_valid`` falls during the reset, and the same response is offered again afterwards
+     - ``cfg_out_valid`` falls during the reset, and the words of the response that were not yet accepted are offered again afterwards
    * - write packet cut by a management reset after its header
      - dropped without a response; the next word after the reset is a new header
    * - management reset while a response waits

@@ -61,7 +61,11 @@ conditions hold. A pending restore is served before a pending trigger.
 
 When a trigger is taken, the sequencer copies ``CONTROL``, ``STEP`` and
 ``CAPTURE`` into a window snapshot, and the capture unit is armed. Register
-writes that arrive later take effect at the next window.
+writes that arrive later take effect at the next window. A trigger taken in
+the cycle after edge ``t`` arms the capture unit for arrivals sampled from edge
+``t + 2``. After a commit with a trigger pending, the first arrival that can
+align the next window is therefore sampled at ``S + 3``, ``S`` being the strobe
+edge (Window timing).
 
 Capture
 ~~~~~~~
@@ -212,9 +216,15 @@ so the update time from capture end to the strobe is ``128 * I + 68`` cycles
 sequencer is idle again at the edge after the strobe, and a pending trigger is
 taken there.
 
-Each pass takes ``64 * I`` cycles for its slots plus a drain before the next
-phase (16 cycles after the filter pass, 24 after the update pass). The fixed
-counts are margins over the pipeline depths. The testbench checks the exact
+The sequencer enters the filter pass at edge ``E + 2`` and the update pass at
+``E + 64 * I + 18``. At ``E + 128 * I + 44`` it enters the commit when
+``precomp_enable`` is set in the snapshot, and is idle otherwise. ``WINDOWS``,
+``USED`` and the error powers hold the window's final values from
+``E + 128 * I + 44``.
+
+The filter pass takes ``64 * I + 16`` cycles and the update pass
+``64 * I + 26``: ``64 * I`` for the slots' reads, then the pipelines drain. The
+fixed counts are margins over the pipeline depths. The testbench checks the exact
 strobe edge in every window.
 
 Tap store and restore
@@ -266,13 +276,15 @@ and restores taken in the meantime are pending.
 
 Restore. A restore command, sent after a laser retune, is served while the
 sequencer is idle. The tap unit reads the 21 words of the newest intact slot
-known to it and checks them all before it loads anything. If the slot is
-intact, it loads the 20 precompensator accumulators and drives their rounded
-taps on the tap bus with a strobe. The store is not written. Neither
-``CONTROL.precomp_enable`` nor the snapshot's copy has any say here, because
-the enable only gates the commit at the end of a window. If there is no newest
-slot, or the read finds it no longer intact, nothing is loaded, no strobe is
-sent and ``STATUS.restore_failed`` is set until the next restore.
+known to it and checks them all before it loads anything. If the slot is intact,
+it loads the 20 precompensator accumulators and drives their rounded taps on the
+tap bus with a strobe. The strobe is sampled 50 edges after the edge at which
+``STATUS.state`` turns to 6, at every ``I``. The store is not written. Neither
+``CONTROL.precomp_enable`` nor the snapshot's copy has any say here, because the
+enable only gates the commit at the end of a window. If there is no newest slot,
+or the read finds it no longer intact, nothing is loaded, no strobe is sent and
+``STATUS.restore_failed`` is set until the next restore starts or a core reset.
+A commit leaves it set.
 
 The newest slot known to the tap unit is the one that start-up found or the
 last commit wrote, and ``STATUS.tag_valid`` and ``STATUS.last_tag`` report it.
@@ -904,7 +916,7 @@ check holds the grade's ports, pins, pin order and outline against the routed
    * - loopback input ``lb_*``
      - arrives at most 445 ps after the edge
    * - tap output ``tap_*``
-     - valid at most 445 ps before the next edge
+     - valid at least 445 ps before the next edge
    * - configuration ``cfg_*``
      - 1.8 ns each way
    * - hold of every port path at FF, both modes
