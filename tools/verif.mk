@@ -201,3 +201,51 @@ store-check-unit-selftest:
 	    echo "store-check-unit-selftest: FAIL, the testbench passed a check without accumulator bit 23"; exit 1; \
 	  else grep -m1 '^STORE CHECK FAIL' $(STORE_CHECK_DIR)/mutant/sim.log; \
 	    echo "store-check-unit-selftest: the check without accumulator bit 23 fails, as it must"; fi
+
+# Directed testbench of the window end without commit and of a core reset just before a
+# commit's strobe, on the RTL that RTL=<folder>/files.f lists (1.4 when not given). On the
+# 1.3 RTL both items must fail, each seen in its own DIRECTED FAIL line.
+DIRECTED_RTL = $(abspath $(or $(RTL),build/eco/1.4))
+DIRECTED_TB = $(CURDIR)/tests/directed/iqc_directed_tb.sv
+DIRECTED_FAULTY_RTL ?= $(CURDIR)/build/eco/1.3
+DIRECTED_WALL_S ?= 180
+directed_files = printf '%s\n' $(VERIF_CELL_MODELS) $(VERIF_MACRO_MODELS) > $(2)/files.f; \
+  grep -v '^\s*\(\#\|//\|$$\)' $(1)/files.f | sed 's\#^\([^/]\)\#$(CURDIR)/\1\#' >> $(2)/files.f; \
+  echo $(DIRECTED_TB) >> $(2)/files.f
+directed_run = cd $(1) && timeout $(DIRECTED_WALL_S) $(POPPY_EXE) sim -f files.f --top iqc_directed_tb -nospecify \
+  --timescale-override 1ns/1ps --threads $(VERIF_THREADS) --seed $(VERIF_SEED) \
+  --two-state=random:$(VERIF_SEED) --two-state-module iqc > sim.log 2>&1; status=$$?; \
+  if [ $$status -eq 124 ]; then echo "directed: no verdict within $(DIRECTED_WALL_S) s"; fi; \
+  grep -q '^directed: end of run' sim.log || grep -v 'warning' sim.log | tail -20
+
+.PHONY: directed directed-1.3-fails
+
+directed: $(VERIF_CELL_MODELS) $(DIRECTED_RTL)/files.f
+	@test -f $(DIRECTED_RTL)/files.f || (echo "directed: no $(DIRECTED_RTL)/files.f"; exit 1)
+	rm -rf $(VERIF_DIR)/directed_$(notdir $(DIRECTED_RTL))
+	mkdir -p $(VERIF_DIR)/directed_$(notdir $(DIRECTED_RTL))
+	@$(call directed_files,$(DIRECTED_RTL),$(VERIF_DIR)/directed_$(notdir $(DIRECTED_RTL)))
+	@echo "directed: the RTL of $(DIRECTED_RTL)/files.f"
+	@$(call directed_run,$(VERIF_DIR)/directed_$(notdir $(DIRECTED_RTL))); \
+	  grep -E '^(directed|item|DIRECTED)' sim.log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^DIRECTED PASS' sim.log || grep -q 'DIRECTED FAIL' sim.log; then \
+	    echo "directed: failed, see $(VERIF_DIR)/directed_$(notdir $(DIRECTED_RTL))/sim.log"; exit 1; fi
+
+directed-1.3-fails: $(VERIF_CELL_MODELS) $(DIRECTED_FAULTY_RTL)/files.f
+	rm -rf $(VERIF_DIR)/directed_1.3_fails
+	mkdir -p $(VERIF_DIR)/directed_1.3_fails
+	@$(call directed_files,$(DIRECTED_FAULTY_RTL),$(VERIF_DIR)/directed_1.3_fails)
+	@echo "directed-1.3-fails: the RTL of $(DIRECTED_FAULTY_RTL)/files.f"
+	@$(call directed_run,$(VERIF_DIR)/directed_1.3_fails); \
+	  if ! grep -q '^directed: end of run' sim.log; then \
+	    echo "directed-1.3-fails: FAIL, no verdict, see $(VERIF_DIR)/directed_1.3_fails/sim.log"; exit 1; fi; \
+	  if grep -q '^DIRECTED PASS' sim.log; then echo "directed-1.3-fails: FAIL, the bench passed"; exit 1; fi; \
+	  grep '^directed: end of run' sim.log; \
+	  missing=0; \
+	  for number in 1 2; do \
+	    line=$$(grep -m1 "^DIRECTED FAIL: item $$number: " sim.log); \
+	    if [ -n "$$line" ]; then echo "$$line"; \
+	    else echo "directed-1.3-fails: FAIL, item $$number passed"; missing=1; fi; \
+	  done; \
+	  if [ $$missing -ne 0 ] || [ $$status -eq 0 ]; then exit 1; fi; \
+	  echo "directed-1.3-fails: both items fail, as they must"
