@@ -56,6 +56,7 @@ own-checks:
 	@status=0; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) routed-check || status=1; \
+	$(MAKE) routed-check-selftest || status=1; \
 	$(MAKE) stage-table || status=1; \
 	$(MAKE) port-hold || status=1; \
 	$(MAKE) scan-sim NETLIST=$(ROUTED_RESULTS)/6_final.v || status=1; \

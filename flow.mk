@@ -193,7 +193,7 @@ CLOCK_DEF ?= $(ROUTED_RESULTS)/6_final.def
 CLOCK_PARASITICS ?= extract
 CLOCK_REPORTS := $(FLOW_REPORTS)/clock
 
-.PHONY: clock-report routed-check stage-table layout-image port-hold
+.PHONY: clock-report routed-check routed-check-selftest stage-table layout-image port-hold
 
 clock-report:
 	@mkdir -p $(CLOCK_REPORTS)
@@ -210,6 +210,23 @@ routed-check:
 	$(PYTHON) scripts/check_routed.py --def $(ROUTED_RESULTS)/6_final.def --lef-dir $(PLATFORM_DIR)/lef \
 	  --chains $(FLOW_REPORTS)/scan_chains.txt --config $(FLOORPLAN_CONFIG) --spares $(SPARE_SETTINGS) \
 	  --floorplan-def $(FLOW_RESULTS)/floorplan.def $(SPARE_CHANGE_ARGS) $(ROUTED_ARGS)
+
+# the fanout part of the routed check on two small layouts: a register that reaches 25 sinks
+# through a buffer and an inverter must fail, one that reaches 24 besides clock and scan
+# enable pins must pass
+ROUTED_CHECK_CASES := tests/routed_check
+ROUTED_CHECK_FANOUT = $(PYTHON) scripts/check_routed.py --lef-dir $(PLATFORM_DIR)/lef --fanout-only --def
+
+routed-check-selftest:
+	@report=$$($(ROUTED_CHECK_FANOUT) $(ROUTED_CHECK_CASES)/fanout_over.def 2>&1); status=$$?; echo "$$report"; \
+	  if [ $$status -eq 0 ]; then echo "routed check self-test: FAIL, 25 sinks passed"; exit 1; fi; \
+	  echo "$$report" | grep -q '^FAIL .*: worst source_q with 25, 1 drive more$$' \
+	    || { echo "routed check self-test: FAIL, 25 sinks failed for another reason"; exit 1; }
+	@report=$$($(ROUTED_CHECK_FANOUT) $(ROUTED_CHECK_CASES)/fanout_limit.def 2>&1); status=$$?; echo "$$report"; \
+	  if [ $$status -ne 0 ]; then echo "routed check self-test: FAIL, 24 sinks failed"; exit 1; fi; \
+	  echo "$$report" | grep -q '^pass .*: worst source_q with 24$$' \
+	    || { echo "routed check self-test: FAIL, the 24 sinks were not counted as 24"; exit 1; }
+	@echo "routed check self-test: 25 sinks fail and 24 pass, as they must"
 
 stage-table:
 	LAYOUT_DEF=$(ROUTED_RESULTS)/6_final.def SPEF=$(ROUTED_RESULTS)/6_final.spef TABLE=$(STAGE_TABLE) \

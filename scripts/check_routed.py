@@ -20,6 +20,7 @@ PASS_THROUGH = re.compile(r"^(BUF|HB|INV|CKINV)")
 INVERTING = re.compile(r"^(INV|CKINV)")
 VT_SUFFIX = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "L", "H", "CON", "SN"}
+UNCOUNTED_PINS = {"CLK", "clk", "SE"}
 
 
 class Report:
@@ -81,17 +82,22 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef-dir", required=True)
-    parser.add_argument("--chains", required=True, help="scan_chains.txt of the stitch step")
-    parser.add_argument("--config", required=True, nargs="+",
+    parser.add_argument("--chains", help="scan_chains.txt of the stitch step")
+    parser.add_argument("--config", nargs="+",
                         help="the layout settings (make syntax), a variant's file after the common one")
-    parser.add_argument("--spares", required=True, nargs="+",
+    parser.add_argument("--spares", nargs="+",
                         help="the spare cells' settings (make syntax), a variant's file after the common one")
     parser.add_argument("--change", help="the list of spares and pins that a metal-only change uses")
-    parser.add_argument("--floorplan-def", required=True, help="the floorplan, where the spare cells were placed")
+    parser.add_argument("--floorplan-def", help="the floorplan, where the spare cells were placed")
+    parser.add_argument("--fanout-only", action="store_true", help="check the register fanout alone")
     parser.add_argument("--max-fanout", type=int, default=MAX_REGISTER_FANOUT)
     parser.add_argument("--max-slvt-pct", type=float, default=MAX_SLVT_PCT)
     parser.add_argument("--max-utilization-pct", type=float, default=MAX_FINAL_UTILIZATION_PCT)
     args = parser.parse_args()
+    if not args.fanout_only:
+        missing = [option for option in ("chains", "config", "spares", "floorplan_def") if getattr(args, option) is None]
+        if missing:
+            parser.error("needed unless --fanout-only: " + ", ".join("--" + name.replace("_", "-") for name in missing))
     report = Report()
 
     sizes = lef_sizes(args.lef_dir)
@@ -103,26 +109,39 @@ def main():
         return 1
 
     # register fanout
-    # Registers drive no clock or scan enable net, so every register output counts.
-    # A sink is any other instance pin or port on the net.
-    over = []
-    registers = 0
-    spares = sum(1 for inst in components if spare_cells.is_spare(inst))
-    for inst, master in components.items():
-        if not REGISTER.match(master) or spare_cells.is_spare(inst):
-            continue
-        registers += 1
-        for pin in ("QN", "Q"):
-            net = pin_net.get((inst, pin))
-            if net is None:
+    # Each register output is followed through buffers and inverters. Every other pin
+    # reached counts as one sink, clock and scan enable pins apart.
+    def register_sinks(inst):
+        count = 0
+        queue = [(pin_net.get((inst, pin)), (inst, pin)) for pin in ("QN", "Q")]
+        seen = set()
+        while queue:
+            net, driver = queue.pop()
+            if net is None or net in seen:
                 continue
-            sinks = len(nets[net]) - 1
-            if sinks > args.max_fanout:
-                over.append((sinks, plain(inst)))
-    over.sort(reverse=True)
-    report.check(registers > 0 and not over,
-                 f"{registers} registers drive at most {args.max_fanout} sinks"
-                 + (f": {len(over)} drive more, such as {over[0][1]} with {over[0][0]}" if over else ""))
+            seen.add(net)
+            for load, pin in nets[net]:
+                if (load, pin) == driver or (load != "PIN" and pin in UNCOUNTED_PINS):
+                    continue
+                if load != "PIN" and pin == "A" and PASS_THROUGH.match(components[load]):
+                    queue.append((pin_net.get((load, "Y")), (load, "Y")))
+                else:
+                    count += 1
+        return count
+
+    fanout = sorted(((register_sinks(inst), plain(inst)) for inst, master in components.items()
+                     if REGISTER.match(master) and not spare_cells.is_spare(inst)), reverse=True)
+    over = [(sinks, name) for sinks, name in fanout if sinks > args.max_fanout]
+    report.check(bool(fanout) and not over,
+                 f"{len(fanout)} registers drive at most {args.max_fanout} sinks through buffers and inverters, "
+                 f"clock and scan enable apart"
+                 + (f": worst {fanout[0][1]} with {fanout[0][0]}" if fanout else "")
+                 + (f", {len(over)} drive more" if over else ""))
+    for sinks, name in over[:8]:
+        print(f"      {sinks:6d}  {name}")
+    if args.fanout_only:
+        print(f"{report.failures} failed" if report.failures else "fanout check passed")
+        return 1 if report.failures else 0
 
     # Scan enable tree
     # Walked from the port through buffers and inverters: every scan flop and clock
@@ -156,6 +175,7 @@ def main():
                  + (f": {plain(missing[0])} is not reached upright" if missing else ""))
 
     # threshold mix of the logic cells, spares apart
+    spares = sum(1 for inst in components if spare_cells.is_spare(inst))
     logic = collections.Counter()
     for inst, master in components.items():
         if PHYSICAL_ONLY.match(master) or master.startswith("fakeram") or spare_cells.is_spare(inst):
