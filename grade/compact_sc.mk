@@ -121,12 +121,14 @@ release-3.2:
 	exit $$status
 
 # CI: the release through placement, held to its floorplan targets and the pin plan, the
-# early sign-off run, the memory gate check on the RTL and the store check's unit testbench
+# placed-design check, equivalence of the placed netlist with the RTL, the early sign-off
+# run, the memory gate check on the RTL and the store check's unit testbench
 .PHONY: ci-flow-compact-sc
 
 ci-flow-compact-sc: compact-sc-place
 	$(MAKE) --no-print-directory compact-sc-check
 	$(MAKE) --no-print-directory pin-plan-check pin-plan-selftest PIN_PLAN_DEF=$(SC_RESULTS)/placed.def
+	$(MAKE) --no-print-directory check-placed equiv $(SC_VARS)
 	signoff run -j $(FLOW_THREADS) signoff/iqc_compact_sc.toml --early $(SC_RESULTS)/placed.def
 	$(MAKE) --no-print-directory power-gates-1.3
 	$(MAKE) --no-print-directory store-check-unit store-check-unit-selftest
