@@ -12,22 +12,30 @@ include grade/compact.mk
 include grade/compact_lp.mk
 include grade/memory_gates.mk
 include grade/compact_sc.mk
+include grade/compact_fo.mk
 include tests/cases/vectors.mk
 
 SIGNOFF_THREADS ?= 8
 SIGNOFF_OUT ?= build/signoff/test
 SIGNOFF_RUN_ARGS ?=
 
-# the project's test: model self-test and the vectors regenerated, then sign-off's lock,
-# design, bench, mutant and coverage checks, on the 1.0 RTL and then on the 1.1 RTL with
-# its power rules, the 1.1 RTL's bench at the 1.2 GHz grade's period, and the checks of
-# the 1.2 and 1.3 RTL
+# The project's test: model self-test and the vectors regenerated, then sign-off's lock,
+# design, bench, mutant and coverage checks on the 1.0 RTL, on the 1.1 RTL with its power
+# rules, on the 1.2, 1.3 and 1.4 RTL, and the 1.1 RTL's bench at the 1.2 GHz grade's period,
+# three runs at a time; then the directed testbench on the 1.4 RTL and, failing, on the 1.3 RTL.
+TEST_JOBS ?= 3
+TEST_THREADS ?= 5
+
+.PHONY: test-runs test-1.0
+
 test: model-test vectors-check
+	$(MAKE) --no-print-directory -j $(TEST_JOBS) test-runs SIGNOFF_THREADS=$(TEST_THREADS)
+	$(MAKE) --no-print-directory directed directed-1.3-fails
+
+test-runs: test-1.0 test-1.1 test-g1200 test-1.2 test-1.3 test-1.4
+
+test-1.0:
 	signoff run signoff/iqc.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)
-	$(MAKE) --no-print-directory test-1.1
-	$(MAKE) --no-print-directory test-g1200
-	$(MAKE) --no-print-directory test-1.2
-	$(MAKE) --no-print-directory test-1.3
 
 model-test:
 	python3 -m unittest discover -s tests/model

@@ -45,6 +45,8 @@ VARIANT_BASE_compact_lp = flow/compact.mk
 VARIANT_FILES_compact_lp = $(VARIANT_BASE_compact_lp) $(VARIANT_FILES_compact)
 VARIANT_BASE_compact_sc = flow/compact.mk flow/compact_lp.mk
 VARIANT_FILES_compact_sc = $(VARIANT_BASE_compact_sc) $(VARIANT_FILES_compact)
+VARIANT_BASE_compact_fo = flow/compact.mk flow/compact_lp.mk flow/compact_sc.mk
+VARIANT_FILES_compact_fo = $(VARIANT_BASE_compact_fo) $(VARIANT_FILES_compact)
 VARIANT_SETTINGS = $(if $(filter base,$(FLOW_VARIANT)),,flow/$(FLOW_VARIANT).mk $(VARIANT_FILES_$(FLOW_VARIANT)))
 
 RTL_FILES = $(if $(wildcard $(RTL_LIST)),$(shell grep -v '^\s*\(#\|//\|$$\)' $(RTL_LIST)))

@@ -77,3 +77,6 @@ endif
 ifeq ($(FLOW_VARIANT),compact_sc)
 include $(IQC_FLOW_DIR)/compact_sc.mk
 endif
+ifeq ($(FLOW_VARIANT),compact_fo)
+include $(IQC_FLOW_DIR)/compact_fo.mk
+endif
