@@ -521,3 +521,63 @@ had stood among the open items since 1.0. It is closed in release 3.2 only.
        ``restore_1_3`` and ``tap_store_1_3``; sign-off's faults
        ``read_check_ignores_accumulator`` and ``write_without_parity``;
        ``make store-check-unit`` and its self-test; the 1.3 model tests
+
+Release 3.2 review
+------------------
+
+The review of release 3.2 found two faults that every release since 1.0 has,
+one limit that no layout met, and a CI flow that never proved the shipped
+netlist. Release 3.3 (RTL 1.4) closes T1, T2 and T4. It meets the fanout
+limit of T3 on the resets, pipeline valids, enables and addresses, but not
+on the multiplier and square operands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - A window without commit runs an empty commit phase of 25 cycles after
+       its update pass. ``STATUS`` reports state 5, a held trigger starts 24
+       cycles late, and a restore that arrives after the pass waits for it.
+     - low
+     - RTL 1.4: the sequencer goes idle at the end of the update pass when the
+       snapshot's ``precomp_enable`` is clear (specification, Window timing).
+       Releases 1.0 to 3.2 keep it.
+     - ``make directed``, item 1, and ``make directed-1.3-fails``
+   * - T2
+     - A core reset first sampled four edges before a commit's strobe blanks
+       the strobe but not the tagged header's write, set up one edge earlier.
+       Start-up then loads a slot whose taps the slices never got.
+     - medium
+     - RTL 1.4: the tap unit holds back the tagged header when the
+       synchronized reset is already high at the edge that sets the write up
+       (specification, Tap store and restore). No other memory keeps its
+       contents across a core reset. Releases 1.0 to 3.2 keep it.
+     - ``make directed``, item 2 (``r0`` from ``S - 8`` to ``S - 1``), and
+       ``make directed-1.3-fails``
+   * - T3
+     - The routed check counted only the pins on a register's own net, which
+       the flow's fanout repair keeps within 24, so it could not fail. Counted
+       through buffers and inverters, the routed 3.2 layout has 329 registers
+       over 24 sinks, the worst with 608.
+     - medium
+     - The routed check walks buffers and inverters, with a self-test on two
+       small layouts. RTL 1.4 spreads the core reset over two levels of
+       reset copies and clones the pipeline, enable and operand registers
+       (specification, Register copies). On the routed 3.3 layout 100 of
+       8,915 registers still drive more than 24 sinks, the worst (a model
+       tap) 67: the limit is missed and listed as open.
+     - ``make routed-check-selftest``; the routed check on 3.3, which fails
+   * - T4
+     - CI ran the placed-design check and equivalence only on the base flow's
+       1.0 RTL, so a change that broke the shipped netlist or its supplies
+       passed.
+     - medium
+     - ``ci-flow-compact-sc`` and ``ci-flow-compact-fo`` run both checks on
+       their placed netlists.
+     - ``.ci/run``

@@ -218,7 +218,8 @@ taken there.
 
 The sequencer enters the filter pass at edge ``E + 2`` and the update pass at
 ``E + 64 * I + 18``. At ``E + 128 * I + 44`` it enters the commit when
-``precomp_enable`` is set in the snapshot, and is idle otherwise. ``WINDOWS``,
+``precomp_enable`` is set in the snapshot; otherwise it is idle from that edge
+and takes a pending trigger there. ``WINDOWS``,
 ``USED`` and the error powers hold the window's final values from
 ``E + 128 * I + 44``.
 
@@ -256,7 +257,10 @@ lowest index on a tie. The rule also settles tags that do not order, such as 0,
 A commit with tag ``g`` into slot ``s`` writes, one word a cycle: the header as
 all zeros, the 20 data words, then the header with the tag and its complement.
 A core reset that cuts a commit short therefore always leaves a slot that is
-not intact. The memory samples the 22 writes at the 22 edges before the edge at
+not intact. The tap unit sets up each store access one edge ahead and stops at
+its first reset edge, ``r0 + 3``. It therefore holds back the tagged header
+when the synchronized reset is already high at the edge that sets the write
+up, so that a commit whose strobe is not sent never writes its tagged header. The memory samples the 22 writes at the 22 edges before the edge at
 which the environment samples the strobe. After the commit, slot
 ``s`` is the newest and the next commit goes to ``(s + 1) mod 3`` with tag
 ``g + 1`` (mod 4096).
@@ -368,12 +372,41 @@ Clocks and resets
 
 Each reset port is active low and is sampled by a two-stage synchronizer of
 scan flops in its own domain, so assertion and release are both synchronous.
-The synchronized reset then passes through one level of reset registers in each
-unit, which keeps every register output within the fanout limit of 24 sinks.
-A reset must be held low for at least 4 rising edges of its own clock. Internal
-registers take their reset values within 4 edges of the first edge that samples
-the reset low, and leave reset within 4 edges of the first edge that samples it
-high.
+A reset must be held low for at least 4 rising edges of its own clock. With
+``r0`` the first ``clk_core`` edge that samples ``rst_core_n`` low and ``r1``
+the first that samples it high, the core reset reaches the registers through
+two levels of reset registers, each a set of copies that drive at most 22
+sinks apiece (*Register copies*):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - registers
+     - reset at edges
+     - running from
+   * - first
+     - the sequencer's phase, pending commands, snapshot enables, pulses, clock
+       enables and memory pins; the capture unit; the tap unit's sequence,
+       store port, strobe, tap bus and load enable; the configuration
+       handshake
+     - ``r0 + 3`` to ``r1 + 2``
+     - ``r1 + 3``
+   * - second
+     - the filter engine; the identification and precompensator loops
+       (pipelines, error powers, accumulators, rounded taps); the sequencer's
+       tick and counters; ``CONTROL``, ``STEP`` and ``CAPTURE``; the tap
+       unit's slot check and newest-slot record
+     - ``r0 + 4`` to ``r1 + 3``
+     - ``r1 + 4``
+
+No port and no memory sees the second level's extra edge: its registers are
+idle while the first level holds the sequencer and the tap unit, and nothing
+reads them before ``r1 + 4``. Every clock gate is open from ``r0 + 3`` to
+``r1 + 4``, so each gated register sees its reset. The management reset passes
+through one reset register in its own domain. Internal registers therefore take
+their reset values within 4 edges of the first edge that samples the reset
+low, and leave reset within 4 edges of the first edge that samples it high.
 
 A reset of one domain alone:
 
@@ -536,7 +569,10 @@ A core reset overrides the table. With ``r0`` the first edge that samples
 ``rst_core_n`` low and ``r1`` the first that samples it high, no memory is
 enabled from ``r0 + 4`` to ``r1 + 3``, and every gate is open from ``r0 + 3`` to
 ``r1 + 4``, so that the gated registers see the reset. A window under way keeps
-its accesses and gates up to ``r0 + 3`` and then ends.
+its accesses and gates up to ``r0 + 3`` and then ends, with one exception: a
+commit whose strobe would be sampled at ``r0 + 4`` leaves out its tagged header
+at ``r0 + 3``, so that the cut commit leaves no intact slot (*Tap store and
+restore*).
 
 Release 1.0 broke two of these rules, and release 1.1 brings both within
 them as a metal-only change (*Release 1.1*). In 1.0 both loop gates took the
@@ -1528,3 +1564,56 @@ accumulators under each of the 16 tag nibbles and fails unless the unflipped
 word passes and each of its 106 single flips and bursts of 2 to 4 adjacent
 bits fails. A copy that leaves accumulator bit 23 out of the parity fails it
 (``make store-check-unit-selftest``).
+
+Release 3.3
+-----------
+
+Release 3.3 is RTL revision 1.4 (``eco/rtl-1.4.patch`` on the 1.3 copy), laid
+out as the flow variant ``compact_fo`` with every setting of 3.2, in its
+outline and with its pins. It mends two faults that every earlier release has
+and spreads register fanout over copies. The function at the ports is 1.3's,
+bit-exact, but for the two faults, and so are the update delay of 17 cycles,
+the window and restore timing and the port budgets.
+
+* A window without commit ends with its update pass at ``E + 128 * I + 44``
+  (*Window timing*). Earlier releases ran an empty commit phase of 25 cycles
+  there: ``STATUS.state`` read 5, a held trigger was taken 24 cycles late and
+  a restore that arrived after the pass waited.
+* A core reset first sampled at ``r0 = S - 4`` stops the strobe at the tap
+  unit's reset edge ``S - 1``, where the tagged header's write, set up at
+  ``S - 2``, still landed. Start-up then loaded taps that the slices never
+  got. The tap unit now leaves that write out (*Tap store and restore*).
+
+Register copies
+~~~~~~~~~~~~~~~
+
+No register may drive more than 24 sinks, counted through buffers and
+inverters to every cell pin, memory pin and port, with clock and scan enable
+pins apart. Synthesis keeps every register as written, so the copies are in
+the RTL, each at the same pipeline level as its source, loading the same next
+value and sharing its reset:
+
+* the core reset as two levels of reset copies (*Clocks and resets*);
+* the filter's valid and window stages, its alignment and operand selects;
+* the step sizes, decoded for each loop lane at the window snapshot;
+* the sequencer's slot and select stages and update strobes;
+* the loops' busiest stages: DAC words, samples, predictions, errors, and the
+  squarer operands, whose square is formed from two halves;
+* the tap unit's read return and its load enable.
+
+The copies add 1,670 registers and 4,923 cells (area +6.5%) to the netlist, so
+in the same outline 3.3 starts at 68% utilization (64% in 3.2), and the
+floorplan check holds it there within one point.
+
+The limit is missed mostly on the multiplier and square operands: the model taps,
+the filter's sample operands and the precompensator's filtered samples, whose
+readers are the partial products that synthesis builds. On the routed 3.3
+layout 100 of its 8,915 registers drive more than 24 sinks: 24 model-tap bits
+(up to 67 sinks), 64 sample-operand bits (up to 28), 11 filtered-sample bits
+(up to 34) and one bit of the configuration address (25). A sign bit of a
+model tap reaches about 30 cells in each of the two filter products it feeds.
+Copies of the operands for each half of a split product, or operands stored
+as radix-4 Booth digits, cost about 3% more cell area, which this outline
+does not have: the routed utilization of 3.3 is already 75.9%, over the 75%
+that the routed check allows, and copies made by synthesis took it to 78.2%
+(run 2026-12-22-release-3.3).
