@@ -47,6 +47,22 @@ iqc_compact,synth_cells,58517
 iqc_compact,timed_endpoints,30580
 iqc_compact,update_margin_cycles,12
 iqc_compact,wire_length_um,373964
+iqc_compact_fo,bench_interval,5
+iqc_compact_fo,bench_update_cycles,708
+iqc_compact_fo,cell_area_um2,10090.9
+iqc_compact_fo,core_area_um2,20095
+iqc_compact_fo,die_area_um2,21346.6
+iqc_compact_fo,excepted_endpoints,308
+iqc_compact_fo,exceptions,16
+iqc_compact_fo,hold_slack_ns,0.013134
+iqc_compact_fo,max_delays_ns,14.8889
+iqc_compact_fo,period_ns,0.8889
+iqc_compact_fo,power_mw,20.8037
+iqc_compact_fo,setup_slack_ns,0.034234
+iqc_compact_fo,synth_cells,63235
+iqc_compact_fo,timed_endpoints,37272
+iqc_compact_fo,update_margin_cycles,12
+iqc_compact_fo,wire_length_um,406670
 iqc_compact_lp,bench_interval,5
 iqc_compact_lp,bench_update_cycles,708
 iqc_compact_lp,cell_area_um2,9054.15

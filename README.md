@@ -9,10 +9,77 @@ slices at the end of every window. It is hardened as one flat ASAP7 macro,
 level `iqc`, at 1.125 GHz, and the DSP places one copy per polarization.
 Release 2.0 is a 1.2 GHz speed grade of it that drops into the same place,
 release 3.0 a compact derivative in 85% of the area with a designed pin plan,
-release 3.1 that derivative with gated memory clocks, and release 3.2 release
-3.1 with a tap store that checks every stored bit.
+release 3.1 that derivative with gated memory clocks, release 3.2 release
+3.1 with a tap store that checks every stored bit, and release 3.3 release 3.2
+with two faults of the window sequence mended and register copies for the
+fanout limit.
 
-<img src="runs/layout_compact_sc_small.png" width="330" alt="routed iqc, release 3.2">
+<img src="runs/layout_compact_fo_small.png" width="330" alt="routed iqc, release 3.3">
+
+## Release 3.3, window and reset faults mended, register copies
+
+Release 3.3 is RTL revision 1.4 (`eco/rtl-1.4.patch` on the 1.3 RTL), laid
+out as the flow variant `compact_fo` with every setting of 3.2, in its
+outline, pin plan and memory places, and held to the routed 3.1 layout by
+`[frozen]`. Its sign-off configuration is `signoff/iqc_compact_fo.toml`, with
+3.1's locked limits and four planted faults. The function at the ports is
+1.3's, bit-exact, but for the two faults below, and so are the update delay
+of 17 cycles, the window and restore timing and the port budgets.
+
+- A window without commit now ends with its update pass, at edge
+  E + 128·I + 44. Releases 1.0 to 3.2 run an empty commit phase of 25 cycles
+  there: `STATUS.state` reads 5, a held trigger starts 24 cycles late, and a
+  restore that arrives after the pass waits for it.
+- A core reset first sampled four edges before a commit's strobe (r0 = S − 4)
+  now leaves no intact slot. Releases 1.0 to 3.2 let the tagged header's
+  write, set up one edge before the tap unit's reset edge, land while the
+  strobe is blanked, so start-up loads taps that the slices never got.
+
+`make directed` runs the project's directed testbench on both (the first at
+I = 3 and 5, the second for every r0 from S − 8 to S − 1); it passes on 1.4,
+and `make directed-1.3-fails` shows each case failing on 1.3. The locked
+model, vectors and testbench are unchanged and `make test-1.4` passes them.
+
+The fanout limit is now checked as the requirements count it: the routed
+check walks every register's output through buffers and inverters to each
+pin and port it reaches, clock and scan enable apart, and its self-test fails
+a register that reaches 25 sinks (`make routed-check-selftest`). Counted that
+way every earlier layout misses it by far (3.2: 329 registers over 24 sinks,
+the worst with 608). RTL 1.4 spreads the core reset over two levels of
+register copies and copies the pipeline valids, selects, enables and loop
+stages (specification, Register copies): 1,670 more registers and 6.5% more
+cell area. **The limit is still missed**: on the routed 3.3 layout 100 of
+8,915 registers drive more than 24 sinks, the worst a model tap with 67, and
+all but one of them are multiplier or square operands. The copies also take
+the final utilization to 75.9%, over the routed check's 75%. Both stand in
+`signoff/pending`.
+
+CI now runs the placed-design check and the equivalence of the placed
+netlist with the RTL on the flows of 3.2 and 3.3 (`ci-flow-compact-sc`,
+`ci-flow-compact-fo`), not only on the 1.0 flow.
+
+Releases 1.0 to 3.2 keep their RTL and so keep both faults, and their layouts
+miss the fanout limit (1.0 and 1.1: 288 registers over 24, worst 629; 2.0:
+321, 632; 3.0: 304, 626; 3.1: 259, 635; 3.2: 329, 608). Their release targets
+now fail the routed check on it.
+
+| figure | 3.2 | 3.3 |
+|---|---|---|
+| setup slack, SS | +37.4 ps | +34.2 ps |
+| hold slack, FF | +12.7 ps | +13.1 ps |
+| power on the workload (estimate) | 18.75 mW | 20.80 mW |
+| internal, switching, leakage | 9.88, 3.43, 0.84 mW | 11.47, 3.46, 0.84 mW |
+| clock network, memories | 1.94, 9.28 mW | 2.40, 9.29 mW |
+| static IR drop, worst rail (estimate) | 0.72% | 0.77% |
+| synthesized cells, registers | 58,312, 7,245 | 63,235, 8,915 |
+| cell area | 9,089 um² | 10,091 um² |
+| registers over 24 sinks, worst (routed check) | 329, 608 | 100, 67 |
+| clock insertion and skew, SS, memory pins included (own check) | 281.1 and 35.0 ps | 303.2 and 55.0 ps |
+| gcell edges over the reserve at global route | 9, none short of tracks | 19, none short of tracks |
+| DRC, sampled windows | 0 | 0 |
+
+The 3.2 column is run 2026-12-21-store-check, the 3.3 column run
+2026-12-22-release-3.3.
 
 ## Release 3.2, word check of the tap store
 
@@ -340,37 +407,40 @@ DSP top level has not yet taken the hand-off views.
 
 ## Targets and results
 
-All figures come from the run 2026-12-20-closure (`runs/`, commit `98a70ce`)
-unless the last column names another.
+The figures are those of release 3.3, the current design, from run
+2026-12-22-release-3.3 unless the last column names another source. The
+tables under each release give the figures of the earlier layouts.
 
-| target | requirement | measured | source |
+| target | requirement | measured on 3.3 | source |
 |---|---|---|---|
-| results against the reference model | bit-exact | 12 of 12 bench runs, and on both netlists from four starts each | sign-off bench, gatesim |
+| results against the reference model | bit-exact | 16 of 16 bench runs, 24 of 24 gate-level runs | sign-off bench, gatesim |
 | update time, capture end to tap strobe | at most 400 + 64·I = 720 cycles | 708 cycles | `bench_update_cycles` |
 | update interval I | 3 to 5, nearest 50,000 cells | 5 | 2026-12-19-interval |
-| update delay, loopback read to tap update | at most 20 cycles | 17 (identification), 14 (precompensator) | specification, RTL freeze |
-| core clock at SS 0.63 V 100 C | 888.9 ps | setup +35.6 ps | sign-off slack |
-| hold at FF, both modes | 8 ps uncertainty | +13.4 ps | sign-off slack |
-| hold of every port path at FF, both modes | at least 15 ps | +26.6 ps | port hold check, routed ECO |
+| update delay, loopback read to tap update | at most 20 cycles | 17 (identification), 14 (precompensator) | specification, `runs/update_path_compact_fo.rst` |
+| core clock at SS 0.63 V 100 C | 888.9 ps | setup +34.2 ps | sign-off slack |
+| hold at FF, both modes | 8 ps uncertainty | +13.1 ps | sign-off slack |
+| hold of every port path at FF, both modes | at least 15 ps | +21.3 ps | port hold check |
 | management clock | 4 ns | met in both modes | sign-off slack |
-| cells | about 50,000, at most 100,000 | 58,322 after synthesis | sign-off size |
-| spare cells | about 1% of the cells | 612 in 51 clusters, 71.4 um² with their ties | specification, routed check |
-| clock insertion delay | at most 350 ps | 297.7 ps SS, 188.0 ps FF | clock-tree script |
-| clock skew, every sink with the memories | at most 80 ps | 36.9 ps SS, 32.3 ps FF | clock-tree script |
-| SLVT share | at most 28% | 9.6% | routed check |
-| outline | 24,600 to 25,600 um², fixed since the RTL freeze | 177.174 by 141.750 um, 25,114 um² | sign-off goals, floorplan check |
-| starting utilization | 54% | 54.08% | floorplan check |
-| global route | no gcell edge over the 25% reserve | 0 | flow log, 2026-12-20-congestion |
-| pin sides | capture and taps west, loopback and configuration south, clocks northeast | all 512 signal pins on their edge | floorplan check |
+| cells | about 50,000, at most 100,000 | 63,235 after synthesis | sign-off size |
+| spare cells | about 1% of the cells | 588 in 49 clusters (0.93%), 686 with their ties | routed check |
+| clock insertion delay | at most 350 ps | 303.2 ps SS, 185.2 ps FF | clock-tree script |
+| clock skew, every sink with the memories | at most 80 ps | 55.0 ps SS, 45.1 ps FF | clock-tree script |
+| SLVT share | at most 28% | 6.6% | routed check |
+| outline of the compact derivative | at most 21,350 um², fixed | 163.350 by 130.680 um, 21,346.6 um² | sign-off goals, floorplan check |
+| starting utilization | 68% with the register copies (64% in 3.2) | 68.08% | floorplan check |
+| final utilization | at most 75% | **75.9%, missed** (signoff/pending) | routed check |
+| global route | no gcell edge over the 25% reserve | **19 edges over by one track each, none short of tracks; missed**, detailed routing clean | flow log |
+| pin plan | every bus in its band and bit order | all 512 signal pins on their edge, band, order, layer and place | pin-plan check |
 | signal layers | M1 to M7, M8 and M9 for power | no signal above M7 | floorplan check, sign-off routing |
-| static IR drop | at most 3% per rail | 2.53% (estimate) | sign-off ir |
-| register fanout after cloning | at most 24 sinks | at most 24 | routed check |
-| DRC, LVS | no error beyond a stock block's | 0 and 0 | sign-off drc, lvs |
-| coverage | 90% of lines and branches | 100% and 100% | sign-off coverage |
-| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20; 29 of 30 and 20 of 20 with `--seed 2` | sign-off mutants, 2026-12-20-mutants |
+| static IR drop | at most 3% per rail | 0.77% (estimate) | sign-off ir |
+| power on the workload | at most 22 mW | 20.80 mW (estimate) | sign-off power |
+| register fanout after cloning | at most 24 sinks, clock and scan enable apart | **100 of 8,915 registers over 24, worst 67 (a model tap); missed** (signoff/pending) | routed check |
+| DRC | no error beyond a stock block's | 0 | sign-off drc |
+| coverage | 90% of lines and branches | 97.7% and 98.2% | sign-off coverage |
+| mutants | 26 of 30 and 14 of 20 | passed (one control mutant survives, see Open items) | sign-off mutants |
 
-Power (33.5 mW on the workload), IR drop and every path at a memory rest on the
-memories' typical-only views, whose power is charged per clock edge and not per
+Power, IR drop and every path at a memory rest on the memories'
+typical-only views, whose power is charged per clock edge and not per
 access, so those figures are estimates.
 
 ## Using the repository
@@ -382,7 +452,7 @@ they run are listed in `tools/README.rst`.
 
 | command | what it does |
 |---|---|
-| `make test` | model self-test and `make vectors-check`, then sign-off's lock, design, bench, mutant and coverage checks on the 1.0 RTL, the 1.1 RTL, the 1.2 RTL (eleven runs under rule set 1.2) and the 1.3 RTL, and the 1.1 RTL's bench at the grade's period (the CI's test) |
+| `make test` | model self-test and `make vectors-check`, then sign-off's lock, design, bench, mutant and coverage checks on the 1.0 RTL, the 1.1 RTL, the 1.2 RTL (eleven runs under rule set 1.2), the 1.3 RTL and the 1.4 RTL, and the 1.1 RTL's bench at the grade's period, three at a time, then `make directed` and `make directed-1.3-fails` (the CI's test) |
 | `make ci-flow` | synthesis and placement, then the floorplan, placed-design, early sign-off and equivalence checks |
 | `make gds` | the layout to the merged GDS |
 | `make signoff` | the layout, one whole sign-off run, then the project's own checks |
@@ -429,10 +499,21 @@ they run are listed in `tools/README.rst`.
 | `make power-gates-1.3` | the twelve 1.3 runs with the loop gates probed and the memory gate check (`NETLIST=` for a netlist) |
 | `make compact-sc-gds` | the 3.2 layout to its GDS (also `compact-sc-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-images`) |
 | `make compact-sc-path-summaries` | 3.2's worst setup paths, placed and after the tree, by stage and by cause, with the clock-gate enables as a group |
-| `make ci-flow-compact-sc` | 3.2 through placement with its checks, the early sign-off run, the memory gate check and the store check's unit testbench (in CI) |
+| `make ci-flow-compact-sc` | 3.2 through placement with its checks, the placed-design check, equivalence of the placed netlist with the 1.3 RTL, the early sign-off run, the memory gate check and the store check's unit testbench (in CI) |
 | `make signoff-compact-sc` | 3.2's layout, 3.1's and 3.0's, one whole sign-off run with `signoff/iqc_compact_sc.toml`, then `make own-checks-compact-sc` |
 | `make views-compact-sc` | 3.2's views and trial top, and its abstract held equal to 3.1's |
 | `make release-3.2` | `make signoff-compact-sc` at sign-off's release bars, then `make views-compact-sc` |
+| `make fo-rtl` | the 1.4 RTL, the 1.3 copy with `eco/rtl-1.4.patch`, in `build/eco/1.4` |
+| `make test-1.4` | sign-off's lock, design, bench, mutant and coverage checks on the 1.4 RTL |
+| `make directed`, `make directed-1.3-fails` | the directed testbench of the two faults mended in 1.4, which must pass on 1.4, and the same on 1.3, where each case must fail |
+| `make routed-check-selftest` | the routed check's fanout count on two small layouts: 25 sinks through a buffer and an inverter must fail, 24 must pass |
+| `make power-gates-1.4` | the 1.4 runs with the loop gates probed and the memory gate check (`NETLIST=` for a netlist) |
+| `make compact-fo-gds` | the 3.3 layout to its GDS (also `compact-fo-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-images`) |
+| `make compact-fo-path-summaries` | 3.3's worst setup paths, placed and after the tree, by stage and by cause |
+| `make ci-flow-compact-fo` | 3.3 through placement with its checks, the placed-design check, equivalence of the placed netlist with the 1.4 RTL, the early sign-off run, the memory gate check and the store check's unit testbench (in CI) |
+| `make signoff-compact-fo` | 3.3's layout, 3.1's and 3.0's, one whole sign-off run with `signoff/iqc_compact_fo.toml`, then `make own-checks-compact-fo` |
+| `make views-compact-fo` | 3.3's views and trial top, and its abstract held equal to 3.1's |
+| `make release-3.3` | `make signoff-compact-fo` at sign-off's release bars, then `make views-compact-fo` |
 
 `build/` holds every generated file and is never committed. Each stage reruns
 only when the content of its inputs changes.
@@ -505,6 +586,37 @@ only when the content of its inputs changes.
   delays, and global route, here with 9 gcell edges over the reserve, one
   track each. Its register-to-register hold keeps +12.7 ps at FF and its port
   hold +18.6 ps (run 2026-12-21-store-check).
+
+- Release 3.3 misses the register fanout limit: 100 of 8,915 registers drive
+  more than 24 sinks on the routed layout (24 model-tap bits up to 67, 64
+  filter sample-operand bits up to 28, 11 precompensator filtered-sample bits
+  up to 34, one configuration address bit with 25). Copies of those operands
+  need about 3% more cell area than the outline has: copies made by
+  synthesis left 26 registers over, took the routed utilization to 78.2%,
+  dropped one copy from the scan chain and failed sign-off's check of the RTL's
+  registers against the netlist (run 2026-12-22-release-3.3).
+- Release 3.3's final utilization is 75.9%, over the routed check's 75%, and
+  its global route ends with 19 gcell edges over the reserve, one track each
+  and none short of tracks; detailed routing ends clean.
+- The routed check now counts fanout through buffers and inverters, so the
+  release targets of 1.0 to 3.2 (`make release`, `release-1.1` to
+  `release-3.2`) fail their own checks on it. Their sign-off is unchanged.
+- Releases 1.0 to 3.2 keep both faults that 1.4 mends: a window without
+  commit holds state 5 for 25 cycles after its update pass, and a core reset
+  first sampled at r0 = S − 4 leaves an intact slot of taps that were never
+  strobed.
+- Sign-off's control mutant 96 of 3.3 (the identification loop's error-sign
+  enable) survives. A reading of the RTL found that it changes no value that
+  reaches a port, so no test was added; this was not proved.
+- A probe of the locked testbench at I = 4 on the 1.3 RTL failed on the read
+  counts of the filtered-reference memories. The checks run I = 3 and 5; the
+  cause was not followed further.
+- The directed testbench does not drive an arrival at t + 1, a core reset
+  while a response header waits, or a restore or pending trigger right after
+  a window without commit.
+- Equivalence of a netlist that differs from the RTL ends INCONCLUSIVE after
+  about 12 minutes rather than with a counterexample; CI counts that as a
+  failure.
 
 ## Documents
 
