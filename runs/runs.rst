@@ -45,7 +45,7 @@ run                            commit   stage reached           WNS (ps)  TNS (p
 2026-12-21-signed-off-3.1     8b85690  GDS, release sign-off   +34.4     0         +11.7      8         0      9,054
 2026-12-21-store-check         9360690  GDS, whole sign-off     +37.4     0         +12.7      9         0      9,089
 2026-12-21-release-3.2         4cd59f1  GDS, release sign-off   +37.4     0         +12.7      9         0      9,089
-2026-12-22-release-3.3         HEAD     GDS, whole sign-off     +34.2     0         +13.1      19        0      10,091
+2026-12-22-release-3.3         0257575  GDS, whole sign-off     +34.2     0         +13.1      19        0      10,091
 =============================  =======  ======================  ========  ========  =========  ========  =====  ==========
 
 The spare-cell layout passed 17 sign-off checks, all that the spares touch. Its
