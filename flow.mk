@@ -213,13 +213,14 @@ routed-check:
 	  --chains $(FLOW_REPORTS)/scan_chains.txt --config $(FLOORPLAN_CONFIG) --spares $(SPARE_SETTINGS) \
 	  --floorplan-def $(FLOW_RESULTS)/floorplan.def $(SPARE_CHANGE_ARGS) $(ROUTED_ARGS)
 
-# the fanout part of the routed check on two small layouts: a register that reaches 25 sinks
+# the fanout part of the routed check on two small layouts, written by scripts/routed_check_cases.py: a register that reaches 25 sinks
 # through a buffer and an inverter must fail, one that reaches 24 besides clock and scan
 # enable pins must pass
-ROUTED_CHECK_CASES := tests/routed_check
+ROUTED_CHECK_CASES := $(CURDIR)/build/routed_check_cases
 ROUTED_CHECK_FANOUT = $(PYTHON) scripts/check_routed.py --lef-dir $(PLATFORM_DIR)/lef --fanout-only --def
 
 routed-check-selftest:
+	$(PYTHON) scripts/routed_check_cases.py $(ROUTED_CHECK_CASES)
 	@report=$$($(ROUTED_CHECK_FANOUT) $(ROUTED_CHECK_CASES)/fanout_over.def 2>&1); status=$$?; echo "$$report"; \
 	  if [ $$status -eq 0 ]; then echo "routed check self-test: FAIL, 25 sinks passed"; exit 1; fi; \
 	  echo "$$report" | grep -q '^FAIL .*: worst source_q with 25, 1 drive more$$' \
