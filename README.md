@@ -78,8 +78,8 @@ now fail the routed check on it.
 | gcell edges over the reserve at global route | 9, none short of tracks | 19, none short of tracks |
 | DRC, sampled windows | 0 | 0 |
 
-The 3.2 column is run 2026-12-21-store-check, the 3.3 column run
-2026-12-22-release-3.3.
+The 3.2 column is run 2026-12-21-store-check (commit `9360690`), the 3.3
+column run 2026-12-22-release-3.3 on the layout of commit `0257575`.
 
 ## Release 3.2, word check of the tap store
 
@@ -408,7 +408,8 @@ DSP top level has not yet taken the hand-off views.
 ## Targets and results
 
 The figures are those of release 3.3, the current design, from run
-2026-12-22-release-3.3 unless the last column names another source. The
+2026-12-22-release-3.3 on the layout of commit `0257575` (records in
+`83c80bb`) unless the last column names another source. The
 tables under each release give the figures of the earlier layouts.
 
 | target | requirement | measured on 3.3 | source |
