@@ -65,8 +65,9 @@ operands were tried before this layout and dropped:
 Counted the same way, the older routed layouts have: 1.0 288 registers over
 24 (worst 629), 2.0 321 (632), 3.0 304 (626), 3.1 259 (635), 3.2 329 (608).
 
-The views of 3.3 (``make views-compact-fo``) and ``make release-3.3`` were not
-run in this session.
+``make release-3.3``, with the views of 3.3, their trial top and the
+comparison of the abstract with 3.1's, ran on the same RTL and flow in run
+2026-12-22-signed-off-3.3.
 
 .. image:: layout_compact_fo_small.png
    :width: 560

@@ -46,6 +46,7 @@ run                            commit   stage reached           WNS (ps)  TNS (p
 2026-12-21-store-check         9360690  GDS, whole sign-off     +37.4     0         +12.7      9         0      9,089
 2026-12-21-release-3.2         4cd59f1  GDS, release sign-off   +37.4     0         +12.7      9         0      9,089
 2026-12-22-release-3.3         0257575  GDS, whole sign-off     +34.2     0         +13.1      19        0      10,091
+2026-12-22-signed-off-3.3      2f49337  GDS, release sign-off   +34.2     0         +13.1      19        0      10,091
 =============================  =======  ======================  ========  ========  =========  ========  =====  ==========
 
 The spare-cell layout passed 17 sign-off checks, all that the spares touch. Its
@@ -115,3 +116,11 @@ sign-off run passed every check but the record, and a second run with
 ``--record`` wrote its figures (run 2026-12-21-store-check). The release row
 is ``make release-3.2`` on a clean checkout, with releases 3.1, 3.0, 2.0 and
 1.1 run again on the same commit (run 2026-12-21-release-3.2).
+
+The release-3.3 row is release 3.3, the 1.4 RTL laid out with every setting of
+3.2 in its outline: one whole sign-off run with ``--record`` (run
+2026-12-22-release-3.3, on the layout of commit ``0257575``). The signed-off
+row is ``make release-3.3`` on commit ``2f49337``, whose RTL and flow are the
+same, from an empty build folder: SIGNOFF PASS at the release bars with the
+record 18 of 18 equal, the views with a trial top of 0 misses and an abstract
+equal to 3.1's (run 2026-12-22-signed-off-3.3).

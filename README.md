@@ -58,6 +58,18 @@ CI now runs the placed-design check and the equivalence of the placed
 netlist with the RTL on the flows of 3.2 and 3.3 (`ci-flow-compact-sc`,
 `ci-flow-compact-fo`), not only on the 1.0 flow.
 
+`make release-3.3` on commit `2f49337`, whose RTL and flow are those of the
+layout, ran from an empty build folder: it rebuilt the layout, passed one
+whole sign-off run at the release bars (SIGNOFF PASS, 31 checks, among them
+the lock, the four planted faults and the record with all 18 figures equal),
+ran the own checks with the routed check's two misses above and no other
+failure, and wrote the views. The views' timing models are written one corner
+a session, so the fast model keeps the fast clock-to-output (193 ps against
+371 ps slow on `tap_data[171]`). Their trial top read 0 misses at SS, TT and
+FF, its grid landed on every M9 strap of both copies, and 3.3's abstract is
+equal to 3.1's (run 2026-12-22-signed-off-3.3). The target exits 1 on the
+routed check's misses.
+
 Releases 1.0 to 3.2 keep their RTL and so keep both faults, and their layouts
 miss the fanout limit (1.0 and 1.1: 288 registers over 24, worst 629; 2.0:
 321, 632; 3.0: 304, 626; 3.1: 259, 635; 3.2: 329, 608). Their release targets
@@ -439,6 +451,7 @@ tables under each release give the figures of the earlier layouts.
 | DRC | no error beyond a stock block's | 0 | sign-off drc |
 | coverage | 90% of lines and branches | 97.7% and 98.2% | sign-off coverage |
 | mutants | 26 of 30 and 14 of 20 | passed (one control mutant survives, see Open items) | sign-off mutants |
+| hand-off views | GDS, LEF, Liberty at three corners, netlist, SPEF and SDC | written; a trial top of two copies from the views read 0 misses at SS, TT and FF, abstract equal to 3.1's | run 2026-12-22-signed-off-3.3 |
 
 Power, IR drop and every path at a memory rest on the memories'
 typical-only views, whose power is charged per clock edge and not per
