@@ -421,14 +421,16 @@ DSP top level has not yet taken the hand-off views.
 
 The figures are those of release 3.3, the current design, from run
 2026-12-22-release-3.3 on the layout of commit `0257575` (records in
-`83c80bb`) unless the last column names another source. The
+`83c80bb`) unless the last column names another source. Run
+2026-12-22-signed-off-3.3 (`make release-3.3` on commit `2f49337`) rebuilt
+that layout and read the 18 recorded sign-off figures and the own checks' figures again, equal. The
 tables under each release give the figures of the earlier layouts.
 
 | target | requirement | measured on 3.3 | source |
 |---|---|---|---|
 | results against the reference model | bit-exact | 16 of 16 bench runs, 24 of 24 gate-level runs | sign-off bench, gatesim |
 | update time, capture end to tap strobe | at most 400 + 64·I = 720 cycles | 708 cycles | `bench_update_cycles` |
-| update interval I | 3 to 5, nearest 50,000 cells | 5 | 2026-12-19-interval |
+| update interval I | 3 to 5, nearest 50,000 cells | 5 | run 2026-12-19-interval, commit `dd77a38` |
 | update delay, loopback read to tap update | at most 20 cycles | 17 (identification), 14 (precompensator) | specification, `runs/update_path_compact_fo.rst` |
 | core clock at SS 0.63 V 100 C | 888.9 ps | setup +34.2 ps | sign-off slack |
 | hold at FF, both modes | 8 ps uncertainty | +13.1 ps | sign-off slack |
@@ -451,7 +453,7 @@ tables under each release give the figures of the earlier layouts.
 | DRC | no error beyond a stock block's | 0 | sign-off drc |
 | coverage | 90% of lines and branches | 97.7% and 98.2% | sign-off coverage |
 | mutants | 26 of 30 and 14 of 20 | passed (one control mutant survives, see Open items) | sign-off mutants |
-| hand-off views | GDS, LEF, Liberty at three corners, netlist, SPEF and SDC | written; a trial top of two copies from the views read 0 misses at SS, TT and FF, abstract equal to 3.1's | run 2026-12-22-signed-off-3.3 |
+| hand-off views | GDS, LEF, Liberty at three corners, netlist, SPEF and SDC | written; a trial top of two copies from the views read 0 misses at SS, TT and FF, abstract equal to 3.1's | run 2026-12-22-signed-off-3.3, commit `2f49337` (layout of `0257575`) |
 
 Power, IR drop and every path at a memory rest on the memories'
 typical-only views, whose power is charged per clock edge and not per
