@@ -1,8 +1,8 @@
-# Lofoten-IQC 3.3 sign-off configuration: the 1.4 RTL laid out with 3.2's settings in 3.1's
+# Lofoten-IQC 3.3 sign-off configuration: the 1.5 RTL laid out with 3.2's settings in 3.1's
 # outline with 3.1's pins. It reads 3.1's limits, so the power workload, its mode and the
 # power ceiling are those of 3.1.
 include = "signoff/iqc_compact_lp.limits.toml"
-design = "eco/design-1.4.json"
+design = "eco/design-1.5.json"
 
 [files]
 synth = "build/compact_fo/synth/iqc.v"
@@ -14,7 +14,7 @@ gds = "build/flow/results/asap7/iqc/compact_fo/6_final.gds"
 [frozen]
 start = "build/flow/results/asap7/iqc/compact_lp/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 3.3 is a new layout of the 1.4 RTL in 3.1's outline with 3.1's pin plan, so that the top level can take either; cells, wires and the clock tree are new"
+reason = "release 3.3 is a new layout of the 1.5 RTL in 3.1's outline with 3.1's pin plan, so that the top level can take either; cells, wires and the clock tree are new"
 
 # modes
 [[mode]]
@@ -50,27 +50,27 @@ model = ["macros/iqc_power_probe_pkg.sv", "macros/fakeram7_64x21.sv"]
 name = "fakeram7_64x28"
 model = ["macros/iqc_power_probe_pkg.sv", "macros/fakeram7_64x28.sv"]
 
-# Faults that the bench must fail, planted in the build's copy of the 1.4 RTL: two of the
+# Faults that the bench must fail, planted in the build's copy of the 1.5 RTL: two of the
 # memory clock gates under rule set 1.2 (tests/faults/bench_fault.sh) and two of the
 # tap store's word check (tests/faults/store_fault.sh)
 [[fault]]
 name = "memory_gate_held_open"
-build = "sh tests/faults/bench_fault.sh open build/eco/1.4/rtl/iqc.sv"
+build = "sh tests/faults/bench_fault.sh open build/eco/1.5/rtl/iqc.sv"
 fails = "bench"
 
 [[fault]]
 name = "memory_gate_closed_on_writes"
-build = "sh tests/faults/bench_fault.sh closed build/eco/1.4/rtl/iqc.sv"
+build = "sh tests/faults/bench_fault.sh closed build/eco/1.5/rtl/iqc.sv"
 fails = "bench"
 
 [[fault]]
 name = "read_check_ignores_accumulator"
-build = "sh tests/faults/store_fault.sh read_ignores_accumulator build/eco/1.4/rtl/iqc_taps.sv"
+build = "sh tests/faults/store_fault.sh read_ignores_accumulator build/eco/1.5/rtl/iqc_taps.sv"
 fails = "bench"
 
 [[fault]]
 name = "write_without_parity"
-build = "sh tests/faults/store_fault.sh write_without_parity build/eco/1.4/rtl/iqc_taps.sv"
+build = "sh tests/faults/store_fault.sh write_without_parity build/eco/1.5/rtl/iqc_taps.sv"
 fails = "bench"
 
 # scan is stitched after placement
