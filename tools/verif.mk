@@ -130,6 +130,8 @@ POWER_EXTRA_FILES ?=
 POWER_PASS ?= ^power rules: clock gates checked
 POWER_MORE_PASS ?=
 POWER_REPORT ?= ^power totals
+# the folder in which the runs start, whose tests/cases the bench reads
+POWER_RUN_DIR ?= $(CURDIR)
 POWER_BENCH = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(POWER_DESIGN)'))['bench']['files']))")
 # the bench imports the RTL's package, which a netlist does not carry
 POWER_DUT = $(if $(NETLIST),$(abspath $(filter %_pkg.sv,$(RTL_FILES)) $(NETLIST)),$(abspath $(RTL_FILES)))
@@ -149,9 +151,9 @@ power-gates: $(VERIF_CELL_MODELS)
 	status=0; run=0; \
 	while read -r args; do \
 	  run=$$((run + 1)); log=$(POWER_DIR)/run$$run.log; \
-	  $(POPPY_EXE) sim -f $(POWER_DIR)/files.f --top iqc_tb -nospecify --timescale-override 1ns/1ps \
+	  (cd $(POWER_RUN_DIR) && $(POPPY_EXE) sim -f $(POWER_DIR)/files.f --top iqc_tb -nospecify --timescale-override 1ns/1ps \
 	    --threads $(VERIF_THREADS) --seed $(VERIF_SEED) \
-	    --two-state=random:$(VERIF_SEED) --two-state-module iqc $$args +period_ns=$$period > $$log 2>&1; \
+	    --two-state=random:$(VERIF_SEED) --two-state-module iqc $$args +period_ns=$$period) > $$log 2>&1; \
 	  if [ $$? -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log && \
 	     grep -q '$(or $(POWER_PASS),^BENCH PASS)' $$log && grep -q '$(or $(POWER_MORE_PASS),^BENCH PASS)' $$log; then \
 	    echo "power-gates: $$args: $$(grep '^power rules: clock gates' $$log)"; \
@@ -202,23 +204,33 @@ store-check-unit-selftest:
 	  else grep -m1 '^STORE CHECK FAIL' $(STORE_CHECK_DIR)/mutant/sim.log; \
 	    echo "store-check-unit-selftest: the check without accumulator bit 23 fails, as it must"; fi
 
-# Directed testbench of the window end without commit and of a core reset just before a
-# commit's strobe, on the RTL that RTL=<folder>/files.f lists (1.4 when not given). On the
-# 1.3 RTL both items must fail, each seen in its own DIRECTED FAIL line.
-DIRECTED_RTL = $(abspath $(or $(RTL),build/eco/1.4))
+# Directed testbench of the window end without commit, of a core reset just before a
+# commit's strobe and of the memory accesses of both passes, on the RTL that
+# RTL=<folder>/files.f lists (1.5 when not given). On the 1.3 RTL items 1 and 2 must fail,
+# each seen in its own DIRECTED FAIL line; on the 1.4 RTL at I = 4 item 3 must fail on the
+# filtered-reference reads.
+DIRECTED_RTL = $(abspath $(or $(RTL),build/eco/1.5))
 DIRECTED_TB = $(CURDIR)/tests/directed/iqc_directed_tb.sv
 DIRECTED_FAULTY_RTL ?= $(CURDIR)/build/eco/1.3
+DIRECTED_ARGS ?=
 DIRECTED_WALL_S ?= 180
 directed_files = printf '%s\n' $(VERIF_CELL_MODELS) $(VERIF_MACRO_MODELS) > $(2)/files.f; \
   grep -v '^\s*\(\#\|//\|$$\)' $(1)/files.f | sed 's\#^\([^/]\)\#$(CURDIR)/\1\#' >> $(2)/files.f; \
   echo $(DIRECTED_TB) >> $(2)/files.f
 directed_run = cd $(1) && timeout $(DIRECTED_WALL_S) $(POPPY_EXE) sim -f files.f --top iqc_directed_tb -nospecify \
   --timescale-override 1ns/1ps --threads $(VERIF_THREADS) --seed $(VERIF_SEED) \
-  --two-state=random:$(VERIF_SEED) --two-state-module iqc > sim.log 2>&1; status=$$?; \
+  --two-state=random:$(VERIF_SEED) --two-state-module iqc $(2) > sim.log 2>&1; status=$$?; \
   if [ $$status -eq 124 ]; then echo "directed: no verdict within $(DIRECTED_WALL_S) s"; fi; \
   grep -q '^directed: end of run' sim.log || grep -v 'warning' sim.log | tail -20
 
-.PHONY: directed directed-1.3-fails
+# A copy of the RTL folder FROM with the package's update interval set to I, in TO:
+# $(call interval_copy,FROM,I,TO). The copy fails when the package line is not found.
+interval_copy = rm -rf $(3) && mkdir -p $(3) && cp -r $(1)/rtl $(3)/rtl && \
+  sed -i 's/^\(  localparam int IQC_INTERVAL = \)[0-9][0-9]*;/\1$(2);/' $(3)/rtl/iqc_pkg.sv && \
+  grep -q '^  localparam int IQC_INTERVAL = $(2);' $(3)/rtl/iqc_pkg.sv && \
+  sed 's\#^build/eco/[^/]*/rtl/\#$(3)/rtl/\#' $(1)/files.f > $(3)/files.f
+
+.PHONY: directed directed-intervals directed-1.3-fails directed-1.4-fails
 
 directed: $(VERIF_CELL_MODELS) $(DIRECTED_RTL)/files.f
 	@test -f $(DIRECTED_RTL)/files.f || (echo "directed: no $(DIRECTED_RTL)/files.f"; exit 1)
@@ -226,7 +238,7 @@ directed: $(VERIF_CELL_MODELS) $(DIRECTED_RTL)/files.f
 	mkdir -p $(VERIF_DIR)/directed_$(notdir $(DIRECTED_RTL))
 	@$(call directed_files,$(DIRECTED_RTL),$(VERIF_DIR)/directed_$(notdir $(DIRECTED_RTL)))
 	@echo "directed: the RTL of $(DIRECTED_RTL)/files.f"
-	@$(call directed_run,$(VERIF_DIR)/directed_$(notdir $(DIRECTED_RTL))); \
+	@$(call directed_run,$(VERIF_DIR)/directed_$(notdir $(DIRECTED_RTL)),$(DIRECTED_ARGS)); \
 	  grep -E '^(directed|item|DIRECTED)' sim.log; \
 	  if [ $$status -ne 0 ] || ! grep -q '^DIRECTED PASS' sim.log || grep -q 'DIRECTED FAIL' sim.log; then \
 	    echo "directed: failed, see $(VERIF_DIR)/directed_$(notdir $(DIRECTED_RTL))/sim.log"; exit 1; fi
@@ -236,7 +248,7 @@ directed-1.3-fails: $(VERIF_CELL_MODELS) $(DIRECTED_FAULTY_RTL)/files.f
 	mkdir -p $(VERIF_DIR)/directed_1.3_fails
 	@$(call directed_files,$(DIRECTED_FAULTY_RTL),$(VERIF_DIR)/directed_1.3_fails)
 	@echo "directed-1.3-fails: the RTL of $(DIRECTED_FAULTY_RTL)/files.f"
-	@$(call directed_run,$(VERIF_DIR)/directed_1.3_fails); \
+	@$(call directed_run,$(VERIF_DIR)/directed_1.3_fails,+items=3); \
 	  if ! grep -q '^directed: end of run' sim.log; then \
 	    echo "directed-1.3-fails: FAIL, no verdict, see $(VERIF_DIR)/directed_1.3_fails/sim.log"; exit 1; fi; \
 	  if grep -q '^DIRECTED PASS' sim.log; then echo "directed-1.3-fails: FAIL, the bench passed"; exit 1; fi; \
@@ -249,3 +261,34 @@ directed-1.3-fails: $(VERIF_CELL_MODELS) $(DIRECTED_FAULTY_RTL)/files.f
 	  done; \
 	  if [ $$missing -ne 0 ] || [ $$status -eq 0 ]; then exit 1; fi; \
 	  echo "directed-1.3-fails: both items fail, as they must"
+
+# The directed testbench on copies of the 1.5 RTL at the other legal intervals, I = 3 and 4
+directed-intervals: $(FO_RTL_LIST)
+	$(call interval_copy,$(FO_WORK),3,$(CURDIR)/build/eco/1.5-i3)
+	$(call interval_copy,$(FO_WORK),4,$(CURDIR)/build/eco/1.5-i4)
+	@status=0; \
+	$(MAKE) --no-print-directory directed RTL=build/eco/1.5-i3 || status=1; \
+	$(MAKE) --no-print-directory directed RTL=build/eco/1.5-i4 || status=1; \
+	exit $$status
+
+# Item 3 on a copy of the 1.4 RTL at I = 4, which reads each filtered-reference bank in all
+# four cycles of a used slot: the update pass must fail on the reads of both banks.
+directed-1.4-fails: $(VERIF_CELL_MODELS) $(FO14_RTL_LIST)
+	$(call interval_copy,$(FO14_WORK),4,$(CURDIR)/build/eco/1.4-i4)
+	rm -rf $(VERIF_DIR)/directed_1.4_fails
+	mkdir -p $(VERIF_DIR)/directed_1.4_fails
+	@$(call directed_files,$(CURDIR)/build/eco/1.4-i4,$(VERIF_DIR)/directed_1.4_fails)
+	@echo "directed-1.4-fails: the RTL of build/eco/1.4-i4/files.f (1.4 at I = 4), item 3"
+	@$(call directed_run,$(VERIF_DIR)/directed_1.4_fails,+items=4); \
+	  if ! grep -q '^directed: end of run' sim.log; then \
+	    echo "directed-1.4-fails: FAIL, no verdict, see $(VERIF_DIR)/directed_1.4_fails/sim.log"; exit 1; fi; \
+	  if grep -q '^DIRECTED PASS' sim.log; then echo "directed-1.4-fails: FAIL, the bench passed"; exit 1; fi; \
+	  grep '^directed: end of run' sim.log; \
+	  missing=0; \
+	  for memory in u_fr_mem0 u_fr_mem1; do \
+	    line=$$(grep -m1 "^DIRECTED FAIL: item 3: .*: $$memory has [0-9]* reads in the update pass" sim.log); \
+	    if [ -n "$$line" ]; then echo "$$line"; \
+	    else echo "directed-1.4-fails: FAIL, the update-pass reads of $$memory passed"; missing=1; fi; \
+	  done; \
+	  if [ $$missing -ne 0 ] || [ $$status -eq 0 ]; then exit 1; fi; \
+	  echo "directed-1.4-fails: the reads of both banks fail, as they must"
