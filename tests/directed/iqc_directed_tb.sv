@@ -1,7 +1,9 @@
-// Directed testbench: window end without commit, and core resets just before a commit's strobe
+// Directed testbench: window end without commit, core resets just before a commit's strobe,
+// and the memory accesses of both passes at the memory clock pins, at the package's interval
 module iqc_directed_tb;
 
   import iqc_pkg::*;
+  import iqc_power_probe_pkg::*;
 
   // window timing after the capture-end edge E
   localparam int PASS_END = 128 * IQC_INTERVAL + 44;
@@ -111,7 +113,7 @@ module iqc_directed_tb;
 
   // verdicts
   int   item = 0;
-  int   failures [3] = '{0, 0, 0};
+  int   failures [4] = '{0, 0, 0, 0};
   logic stuck = 1'b0;
 
   function automatic void fail(input string message);
@@ -688,8 +690,164 @@ module iqc_directed_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Memory accesses of the filter and update passes, counted at the memory clock pins
 
-  int items = 3;
+  // The memory models report each rising edge at their clock pin with the ce and we that
+  // they sample there (iqc_power_probe_pkg). An access is such an edge with ce high, and it
+  // belongs to the core edge in whose time step it comes. Each core edge is judged 1 ps
+  // after its rise, when every memory edge of that time step has come.
+  localparam int MEMORIES = 6;
+  localparam int FILTER_FIRST = 3;
+  localparam int FILTER_LAST = 64 * IQC_INTERVAL + 18;
+  localparam int UPDATE_FIRST = 64 * IQC_INTERVAL + 19;
+  localparam int UPDATE_LAST = 128 * IQC_INTERVAL + 44;
+  localparam int FILTER_PASS = 0;
+  localparam int UPDATE_PASS = 1;
+
+  longint counted_end = -1;
+  int     pass_reads [2][MEMORIES];
+  int     pass_writes [2][MEMORIES];
+  int     double_edges = 0;
+  int     memory_probes = 0;
+
+  function automatic void clear_counts();
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int unit = 0; unit < MEMORIES; unit++) begin
+        pass_reads[pass][unit] = 0;
+        pass_writes[pass][unit] = 0;
+      end
+    end
+    double_edges = 0;
+  endfunction
+
+  always @(posedge clk_core) begin
+    int  pass;
+    int  unit;
+    #0.001;
+    pass = -1;
+    if (counted_end >= 0 && core_edge >= counted_end + FILTER_FIRST && core_edge <= counted_end + FILTER_LAST) begin
+      pass = FILTER_PASS;
+    end else if (counted_end >= 0 && core_edge >= counted_end + UPDATE_FIRST && core_edge <= counted_end + UPDATE_LAST) begin
+      pass = UPDATE_PASS;
+    end
+    memory_probes = 0;
+    for (int index = 0; index < probe_count; index++) begin
+      unit = probe_unit[index];
+      if (unit >= DAC && unit <= TAP) begin
+        memory_probes++;
+        if (probe_rises[index] > 0 && pass >= 0) begin
+          double_edges += probe_rises[index] > 1 ? 1 : 0;
+          if (probe_rise_enable[index]) begin
+            if (probe_rise_write[index]) begin
+              pass_writes[pass][unit]++;
+            end else begin
+              pass_reads[pass][unit]++;
+            end
+          end
+        end
+        probe_rises[index] = 0;
+      end
+    end
+  end
+
+  // Slot k sits at position 16k + 8. The second and third windows move slot 0 to
+  // position 3 and slot 63 to 1020, which leaves both unused: a slot is used when it is
+  // present and 4 <= p <= 1019 (specification, Window position).
+  int slot_offset [64];
+
+  function automatic int place_slots(input int window);
+    int used;
+    used = 0;
+    for (int slot = 0; slot < 64; slot++) begin
+      slot_offset[slot] = 8;
+    end
+    if (window > 0) begin
+      slot_offset[0] = 3;
+      slot_offset[63] = 12;
+    end
+    for (int slot = 0; slot < 64; slot++) begin
+      slot_word[slot][19:16] = 4'(slot_offset[slot]);
+      used += 16 * slot + slot_offset[slot] >= 4 && 16 * slot + slot_offset[slot] <= 1019 ? 1 : 0;
+    end
+    return used;
+  endfunction
+
+  // expected accesses of a pass with u used slots (specification, Power rules)
+  function automatic int expected_reads(input int pass, input int unit, input int used);
+    case (unit)
+      DAC: return pass == UPDATE_PASS ? 2 * used : 0;
+      REF: return pass == UPDATE_PASS ? used : 3 * used;
+      FR0: return pass == UPDATE_PASS ? 3 * used : 0;
+      FR1: return pass == UPDATE_PASS ? 2 * used : 0;
+      LB: return 64;
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic int expected_writes(input int pass, input int unit, input int used);
+    case (unit)
+      FR0: return pass == FILTER_PASS ? 3 * used : 0;
+      FR1: return pass == FILTER_PASS ? 2 * used : 0;
+      default: return 0;
+    endcase
+  endfunction
+
+  task automatic pass_accesses();
+    longint capture_end;
+    int     used;
+    int     index;
+    string  pass_name;
+
+    // STEP and CAPTURE keep their reset values
+    write_register(REG_CONTROL, 32'h3);
+    for (int window = 0; window < 3 && !stuck; window++) begin
+      trigger_and_arm();
+      if (stuck) begin
+        return;
+      end
+      start_window(capture_end);
+      used = place_slots(window);
+      clear_counts();
+      counted_end = capture_end;
+      expect_commit(capture_end, index);
+      counted_end = -1;
+      if (stuck) begin
+        return;
+      end
+      if (memory_probes != MEMORIES) begin
+        bench_fault($sformatf("%0d memory probes reported, expected %0d", memory_probes, MEMORIES));
+        return;
+      end
+      if (double_edges != 0) begin
+        fail($sformatf("window %0d: %0d core edges with two rising edges at one memory clock pin", window, double_edges));
+      end
+      for (int pass = 0; pass < 2; pass++) begin
+        pass_name = pass == UPDATE_PASS ? "update" : "filter";
+        $display("item 3: window %0d, %0d used slots, %s pass: reads %0d %0d %0d %0d %0d %0d, writes %0d %0d %0d %0d %0d %0d (u_dac_mem, u_ref_mem, u_fr_mem0, u_fr_mem1, u_lb_mem, u_tap_mem)",
+                 window, used, pass_name,
+                 pass_reads[pass][DAC], pass_reads[pass][REF], pass_reads[pass][FR0], pass_reads[pass][FR1],
+                 pass_reads[pass][LB], pass_reads[pass][TAP],
+                 pass_writes[pass][DAC], pass_writes[pass][REF], pass_writes[pass][FR0], pass_writes[pass][FR1],
+                 pass_writes[pass][LB], pass_writes[pass][TAP]);
+        for (int unit = DAC; unit <= TAP; unit++) begin
+          if (pass_reads[pass][unit] != expected_reads(pass, unit, used)) begin
+            fail($sformatf("I = %0d, window %0d with %0d used slots: %s has %0d reads in the %s pass, expected %0d",
+                           IQC_INTERVAL, window, used, unit_name(unit), pass_reads[pass][unit], pass_name,
+                           expected_reads(pass, unit, used)));
+          end
+          if (pass_writes[pass][unit] != expected_writes(pass, unit, used)) begin
+            fail($sformatf("I = %0d, window %0d with %0d used slots: %s has %0d writes in the %s pass, expected %0d",
+                           IQC_INTERVAL, window, used, unit_name(unit), pass_writes[pass][unit], pass_name,
+                           expected_writes(pass, unit, used)));
+          end
+        end
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+
+  int items = 7;
 
   initial begin : main
     void'($value$plusargs("items=%d", items));
@@ -715,8 +873,15 @@ module iqc_directed_tb;
       end
     end
 
-    $display("directed: end of run, item 1 %0d failed checks, item 2 %0d, bench %0d", failures[1], failures[2], failures[0]);
-    if (failures[0] + failures[1] + failures[2] == 0) begin
+    if (items[2]) begin
+      item = 3;
+      restart();
+      pass_accesses();
+    end
+
+    $display("directed: end of run, item 1 %0d failed checks, item 2 %0d, item 3 %0d, bench %0d",
+             failures[1], failures[2], failures[3], failures[0]);
+    if (failures[0] + failures[1] + failures[2] + failures[3] == 0) begin
       $display("DIRECTED PASS");
     end else begin
       $error("directed checks failed");
