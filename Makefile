@@ -21,8 +21,11 @@ SIGNOFF_RUN_ARGS ?=
 
 # The project's test: model self-test and the vectors regenerated, then sign-off's lock,
 # design, bench, mutant and coverage checks on the 1.0 RTL, on the 1.1 RTL with its power
-# rules, on the 1.2, 1.3 and 1.4 RTL, and the 1.1 RTL's bench at the 1.2 GHz grade's period,
-# three runs at a time; then the directed testbench on the 1.4 RTL and, failing, on the 1.3 RTL.
+# rules, on the 1.2, 1.3 and 1.5 RTL, and the 1.1 RTL's bench at the 1.2 GHz grade's period,
+# three runs at a time; then the directed testbench on the 1.5 RTL at I = 5, 3 and 4 and,
+# failing, on the 1.3 RTL and on the 1.4 RTL at I = 4; the sign-off bench on the 1.5 RTL at
+# I = 3 and 4 and, failing, on the 1.4 RTL at I = 4; the front-end check of the 1.5 RTL and,
+# failing, of the 1.4 RTL.
 TEST_JOBS ?= 3
 TEST_THREADS ?= 5
 
@@ -30,9 +33,11 @@ TEST_THREADS ?= 5
 
 test: model-test vectors-check
 	$(MAKE) --no-print-directory -j $(TEST_JOBS) test-runs SIGNOFF_THREADS=$(TEST_THREADS)
-	$(MAKE) --no-print-directory directed directed-1.3-fails
+	$(MAKE) --no-print-directory directed directed-intervals directed-1.3-fails directed-1.4-fails
+	$(MAKE) --no-print-directory bench-intervals bench-1.4-i4-fails
+	$(MAKE) --no-print-directory rtl-front-end rtl-front-end-1.4-fails
 
-test-runs: test-1.0 test-1.1 test-g1200 test-1.2 test-1.3 test-1.4
+test-runs: test-1.0 test-1.1 test-g1200 test-1.2 test-1.3 test-1.5
 
 test-1.0:
 	signoff run signoff/iqc.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)

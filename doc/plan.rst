@@ -1568,9 +1568,9 @@ bits fails. A copy that leaves accumulator bit 23 out of the parity fails it
 Release 3.3
 -----------
 
-Release 3.3 is RTL revision 1.4 (``eco/rtl-1.4.patch`` on the 1.3 copy), laid
-out as the flow variant ``compact_fo`` with every setting of 3.2, in its
-outline and with its pins. It mends two faults that every earlier release has
+Release 3.3 is RTL revision 1.5 (``eco/rtl-1.5.patch`` on the 1.4 copy, which
+is ``eco/rtl-1.4.patch`` on the 1.3 copy), laid out as the flow variant
+``compact_fo`` with every setting of 3.2, in its outline and with its pins. It mends two faults that every earlier release has
 and spreads register fanout over copies. The function at the ports is 1.3's,
 bit-exact, but for the two faults, and so are the update delay of 17 cycles,
 the window and restore timing and the port budgets.
@@ -1617,3 +1617,27 @@ as radix-4 Booth digits, cost about 3% more cell area, which this outline
 does not have: the routed utilization of 3.3 is already 75.9%, over the 75%
 that the routed check allows, and copies made by synthesis took it to 78.2%
 (run 2026-12-22-release-3.3).
+
+Filtered-reference reads
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The precompensator loop has ``L`` lanes, the fewest that finish the 20 values
+of a slot in ``I`` cycles with the values of each cycle in at most two
+neighbouring filtered words: 8 at ``I = 3``, 5 at ``I = 4`` and 4 at ``I = 5``.
+Cycle ``i`` of a slot takes the values ``i * L`` to ``i * L + L - 1``, value
+``v`` needs the filtered word ``d = v / 4`` (position ``p - 2 + d``), and bank
+``d mod 2`` holds that word. Each bank delivers the one word that a cycle
+needs from it, read two edges ahead, and holds its output while it is not
+enabled. A bank whose last word delivered in the slot is the one that a cycle
+needs is not read again. At ``I = 4`` the four cycles need the words {0, 1},
+{1, 2}, {2, 3} and {3, 4}, so bank 0 reads words 0, 2 and 4 and bank 1 words 1
+and 3, once each, as at ``I = 3`` and ``I = 5``, where no bank needs one word in
+two cycles. Every legal ``I`` thus gives the 3 and 2 reads a used slot of
+*Power rules*. RTL 1.0 to 1.4 read a bank in every cycle that needs it, 4
+reads of each bank a used slot at ``I = 4``. At ``I = 5`` revisions 1.4 and 1.5
+synthesize to the same netlist, byte for byte, so 3.3's layout serves both.
+
+The 1.5 RTL declares every name before its first use, as IEEE 1800 requires.
+``make rtl-front-end`` elaborates every file of it with a front end that keeps
+to the standard (slang, in Yosys) and fails on any error, warning or
+unresolved instance.

@@ -18,8 +18,9 @@ fanout limit.
 
 ## Release 3.3, window and reset faults mended, register copies
 
-Release 3.3 is RTL revision 1.4 (`eco/rtl-1.4.patch` on the 1.3 RTL), laid
-out as the flow variant `compact_fo` with every setting of 3.2, in its
+Release 3.3 is RTL revision 1.5 (`eco/rtl-1.5.patch` on the 1.4 RTL, which
+is `eco/rtl-1.4.patch` on the 1.3 RTL), laid out as the flow variant
+`compact_fo` with every setting of 3.2, in its
 outline, pin plan and memory places, and held to the routed 3.1 layout by
 `[frozen]`. Its sign-off configuration is `signoff/iqc_compact_fo.toml`, with
 3.1's locked limits and four planted faults. The function at the ports is
@@ -35,10 +36,27 @@ of 17 cycles, the window and restore timing and the port budgets.
   write, set up one edge before the tap unit's reset edge, land while the
   strobe is blanked, so start-up loads taps that the slices never got.
 
-`make directed` runs the project's directed testbench on both (the first at
-I = 3 and 5, the second for every r0 from S − 8 to S − 1); it passes on 1.4,
-and `make directed-1.3-fails` shows each case failing on 1.3. The locked
-model, vectors and testbench are unchanged and `make test-1.4` passes them.
+At every legal update interval each filtered-reference bank is read once for
+each of its words in a used slot, 3 and 2 reads as the power rules ask: at
+I = 4, where a bank needs one word in two cycles of a slot, it holds its
+output for the second (specification, Filtered-reference reads). RTL 1.0 to
+1.4 read each bank in all four cycles of a used slot at I = 4; at I = 3 and 5
+they meet the rule. At I = 5 the 1.5 RTL synthesizes to the 1.4 netlist byte
+for byte, so the layout is 1.4's, and its routed netlist is equivalent to the
+1.5 RTL (run 2026-12-23-rtl-1.5). Every file of the 1.5 RTL passes a front end
+that keeps to IEEE 1800 with no error or warning (`make rtl-front-end`); the
+1.4 RTL fails it, because the sequencer used a name before declaring it.
+
+`make directed` runs the project's directed testbench on the 1.5 RTL at I = 5:
+the window without commit, a core reset for every r0 from S − 8 to S − 1, and
+the accesses of all six memories in both passes of three windows, counted at
+the memory clock pins and held to the power rules. `make directed-intervals`
+runs it at I = 3 and 4, and `make bench-intervals` runs the sign-off bench's
+twelve runs there, with vectors written at that interval beside the committed
+ones. The first two cases fail on 1.3 (`make directed-1.3-fails`), the third
+fails on 1.4 at I = 4 on the reads of both banks (`make directed-1.4-fails`),
+and so does the sign-off bench (`make bench-1.4-i4-fails`). The locked model,
+vectors and testbench are unchanged and `make test-1.5` passes them.
 
 The fanout limit is now checked as the requirements count it: the routed
 check walks every register's output through buffers and inverters to each
@@ -468,7 +486,7 @@ they run are listed in `tools/README.rst`.
 
 | command | what it does |
 |---|---|
-| `make test` | model self-test and `make vectors-check`, then sign-off's lock, design, bench, mutant and coverage checks on the 1.0 RTL, the 1.1 RTL, the 1.2 RTL (eleven runs under rule set 1.2), the 1.3 RTL and the 1.4 RTL, and the 1.1 RTL's bench at the grade's period, three at a time, then `make directed` and `make directed-1.3-fails` (the CI's test) |
+| `make test` | model self-test and `make vectors-check`, then sign-off's lock, design, bench, mutant and coverage checks on the 1.0 RTL, the 1.1 RTL, the 1.2 RTL (eleven runs under rule set 1.2), the 1.3 RTL and the 1.5 RTL, and the 1.1 RTL's bench at the grade's period, three at a time, then `make directed`, `directed-intervals`, `directed-1.3-fails`, `directed-1.4-fails`, `bench-intervals`, `bench-1.4-i4-fails`, `rtl-front-end` and `rtl-front-end-1.4-fails` (the CI's test) |
 | `make ci-flow` | synthesis and placement, then the floorplan, placed-design, early sign-off and equivalence checks |
 | `make gds` | the layout to the merged GDS |
 | `make signoff` | the layout, one whole sign-off run, then the project's own checks |
@@ -519,14 +537,18 @@ they run are listed in `tools/README.rst`.
 | `make signoff-compact-sc` | 3.2's layout, 3.1's and 3.0's, one whole sign-off run with `signoff/iqc_compact_sc.toml`, then `make own-checks-compact-sc` |
 | `make views-compact-sc` | 3.2's views and trial top, and its abstract held equal to 3.1's |
 | `make release-3.2` | `make signoff-compact-sc` at sign-off's release bars, then `make views-compact-sc` |
-| `make fo-rtl` | the 1.4 RTL, the 1.3 copy with `eco/rtl-1.4.patch`, in `build/eco/1.4` |
-| `make test-1.4` | sign-off's lock, design, bench, mutant and coverage checks on the 1.4 RTL |
-| `make directed`, `make directed-1.3-fails` | the directed testbench of the two faults mended in 1.4, which must pass on 1.4, and the same on 1.3, where each case must fail |
+| `make fo-rtl` | the 1.5 RTL, the 1.4 copy with `eco/rtl-1.5.patch`, in `build/eco/1.5` |
+| `make fo14-rtl` | the 1.4 RTL, the 1.3 copy with `eco/rtl-1.4.patch`, in `build/eco/1.4` |
+| `make test-1.5` | sign-off's lock, design, bench, mutant and coverage checks on the 1.5 RTL |
+| `make directed`, `make directed-intervals` | the directed testbench on the 1.5 RTL at I = 5, then at I = 3 and 4: the two faults mended in 1.4 and the memory accesses of both passes at the memory clock pins |
+| `make directed-1.3-fails`, `make directed-1.4-fails` | its first two cases on 1.3 and its third on 1.4 at I = 4, each of which must fail |
+| `make bench-intervals`, `make bench-1.4-i4-fails` | the twelve 1.5 runs of the sign-off bench with the gates probed at I = 3 and 4, and its workload run on 1.4 at I = 4, which must fail on the filtered-reference reads |
+| `make rtl-front-end`, `make rtl-front-end-1.4-fails` | every file of the 1.5 RTL through a front end that keeps to IEEE 1800, and the 1.4 RTL, which must fail |
 | `make routed-check-selftest` | the routed check's fanout count on two small layouts: 25 sinks through a buffer and an inverter must fail, 24 must pass |
-| `make power-gates-1.4` | the 1.4 runs with the loop gates probed and the memory gate check (`NETLIST=` for a netlist) |
+| `make power-gates-1.5` | the 1.5 runs with the loop gates probed and the memory gate check (`NETLIST=` for a netlist) |
 | `make compact-fo-gds` | the 3.3 layout to its GDS (also `compact-fo-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-images`) |
 | `make compact-fo-path-summaries` | 3.3's worst setup paths, placed and after the tree, by stage and by cause |
-| `make ci-flow-compact-fo` | 3.3 through placement with its checks, the placed-design check, equivalence of the placed netlist with the 1.4 RTL, the early sign-off run, the memory gate check and the store check's unit testbench (in CI) |
+| `make ci-flow-compact-fo` | 3.3 through placement with its checks, the placed-design check, equivalence of the placed netlist with the 1.5 RTL, the early sign-off run, the memory gate check and the store check's unit testbench (in CI) |
 | `make signoff-compact-fo` | 3.3's layout, 3.1's and 3.0's, one whole sign-off run with `signoff/iqc_compact_fo.toml`, then `make own-checks-compact-fo` |
 | `make views-compact-fo` | 3.3's views and trial top, and its abstract held equal to 3.1's |
 | `make release-3.3` | `make signoff-compact-fo` at sign-off's release bars, then `make views-compact-fo` |
@@ -624,9 +646,6 @@ only when the content of its inputs changes.
 - Sign-off's control mutant 96 of 3.3 (the identification loop's error-sign
   enable) survives. A reading of the RTL found that it changes no value that
   reaches a port, so no test was added; this was not proved.
-- A probe of the locked testbench at I = 4 on the 1.3 RTL failed on the read
-  counts of the filtered-reference memories. The checks run I = 3 and 5; the
-  cause was not followed further.
 - The directed testbench does not drive an arrival at t + 1, a core reset
   while a response header waits, or a restore or pending trigger right after
   a window without commit.
@@ -644,7 +663,7 @@ only when the content of its inputs changes.
 - `doc/design_review.rst`: the review findings and what covers each
 - `eco/`: release 1.1, the RTL patch, the metal-only change, its make include
   and design description (`signoff/iqc_1_1.toml` is its sign-off configuration),
-  and the patches and design descriptions of the 1.2 and 1.3 RTL
+  and the patches and design descriptions of the 1.2 to 1.5 RTL
 - `runs/`: the run table (`runs.rst`), run records, the update-path stage
   table and the sign-off figures (`signoff.csv`)
 - `tests/cases/README.rst`: the test vectors and the bench runs
