@@ -1,5 +1,5 @@
 RTL 1.5: filtered-reference reads at every interval, declaration order
-=====================================================================
+======================================================================
 
 RTL revision 1.5 is ``eco/rtl-1.5.patch`` on the 1.4 RTL (commit ``524fa98``).
 It changes two things:
