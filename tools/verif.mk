@@ -263,7 +263,9 @@ directed-1.3-fails: $(VERIF_CELL_MODELS) $(DIRECTED_FAULTY_RTL)/files.f
 	  echo "directed-1.3-fails: both items fail, as they must"
 
 # The directed testbench on copies of the 1.5 RTL at the other legal intervals, I = 3 and 4
-directed-intervals: $(FO_RTL_LIST)
+# The RTL copies are named by path, because grade/compact_fo.mk, which sets their variables,
+# is read after this file.
+directed-intervals: $(CURDIR)/build/eco/1.5/files.f
 	$(call interval_copy,$(FO_WORK),3,$(CURDIR)/build/eco/1.5-i3)
 	$(call interval_copy,$(FO_WORK),4,$(CURDIR)/build/eco/1.5-i4)
 	@status=0; \
@@ -273,7 +275,7 @@ directed-intervals: $(FO_RTL_LIST)
 
 # Item 3 on a copy of the 1.4 RTL at I = 4, which reads each filtered-reference bank in all
 # four cycles of a used slot: the update pass must fail on the reads of both banks.
-directed-1.4-fails: $(VERIF_CELL_MODELS) $(FO14_RTL_LIST)
+directed-1.4-fails: $(VERIF_CELL_MODELS) $(CURDIR)/build/eco/1.4/files.f
 	$(call interval_copy,$(FO14_WORK),4,$(CURDIR)/build/eco/1.4-i4)
 	rm -rf $(VERIF_DIR)/directed_1.4_fails
 	mkdir -p $(VERIF_DIR)/directed_1.4_fails
