@@ -96,3 +96,49 @@ on the 1.5 RTL, 8 threads, 8 minutes)::
     figures: bench_update_cycles=708 bench_interval=5
 
 Control mutant 96 survives as on 1.4.
+
+Release run on the 1.5 RTL
+--------------------------
+
+``make release-3.3`` then ran on commit ``71909cf`` (8 threads, 23:56 to 01:21,
+85 minutes, beside two CI runs for most of that time). The build folder held the
+three layouts, whose stamps were unchanged, so it went straight to the whole
+sign-off run, with the configuration reading ``eco/design-1.5.json`` and its
+four faults planted in the 1.5 copy::
+
+    PASS  faults       4 of 4 items passed, 430 s
+    PASS  ir           2 of 2 items passed, 1897 s
+    PASS  mutants      2 of 2 items passed, 2009 s
+    PASS  rtl          7 of 7 items passed, 2022 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    figures: bench_update_cycles=708 bench_interval=5 synth_cells=63235 die_area_um2=21347
+      core_area_um2=20095 cell_area_um2=10091 wire_length_um=4.0667e+05 power_mw=20.804
+      period_ns=0.8889 setup_slack_ns=0.034234 hold_slack_ns=0.013134 ...
+    SIGNOFF PASS iqc_compact_fo: 31 passed; not applicable: antenna, rebuilt, levels
+
+The own checks read as in run 2026-12-22-signed-off-3.3, failing only on the
+routed check's two listed misses (100 of 8,915 registers over 24 sinks, worst
+``u_ident.model_tap[47]`` with 67; final utilization 75.92% against 75%). The
+routed netlist is EQUIVALENT to the 1.5 RTL, the memory gate check passed all
+twelve runs on the 1.5 RTL and on the routed netlist with 0 failures, scan
+shift and reset from X passed, port hold is at least 21.3 ps, the insertion
+delay 303.2 ps at SS and 185.2 ps at FF, the skew 55.0 and 45.1 ps, and every
+self-test failed where it must. The views were written again from the same
+layout: ``tap_data[171]``'s first clock-to-output entry reads 370.6 ps slow,
+257.6 ps typical and 192.9 ps fast, the trial top read 0 misses at SS, TT and
+FF, its grid 0 misses, and the abstract is equal to 3.1's (4,185 lines). The
+target exits 1 on the routed check's misses.
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit ``71909cf`` with an empty HOME failed:
+``directed-1.4-fails`` named the 1.4 RTL through a variable that
+``grade/compact_fo.mk`` sets after ``tools/verif.mk`` is read, so a clean
+checkout had no 1.4 copy to take. With the copies named by path (commit
+``9629052``), ``.ci/run`` on a clean clone with an empty HOME exited 0 in 43
+minutes: DIRECTED PASS at I = 5, 3 and 4, both failing runs on 1.3 and 1.4 as
+they must, the 24 runs at I = 3 and 4, the bench on 1.4 at I = 4 and the front
+end on 1.4 failing as they must, and EQUIVALENT on the placed netlists of 1.0,
+3.2 and 3.3.

@@ -47,6 +47,7 @@ run                            commit   stage reached           WNS (ps)  TNS (p
 2026-12-21-release-3.2         4cd59f1  GDS, release sign-off   +37.4     0         +12.7      9         0      9,089
 2026-12-22-release-3.3         0257575  GDS, whole sign-off     +34.2     0         +13.1      19        0      10,091
 2026-12-22-signed-off-3.3      2f49337  GDS, release sign-off   +34.2     0         +13.1      19        0      10,091
+2026-12-23-rtl-1.5             71909cf  GDS, release sign-off   +34.2     0         +13.1      19        0      10,091
 =============================  =======  ======================  ========  ========  =========  ========  =====  ==========
 
 The spare-cell layout passed 17 sign-off checks, all that the spares touch. Its
@@ -123,4 +124,7 @@ The release-3.3 row is release 3.3, the 1.4 RTL laid out with every setting of
 row is ``make release-3.3`` on commit ``2f49337``, whose RTL and flow are the
 same, from an empty build folder: SIGNOFF PASS at the release bars with the
 record 18 of 18 equal, the views with a trial top of 0 misses and an abstract
-equal to 3.1's (run 2026-12-22-signed-off-3.3).
+equal to 3.1's (run 2026-12-22-signed-off-3.3). The rtl-1.5 row is ``make release-3.3``
+on the 1.5 RTL, which synthesizes to the same netlist at ``I = 5``, on the
+same layout: SIGNOFF PASS at the release bars with the record 18 of 18 equal
+(run 2026-12-23-rtl-1.5).

@@ -20,9 +20,8 @@ fanout limit.
 
 Release 3.3 is RTL revision 1.5 (`eco/rtl-1.5.patch` on the 1.4 RTL, which
 is `eco/rtl-1.4.patch` on the 1.3 RTL), laid out as the flow variant
-`compact_fo` with every setting of 3.2, in its
-outline, pin plan and memory places, and held to the routed 3.1 layout by
-`[frozen]`. Its sign-off configuration is `signoff/iqc_compact_fo.toml`, with
+`compact_fo` with every setting of 3.2, in its outline, pin plan and memory
+places, and held to the routed 3.1 layout by `[frozen]`. Its sign-off configuration is `signoff/iqc_compact_fo.toml`, with
 3.1's locked limits and four planted faults. The function at the ports is
 1.3's, bit-exact, but for the two faults below, and so are the update delay
 of 17 cycles, the window and restore timing and the port budgets.
@@ -55,7 +54,8 @@ runs it at I = 3 and 4, and `make bench-intervals` runs the sign-off bench's
 twelve runs there, with vectors written at that interval beside the committed
 ones. The first two cases fail on 1.3 (`make directed-1.3-fails`), the third
 fails on 1.4 at I = 4 on the reads of both banks (`make directed-1.4-fails`),
-and so does the sign-off bench (`make bench-1.4-i4-fails`). The locked model,
+and the sign-off bench stops there at the first bank's reads (`make
+bench-1.4-i4-fails`). The locked model,
 vectors and testbench are unchanged and `make test-1.5` passes them.
 
 The fanout limit is now checked as the requirements count it: the routed
@@ -86,7 +86,11 @@ a session, so the fast model keeps the fast clock-to-output (193 ps against
 371 ps slow on `tap_data[171]`). Their trial top read 0 misses at SS, TT and
 FF, its grid landed on every M9 strap of both copies, and 3.3's abstract is
 equal to 3.1's (run 2026-12-22-signed-off-3.3). The target exits 1 on the
-routed check's misses.
+routed check's misses. On the 1.5 RTL, `make release-3.3` on commit
+`71909cf` passed the same way on the same layout: SIGNOFF PASS with the
+record 18 of 18 equal, the own checks with the same two misses and no other
+failure, the routed netlist equivalent to the 1.5 RTL, and the same views
+(run 2026-12-23-rtl-1.5).
 
 Releases 1.0 to 3.2 keep their RTL and so keep both faults, and their layouts
 miss the fanout limit (1.0 and 1.1: 288 registers over 24, worst 629; 2.0:
@@ -441,8 +445,10 @@ The figures are those of release 3.3, the current design, from run
 2026-12-22-release-3.3 on the layout of commit `0257575` (records in
 `83c80bb`) unless the last column names another source. Run
 2026-12-22-signed-off-3.3 (`make release-3.3` on commit `2f49337`) rebuilt
-that layout and read the 18 recorded sign-off figures and the own checks' figures again, equal. The
-tables under each release give the figures of the earlier layouts.
+that layout and read the 18 recorded sign-off figures and the own checks'
+figures again, equal, and run 2026-12-23-rtl-1.5 (commit `71909cf`) read them
+again on the 1.5 RTL, equal. The tables under each release give the figures
+of the earlier layouts.
 
 | target | requirement | measured on 3.3 | source |
 |---|---|---|---|
