@@ -142,3 +142,7 @@ minutes: DIRECTED PASS at I = 5, 3 and 4, both failing runs on 1.3 and 1.4 as
 they must, the 24 runs at I = 3 and 4, the bench on 1.4 at I = 4 and the front
 end on 1.4 failing as they must, and EQUIVALENT on the placed netlists of 1.0,
 3.2 and 3.3.
+
+.. image:: layout_compact_fo_small.png
+   :width: 560
+   :alt: release 3.3, routed (the layout of run 2026-12-22-release-3.3, which the 1.5 RTL keeps)
