@@ -473,6 +473,8 @@ of the earlier layouts.
 | signal layers | M1 to M7, M8 and M9 for power | no signal above M7 | floorplan check, sign-off routing |
 | static IR drop | at most 3% per rail | 0.77% (estimate) | sign-off ir |
 | power on the workload | at most 22 mW | 20.80 mW (estimate) | sign-off power |
+| memory accesses of both passes at every legal I | the power rules' counts, e.g. 3 and 2 bank reads a used slot | equal at I = 3, 4 and 5, all six memories; 24 of 24 bench runs at I = 3 and 4 | run 2026-12-23-rtl-1.5, commit `71909cf` |
+| RTL portable to other tools (IEEE 1800) | every name declared before use | 18 files of the 1.5 RTL, 0 errors, 0 warnings through a standard front end | run 2026-12-23-rtl-1.5, commit `71909cf` |
 | register fanout after cloning | at most 24 sinks, clock and scan enable apart | **100 of 8,915 registers over 24, worst 67 (a model tap); missed** (signoff/pending) | routed check |
 | DRC | no error beyond a stock block's | 0 | sign-off drc |
 | coverage | 90% of lines and branches | 97.7% and 98.2% | sign-off coverage |
@@ -486,7 +488,8 @@ access, so those figures are estimates.
 ## Using the repository
 
 The project needs the installed `signoff` command, OpenROAD-flow-scripts in
-`$FLOW_HOME` with its ASAP7 platform, Verilator and Python 3. The programs for
+`$FLOW_HOME` with its ASAP7 platform, Verilator, Yosys with its built-in
+`read_slang` (for `make rtl-front-end`) and Python 3. The programs for
 synthesis, layout, simulation and equivalence, their versions and the steps
 they run are listed in `tools/README.rst`.
 
